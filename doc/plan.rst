@@ -1,0 +1,215 @@
+Pearlite-HARQ design plan
+=========================
+
+Pearlite-HARQ is the PUSCH HARQ soft combiner that sits between the demapper and the LDPC decoders of the
+base-station baseband. It is built in ASAP7 for a 1.35 GHz core clock as one top level, ``harq_top``, and
+eight copies of one hardened partition, ``harq_slice``. The ports, packet formats and ordering rules are in
+the interface specification; this note gives the structure behind them, the sizes and margins and how we
+derived them, and the clocking, floorplan and power plans.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - harq_top
+     - ``io_regs``
+     - pin registers and skid buffers for ingress and both AXI links
+   * -
+     - ``ingress_parser``
+     - checks headers, drops illegal packets and cut packet tails, passes legal packets on
+   * -
+     - ``cb_dispatcher``
+     - in-order packet sequencer: the in-flight table, slice assignment, the holds of the ordering rules
+   * -
+     - ``cfg_regs``
+     - UE contexts, status counters, replies
+   * -
+     - ``softbuf_engine``
+     - page walk with a page-list cache, prefetch with credits and beat spacing, write-back gather and
+       AXI write issue, B tracking
+   * -
+     - ``egress_packer``
+     - packs slice words into 256-bit beats, two slices a stream, inserts replies, egress registers
+   * -
+     - ``reset_sync`` and reset logic
+     - two-flop synchronizer, reset pipeline, port gate
+   * - harq_slice
+     - ``slice_ctrl``
+     - header capture, length check, k0 and filler range, phase sequencing, status
+   * -
+     - ``derate_matcher``
+     - row split, row packers and bank scatter with read-add-write
+   * -
+     - ``llr_buffer``
+     - seven 256x128 banks, their port multiplexers, the clear engine, the combiner's read-and-clear port
+   * -
+     - ``stage_buffer``
+     - four 256x34 staging SRAMs, beat register, read-ahead buffer, credit return
+   * -
+     - ``combiner``
+     - buffer sweep, prior expansion, saturating add, requantization, egress words
+   * -
+     - ``wb_buffer``
+     - two 128x64 two-port SRAMs and the drain to the top
+
+``LANES`` is 16. The RTL supports only 16: the bank word, the eg_ word and the two groups a cycle of the
+write-back are all tied to it, and a smaller value would leave partial words.
+
+Rates and throughput
+--------------------
+
+A slice cannot overlap de-rate matching and combining, because the seven banks hold one code block. It
+spends about ``E/64`` cycles on the first and ``ceil(ncb/16)`` on the second. For the sustained workload
+(BG1, Zc 384, Ncb 25,344, K 8,448 with 24 filler bits, E 8,448, Qm 4, rv 2) that is 132 and 1,584 cycles,
+so eight slices give at most ``8 * 25344 / (132 + 1584) = 118`` combined LLRs a cycle. Two caps sit close
+to it:
+
+- Feed. A slice combining takes two groups a cycle, and the beat spacing gives it at most 15 groups in
+  eight cycles. Over 1,584 cycles the deficit is ``1584 / 8 = 198`` groups, so the staging ring must hold
+  about 200 groups (14 beats) when combining starts, or the combiner runs at 15/16 and the bound falls to
+  ``8 * 25344 / (132 + 1690) = 111``.
+- Write-back. Eight slices combining write 16 groups a cycle against 15 that one W beat a cycle carries.
+  The slices combine 92% of the time, so the average demand is 14.8 groups a cycle (98% of the channel);
+  the wb_buffer's 256 groups absorb the peaks.
+
+The goal is at least 108 LLRs a cycle over the steady-state window of the workload run. The window starts
+when the eighth code block's first egress beat leaves and ends when the last code block's header leaves
+egress, so that fill and drain are excluded.
+
+Slice structure
+---------------
+
+Header and length. ``slice_ctrl`` takes the header when idle, computes ``k0`` by restoring division
+(``q`` is at most 56, six steps), ``fs = k - f - 2*zc``, and starts the de-rate matcher. It then forwards
+exactly ``ceil(E/64)`` LLR beats, padding a short packet with zero beats and dropping the extra beats of a
+long one.
+
+De-rate matcher. Each beat is split into ``qm`` rows (``f mod qm``). Row ``i`` of a beat holds a run of
+consecutive ``e``, and so of consecutive buffer positions, apart from the filler gap and the wrap at
+``ncb``. Row ``i`` starts at ``e = i*R``; its first position is found at the start of the block from the
+data-position index ``v = (u(k0) + i*R) mod Nd``. A row packer per row turns runs into bank words. Word
+``w = k div 16`` lives in bank ``w mod 7`` at address ``w div 7`` (1,584 words, addresses up to 226), and
+consecutive words of a row step through the banks, so the packer tracks bank and address by counting. The
+fakeram banks have no write mask, and every word holds zero at the start of a block, so every update is a
+read-add-write, except a word that one row fills whole when ``E <= Nd``, which no other LLR can reach and
+is written directly. Updates to one word are applied in the order that the interface specification
+defines (beat, then row), with forwarding inside the read-add-write window of a bank.
+
+LLR buffer. The bank inputs come from registers, and each bank's output goes into a register before any
+logic. The combiner's port is a read-and-clear stream: ``cmb_start`` returns the sweep to word 0, each
+``cmb_read`` reads the next word, and the data comes back on ``cmb_rdata`` exactly ``LB_READ_LATENCY``
+(3) cycles later, while the buffer writes zero to that word in the following cycle. After reset the clear
+engine writes zero to all 256 addresses of every bank in 256 cycles.
+
+Staging. The ring has 64 slots of 16 group places, 15 of them used, so group ``j`` of a slot always lives
+in SRAM ``j mod 4`` at address ``4*slot + j div 4``. A prior beat takes all four SRAMs in the cycle it
+arrives (groups 0 to 3, straight from ``pf_data``) and in the three after it (4, 4 and 3 groups from the
+beat register). The combiner reads four groups at a time in the other cycles into a read-ahead buffer of
+12 groups. Beats are at least 8 cycles apart while the slice combines, so in eight cycles it gets 16
+groups of reads.
+
+Combiner and write-back. The combiner reads one bank word and two prior groups a cycle, adds, sends a
+16-LLR egress word, and requantizes the two groups into the write-back SRAMs (even groups in one, odd in the
+other, 128 each). The top drains them two groups a transfer. The combiner stalls when egress, write-back
+or staging cannot keep up; nothing is dropped.
+
+Top structure
+-------------
+
+The packet path is ``io_regs`` -> ``ingress_parser`` -> ``cb_dispatcher`` -> slices, all at one beat a
+cycle. The dispatcher handles packets in order. A code-block header is assigned to the slice that will free
+next (a queue of slices in the order they started combining, idle slices first) and gets an in-flight
+entry; the engine starts its page walk and prefetch at once, behind that slice's current block in the
+staging ring, and the dispatcher forwards the header and LLR beats when the slice is idle. Configuration
+packets wait as the interface specification says, then ``cfg_regs`` applies them and sends the reply.
+
+The engine keeps a page-list cache of four beats (UE, beat index, eight page addresses), least recently
+used, so eight consecutive code blocks of one UE pay one page-list round trip. Each in-flight entry keeps its
+page address. Reads go out in one ID, so R beats return in AR order. A tag FIFO of 256 entries gives each
+returning beat's target (page-list, or the slice whose staging it fills). The R pin register captures a beat
+only when ``sbr_rready`` was high, and the engine raises ``sbr_rready`` a cycle ahead only when the beat that
+would come can be forwarded at once. The beat then goes from the pin register to every slice in the next
+cycle with the valid of the one that owns it, and is in the staging SRAMs by cycle 5. A beat for a slice
+that received one in the last 4 cycles (8 while it combines) is held at the pin by ``sbr_rready``.
+
+Write-back beats are gathered per slice, 15 groups a beat, and issued as one AW and one W. A FIFO of 256
+entries keeps the in-flight entry of each outstanding write, and the last B of a block clears its entry.
+
+Internal interfaces of the top are registered at the sending side. ``io_regs`` gives the engine the R beat
+as a one-cycle pulse (``core_r_valid``) with no back-pressure, and the B response the same way.
+
+Sizes and margins
+-----------------
+
+- Staging credits: 64 slots. At 100 cycles of DRAM latency a combining slice has about 13 beats in flight
+  and needs 14 in the ring, 27 in all; at 250 cycles, 32 in flight and 46 in all. Both fit in 64, so the
+  block runs at full rate up to about 250 cycles of latency, as the interface specification states.
+- Outstanding transactions: 256 reads and 256 writes at most, one beat a cycle on each channel at 250
+  cycles of latency.
+- In-flight table: 16 code blocks. A slice holds at most its current block, its assigned next block and the
+  write-back tail of its previous one.
+- Egress: two slices at 16 LLRs a cycle fill one 32-LLR stream. The header beat of each block costs one beat
+  in 793.
+
+Clocks, modes and reset
+-----------------------
+
+``core_clk`` is created on port ``clk`` at 740.7 ps in mode ``func`` (``scan_en`` = 0), and ``scan_clk``
+on the same port at 5 ns in mode ``shift`` (``scan_en`` = 1, ``rst_n`` held at 1). The chip's clock
+controller puts one of them on ``clk`` at a time, so no path is timed between the two.
+
+``rst_n`` goes through the two-flop synchronizer ``reset_sync`` (no asynchronous clear, outside the scan
+chains). Its output clears the port gate at once, then runs down a pipeline of two stages at the top and two
+more in each slice. The port gate gates every valid and ready output from a register, so outputs change
+only on clock edges and close before any register behind them is reset; it opens 16 edges after the
+synchronizer releases. Every other register has a synchronous reset.
+
+The minimum reset length is 8 cycles: 2 for the synchronizer to capture ``rst_n`` safely, and enough that
+each pipeline stage holds reset over at least one edge at which its clock gates are open. Each coarse clock
+gate's enable is the unit enable OR the unit's local reset, and the gate's latch passes the enable one cycle
+later, so a register behind a gate needs two cycles of local reset. We leave margin to 8.
+
+Scan and clock gating
+---------------------
+
+Full scan. Flops are swapped to SDFH after the floorplan and stitched by location after the first global
+placement; chains invert because SDFH has only QN. Each slice has four chains. Each of the 32 top chains is
+one slice chain followed by a share of the top's flops, at most 3,000 flops a chain. Coarse clock gates
+(``clock_gate`` wrapper on ``ICGx1_ASAP7_75t_L``) gate the de-rate matcher, the combiner, the staging writer
+and the engine's channels; their test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle of about 810 x 405 um. A band about 110 um tall runs along the north edge under
+the pin field and holds all top logic. Two rows of four slices sit below it in R0 with their pins facing
+north, with channels of at most 12 um. Pins are on M5 and M7 along the north edge, from the west: a free
+span as wide as egress, ingress, soft-buffer read, clock, reset and scan, soft-buffer write, egress. The
+slice is about 192 x 142 um at 62%: staging and write-back SRAMs along its north edge by the ``pf_`` and
+``wb_`` pins, the seven banks along its south edge in back-to-back pairs, logic between. Slices route M1
+to M6 and the top M1 to M7; M8 and M9 carry power. The run records give the final figures.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, supply pins on M6, and M5 straps
+over the SRAMs' M4 supply pins. The top has M7 straps that land on the slices' M6 pins and an M8/M9 mesh,
+fed at modelled bump sites on M9. The static IR budget of 3% is shared as 2.0% for the top and 1.0% inside a
+slice. SRAM power is taken as 2.4 mW per 256x128 and 0.9 mW per 256x34 or 128x64, added to a copy of the
+SRAM Liberty without its own power groups, made at build time.
+
+Timing rules
+------------
+
+- The period leaves about 600 ps for logic after flop overhead, uncertainty and OCV. Stages are cut by
+  structure, never by a multicycle path.
+- SRAM outputs go into a register before any logic beyond one multiplexer; SRAM inputs come from registers.
+  The one exception is the staging write of a prior beat's first four groups, which comes from the top's R
+  pin register through the broadcast wire and one multiplexer.
+- Long band wires get a register about every 300 um.
+- LVT throughout, SLVT only where a path needs it, at most 32% of cells.

@@ -213,3 +213,40 @@ Timing rules
   pin register through the broadcast wire and one multiplexer.
 - Long band wires get a register about every 300 um.
 - LVT throughout, SLVT only where a path needs it, at most 32% of cells.
+
+Protocol models
+---------------
+
+The ordering rules of the soft-buffer engine were model-checked in Murphi before its RTL was written
+(``make model``, which needs the Rumur checker). Each model also runs with one rule switched off, and each of
+those variants must fail, so the model is seen to catch the fault that the rule prevents.
+
+``murphi/softbuf_order.m`` models three packets of one UE and one code block, each a code block (first
+transmission or retransmission) or a configuration write, with two beats a block. The memory serves reads in
+order and writes in order, but the two channels are independent, so a read can pass an earlier write whose B
+has not returned. It checks that every prior read sees the newest earlier block's data, that the final page
+holds the newest block, that each block uses the page list of its place in packet order, that no write reaches a
+page after it is given to another UE, and that the run cannot stop early. The variants and what they showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule switched off
+     - Counterexample
+   * - hold a code block while its ``(ue, cb)`` is in flight
+     - a retransmission reads a beat before the earlier block's write of it lands
+   * - the same hold for first transmissions
+     - an older retransmission reads a beat that a newer first transmission has already written
+   * - hold a configuration write while its UE is in flight
+     - an older block writes back into pages that now belong to another UE
+   * - drop the UE's cached page list on a configuration write
+     - a later block uses the old page list
+
+``murphi/inflight_pipeline.m`` models the dispatcher cycle by cycle: stage 1 looks a header up in the in-flight
+table, stage 2 allocates an entry one cycle later, and a B response may clear any entry in any cycle. A header
+that matches, or finds no free entry, waits in stage 2 and is looked up again every cycle. Without a bypass,
+two back-to-back headers of one ``(ue, cb)`` both miss and take two entries; the RTL therefore compares stage 1
+with the entry that stage 2 allocates in the same cycle. Each counterexample is a case of the top bench.
+
+The models leave out the page contents beyond two beats, credits and beat spacing (which the bench's
+assertions cover), more than one UE and code block, and the reset. Both run in under a second.

@@ -1,0 +1,19 @@
+// Two-flop synchronizer of the reset pin, outside the scan chains.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_n_sync
+);
+
+  logic stage1;
+  logic stage2;
+
+  // No asynchronous clear, so both edges of rst_n act on clock edges
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
+  end
+
+  assign rst_n_sync = stage2;
+
+endmodule

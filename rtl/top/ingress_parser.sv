@@ -1,0 +1,147 @@
+// Ingress header checks, which drop illegal packets and cut tails.
+module ingress_parser
+  import harq_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         core_in_valid,
+  output logic         core_in_ready,
+  input  logic [511:0] core_in_data,
+  input  logic         core_in_first,
+  input  logic         core_in_last,
+  output logic         pk_valid,
+  input  logic         pk_ready,
+  output logic [511:0] pk_data,
+  output logic         pk_header,
+  output logic         pk_last,
+  output logic [3:0]   pk_kind,
+  output logic         header_error,
+  output logic         length_error
+);
+
+  header_t     header;
+  logic        accept;
+  logic        in_packet;              // a packet or a cut tail is being taken
+  logic        dropping;               // the rest of that packet is dropped
+  logic        at_start;
+  logic        pass;
+  logic        code_block;
+  logic        config_type;
+  logic        ue_legal;
+  logic        qm_legal;
+  logic        zc_legal;
+  logic        ncb_legal;
+  logic        filler_legal;
+  logic        span_legal;
+  logic        e_range_legal;
+  logic        e_multiple;
+  logic        e_multiple_of_3;
+  logic [4:0]  e_digit_sum;
+  logic [2:0]  e_digit_fold;
+  logic [17:0] filler_end;
+  logic [17:0] span_end;
+  logic [17:0] span_limit;
+  logic        block_legal;
+  logic        config_legal;
+  logic        header_legal;
+
+  assign header = core_in_data[127:0];
+  assign accept = core_in_valid && core_in_ready;
+  assign at_start = !in_packet;
+
+  // TYPE AND FIELD RANGES
+  assign code_block = header.kind == TYPE_CODE_BLOCK;
+  assign config_type = header.kind inside {TYPE_CFG_WRITE, TYPE_CFG_READ, TYPE_FLUSH};
+  assign ue_legal = header.ue < 8'(UES);
+  assign qm_legal = header.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8};
+  assign zc_legal = header.zc != '0 && header.zc <= 16'(ZC_MAX);
+  assign ncb_legal = header.ncb >= 16'(NCB_MIN) && header.ncb <= 16'(NCB_MAX);
+  assign e_range_legal = header.e != '0 && header.e[31:17] == '0;
+
+  // FILLER AND SPAN
+  // k - 2*zc + 64 <= ncb is tested as k + 64 <= ncb + 2*zc, so nothing wraps.
+  assign filler_end = {1'b0, header.zc, 1'b0} + {2'b0, header.f};
+  assign span_end = {2'b0, header.k} + 18'd64;
+  assign span_limit = {1'b0, header.zc, 1'b0} + {2'b0, header.ncb};
+  assign filler_legal = filler_end <= {2'b0, header.k};
+  assign span_legal = span_end <= span_limit;
+
+  // E A MULTIPLE OF QM
+  // Base-4 digits of e add up to e mod 3, because 4 mod 3 is 1.
+  always_comb begin
+    e_digit_sum = {4'b0, header.e[16]};
+    for (int i = 0; i < 8; i++) begin
+      e_digit_sum = e_digit_sum + {3'b0, header.e[2*i+:2]};
+    end
+  end
+
+  assign e_digit_fold = {1'b0, e_digit_sum[1:0]} + {1'b0, e_digit_sum[3:2]} + {2'b0, e_digit_sum[4]};
+  assign e_multiple_of_3 = e_digit_fold inside {3'd0, 3'd3, 3'd6};
+
+  always_comb begin
+    case (header.qm)
+      4'd2: e_multiple = !header.e[0];
+      4'd4: e_multiple = header.e[1:0] == '0;
+      4'd6: e_multiple = !header.e[0] && e_multiple_of_3;
+      4'd8: e_multiple = header.e[2:0] == '0;
+      default: e_multiple = 1'b1;
+    endcase
+  end
+
+  // LEGAL HEADERS
+  assign block_legal = code_block
+                    && header.status == '0
+                    && ue_legal
+                    && qm_legal
+                    && zc_legal
+                    && ncb_legal
+                    && filler_legal
+                    && span_legal
+                    && e_range_legal
+                    && e_multiple;
+  assign config_legal = config_type && (header.kind == TYPE_FLUSH || ue_legal);
+  assign header_legal = block_legal || config_legal;
+
+  // PACKET STATE
+  // A beat without ingress_first where a packet should start begins a cut tail.
+  // A configuration packet keeps its header and drops the beats after it.
+  assign pass = at_start ? core_in_first && header_legal : !dropping;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+      dropping <= 1'b0;
+      header_error <= 1'b0;
+      length_error <= 1'b0;
+    end else begin
+      header_error <= accept && at_start && !(core_in_first && header_legal);
+      length_error <= accept && at_start && core_in_first && config_legal && !core_in_last;
+      if (accept) begin
+        in_packet <= !core_in_last;
+        if (at_start) begin
+          dropping <= !(core_in_first && block_legal);
+        end
+      end
+    end
+  end
+
+  // OUTPUT BUFFER
+  skid_buffer #(
+    .WIDTH        (518),
+    .PAYLOAD_RESET(1'b0)
+  ) u_output (
+    .clk,
+    .rst_n,
+    .active   (rst_n),
+    .in_valid (core_in_valid && pass),
+    .in_ready (core_in_ready),
+    .in_data  ({at_start ? header.kind : TYPE_CODE_BLOCK,
+                core_in_last || (at_start && !code_block),
+                at_start,
+                core_in_data}),
+    .out_valid(pk_valid),
+    .out_ready(pk_ready),
+    .out_data ({pk_kind, pk_last, pk_header, pk_data})
+  );
+
+endmodule

@@ -1,0 +1,185 @@
+// Pin registers and skid buffers of ingress and both soft-buffer links.
+module io_regs (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_open,
+
+  // INGRESS PINS
+  input  logic         ingress_valid,
+  output logic         ingress_ready,
+  input  logic [511:0] ingress_data,
+  input  logic         ingress_first,
+  input  logic         ingress_last,
+
+  // SOFT-BUFFER READ PINS
+  output logic         sbr_arvalid,
+  input  logic         sbr_arready,
+  output logic [39:0]  sbr_araddr,
+  output logic [3:0]   sbr_arid,
+  output logic [7:0]   sbr_arlen,
+  output logic [2:0]   sbr_arsize,
+  output logic [1:0]   sbr_arburst,
+  output logic         sbr_arlock,
+  output logic [3:0]   sbr_arcache,
+  output logic [2:0]   sbr_arprot,
+  input  logic         sbr_rvalid,
+  output logic         sbr_rready,
+  input  logic [511:0] sbr_rdata,
+  input  logic [3:0]   sbr_rid,                // one ID, so never read
+  input  logic [1:0]   sbr_rresp,
+  input  logic         sbr_rlast,              // single-beat reads, so never read
+
+  // SOFT-BUFFER WRITE PINS
+  output logic         sbw_awvalid,
+  input  logic         sbw_awready,
+  output logic [39:0]  sbw_awaddr,
+  output logic [3:0]   sbw_awid,
+  output logic [7:0]   sbw_awlen,
+  output logic [2:0]   sbw_awsize,
+  output logic [1:0]   sbw_awburst,
+  output logic         sbw_awlock,
+  output logic [3:0]   sbw_awcache,
+  output logic [2:0]   sbw_awprot,
+  output logic         sbw_wvalid,
+  input  logic         sbw_wready,
+  output logic [511:0] sbw_wdata,
+  output logic [63:0]  sbw_wstrb,
+  output logic         sbw_wlast,
+  input  logic         sbw_bvalid,
+  output logic         sbw_bready,
+  input  logic [3:0]   sbw_bid,                // one ID, so never read
+  input  logic [1:0]   sbw_bresp,
+
+  // CORE SIDE
+  output logic         core_in_valid,
+  input  logic         core_in_ready,
+  output logic [511:0] core_in_data,
+  output logic         core_in_first,
+  output logic         core_in_last,
+  input  logic         core_ar_valid,
+  output logic         core_ar_ready,
+  input  logic [39:0]  core_ar_addr,
+  input  logic         core_r_ready_next,
+  output logic         core_r_valid,
+  output logic [511:0] core_r_data,
+  output logic [1:0]   core_r_resp,
+  input  logic         core_aw_valid,
+  output logic         core_aw_ready,
+  input  logic [39:0]  core_aw_addr,
+  input  logic         core_w_valid,
+  output logic         core_w_ready,
+  input  logic [511:0] core_w_data,
+  output logic         core_b_valid,
+  output logic [1:0]   core_b_resp
+);
+
+  // INGRESS
+  skid_buffer #(
+    .WIDTH        (514),
+    .PAYLOAD_RESET(1'b0)
+  ) u_ingress (
+    .clk,
+    .rst_n,
+    .active   (port_open),
+    .in_valid (ingress_valid),
+    .in_ready (ingress_ready),
+    .in_data  ({ingress_last, ingress_first, ingress_data}),
+    .out_valid(core_in_valid),
+    .out_ready(core_in_ready),
+    .out_data ({core_in_last, core_in_first, core_in_data})
+  );
+
+  // READ ADDRESS
+  // Addresses are multiples of 64, so bits 5:0 are neither stored nor driven.
+  skid_buffer #(
+    .WIDTH(34)
+  ) u_read_address (
+    .clk,
+    .rst_n,
+    .active   (port_open),
+    .in_valid (core_ar_valid),
+    .in_ready (core_ar_ready),
+    .in_data  (core_ar_addr[39:6]),
+    .out_valid(sbr_arvalid),
+    .out_ready(sbr_arready),
+    .out_data (sbr_araddr[39:6])
+  );
+
+  assign sbr_araddr[5:0] = '0;
+  assign sbr_arid = '0;
+  assign sbr_arlen = '0;
+  assign sbr_arsize = 3'd6;
+  assign sbr_arburst = 2'd1;
+  assign sbr_arlock = 1'b0;
+  assign sbr_arcache = 4'b0011;
+  assign sbr_arprot = '0;
+
+  // READ DATA
+  // The engine asks for each beat a cycle ahead, so core_r_valid has no ready.
+  always_ff @(posedge clk) begin
+    sbr_rready <= core_r_ready_next && port_open;
+    core_r_valid <= sbr_rvalid && sbr_rready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sbr_rvalid && sbr_rready) begin
+      core_r_data <= sbr_rdata;
+      core_r_resp <= sbr_rresp;
+    end
+  end
+
+  // WRITE ADDRESS
+  skid_buffer #(
+    .WIDTH(34)
+  ) u_write_address (
+    .clk,
+    .rst_n,
+    .active   (port_open),
+    .in_valid (core_aw_valid),
+    .in_ready (core_aw_ready),
+    .in_data  (core_aw_addr[39:6]),
+    .out_valid(sbw_awvalid),
+    .out_ready(sbw_awready),
+    .out_data (sbw_awaddr[39:6])
+  );
+
+  assign sbw_awaddr[5:0] = '0;
+  assign sbw_awid = '0;
+  assign sbw_awlen = '0;
+  assign sbw_awsize = 3'd6;
+  assign sbw_awburst = 2'd1;
+  assign sbw_awlock = 1'b0;
+  assign sbw_awcache = 4'b0011;
+  assign sbw_awprot = '0;
+
+  // WRITE DATA
+  skid_buffer #(
+    .WIDTH(512)
+  ) u_write_data (
+    .clk,
+    .rst_n,
+    .active   (port_open),
+    .in_valid (core_w_valid),
+    .in_ready (core_w_ready),
+    .in_data  (core_w_data),
+    .out_valid(sbw_wvalid),
+    .out_ready(sbw_wready),
+    .out_data (sbw_wdata)
+  );
+
+  assign sbw_wstrb = '1;
+  assign sbw_wlast = 1'b1;
+
+  // WRITE RESPONSE
+  always_ff @(posedge clk) begin
+    sbw_bready <= port_open;
+    core_b_valid <= sbw_bvalid && sbw_bready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sbw_bvalid && sbw_bready) begin
+      core_b_resp <= sbw_bresp;
+    end
+  end
+
+endmodule

@@ -65,6 +65,12 @@ module four_state_top_tb;
 
   int unknown_cycles = 0;
   int cycle = 0;
+  int ready_cycle = -1;
+
+  always @(posedge clk) begin
+    if (ready_cycle < 0 && rst_n && ingress_ready === 1'b1)
+      ready_cycle <= cycle;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -81,8 +87,10 @@ module four_state_top_tb;
     repeat (600) @(posedge clk);
     if (unknown_cycles != 0 || $isunknown(controls))
       $display("FOUR-STATE FAIL: %0d cycles with an unknown control output", unknown_cycles);
+    else if (ready_cycle < 0 || ready_cycle > 8 + 300)
+      $display("FOUR-STATE FAIL: ingress_ready not high within 300 cycles of reset (cycle %0d)", ready_cycle);
     else
-      $display("FOUR-STATE PASS");
+      $display("FOUR-STATE PASS: ingress_ready high in cycle %0d, %0d after reset", ready_cycle, ready_cycle - 8);
     $finish;
   end
 

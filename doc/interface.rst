@@ -379,8 +379,9 @@ edge that first samples ``rst_n`` low:
 3. After ``rst_n`` rises the outputs stay low for 16 more edges, until every register of the block has
    left reset. The memory bridge's side of both AXI links must be reset with ``rst_n``, since the block
    forgets every outstanding transaction.
-4. ``ingress_ready`` then rises once the slices have cleared their buffers, at most 300 cycles after
-   ``rst_n`` rises. A beat offered in the first cycle that ``ingress_ready`` is high is taken.
+4. ``ingress_ready`` then rises, and a beat offered in the first cycle that it is high is taken. Code blocks
+   wait inside the block until the slices have cleared their buffers, at most 300 cycles after ``rst_n``
+   rises, so ``ingress_ready`` may fall again after a few beats.
 
 A reset drops every code block in progress and every configuration packet not yet answered. The contexts
 return to ``plist_base = 0`` and ``plist_len = 0``. There is one clock domain in functional mode, so no
@@ -398,9 +399,11 @@ and ``scan_out`` carries no function.
 Slice ports
 -----------
 
-``harq_slice`` is the hardened partition. All its outputs are driven from registers; all its inputs are
-captured in registers before any logic, except ``pf_data`` and ``pf_valid``, which reach the staging SRAMs
-through one multiplexer. ``rst_n`` here is synchronous, from the top's reset pipeline.
+``harq_slice`` is the hardened partition. All its outputs are driven from registers. Its inputs are captured
+in registers before any logic, with three exceptions: ``pf_data`` and ``pf_valid`` reach the staging SRAMs
+through one multiplexer, and ``eg_ready`` and ``wb_ready`` drive the load enables of their port registers, since
+a registered ready would decide a transfer one cycle late and halve the rate. ``rst_n`` here is synchronous,
+from the top's reset pipeline.
 
 .. list-table::
    :header-rows: 1

@@ -70,8 +70,8 @@ so eight slices give at most ``8 * 25344 / (132 + 1584) = 118`` combined LLRs a 
 to it:
 
 - Feed. A slice combining takes two groups a cycle, and the beat spacing gives it at most 15 groups in
-  eight cycles. Over 1,584 cycles the deficit is ``1584 / 8 = 198`` groups, so the staging ring must hold
-  about 200 groups (14 beats) when combining starts, or the combiner runs at 15/16 and the bound falls to
+  eight cycles. The staging SRAMs also read at most 15 groups in those eight cycles (see Staging below), so a
+  head start cannot make up the deficit: the combiner runs at 15/16 while prior beats arrive, and the bound is
   ``8 * 25344 / (132 + 1690) = 111``.
 - Write-back. Eight slices combining write 16 groups a cycle against 15 that one W beat a cycle carries.
   The slices combine 92% of the time, so the average demand is 14.8 groups a cycle (98% of the channel);
@@ -110,8 +110,11 @@ Staging. The ring has 64 slots of 16 group places, 15 of them used, so group ``j
 in SRAM ``j mod 4`` at address ``4*slot + j div 4``. A prior beat takes all four SRAMs in the cycle it
 arrives (groups 0 to 3, straight from ``pf_data``) and in the three after it (4, 4 and 3 groups from the
 beat register). The combiner reads four groups at a time in the other cycles into a read-ahead buffer of
-12 groups. Beats are at least 8 cycles apart while the slice combines, so in eight cycles it gets 16
-groups of reads.
+20 groups; with 12 the fourth read of each eight-cycle window was blocked and the combine phase took about
+2,014 cycles. Beats are at least 8 cycles apart while the slice combines. Because place 15 of every slot is
+empty, SRAMs 0 to 2 each take four writes and four reads per beat, so in eight cycles the combiner can read 15
+groups, not 16, and a head start in the ring does not raise that. With beats exactly 8 cycles apart the combine
+phase of the workload block takes about 1,690 cycles (slice bench), against 1,594 with no prior.
 
 Combiner and write-back. The combiner reads one bank word and two prior groups a cycle, adds, sends a
 16-LLR egress word, and requantizes the two groups into the write-back SRAMs (even groups in one, odd in the

@@ -1,0 +1,84 @@
+# PROJECT CHECKS
+CHECKS := $(BUILD)/checks
+MACRO_MODELS := macros/fakeram_256x128.v macros/fakeram7_256x34.v macros/fakeregfile_128x64.v
+CELL_MODELS := tb/cells/icg_model.sv
+
+.PHONY: check-tools check-four-state check-floorplan signoff-fast signoff-early model ci
+
+check-tools:
+	@for tool in signoff openroad verilator python3 $(TOOLS_NEEDED); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# No control output may be unknown once reset has acted; a top without a
+# reset on one valid must be rejected.
+check-four-state:
+	@mkdir -p $(CHECKS)
+	$(call simulate,-f rtl/harq_top.f $(MACRO_MODELS) $(CELL_MODELS) checks/four_state_top_tb.sv,four_state_top_tb,$(CHECKS)/four_state_top.log)
+	grep "^FOUR-STATE" $(CHECKS)/four_state_top.log
+	grep -q "^FOUR-STATE PASS" $(CHECKS)/four_state_top.log
+	$(call simulate,tests/cases/four_state_bad_top.sv checks/four_state_top_tb.sv,four_state_top_tb,$(CHECKS)/four_state_bad.log)
+	grep -q "^FOUR-STATE FAIL" $(CHECKS)/four_state_bad.log
+
+# Floorplan and scan targets of both placed levels, and one bad slice DEF
+check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
+	@mkdir -p $(CHECKS)
+	CHECK_LEVEL=harq_slice FLOW_DIR=flow LEF_FILES="$(SLICE_LEFS)" CHECK_DEF=$(SLICE)/place.def \
+	  openroad -no_init -exit flow/checks/floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_slice.log | tail -3
+	CHECK_LEVEL=harq_top FLOW_DIR=flow LEF_FILES="$(TOP_LEFS)" CHECK_DEF=$(TOP)/place.def \
+	  CHECK_SLICE_DEF=$(SLICE)/place.def CHECK_SLICE_LEFS="$(SLICE_LEFS)" \
+	  openroad -no_init -exit flow/checks/floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_top.log | tail -3
+	LEF_FILES="$(SLICE_LEFS)" CHECK_DEF=$(SLICE)/place.def BAD_DEF=$(CHECKS)/slice_pin_west.def \
+	  openroad -no_init -exit tests/cases/slice_pin_west.tcl > $(CHECKS)/slice_pin_west.log 2>&1
+	! CHECK_LEVEL=harq_slice FLOW_DIR=flow LEF_FILES="$(SLICE_LEFS)" CHECK_DEF=$(CHECKS)/slice_pin_west.def \
+	  openroad -no_init -exit flow/checks/floorplan.tcl > $(CHECKS)/floorplan_bad.log 2>&1
+
+# Sign-off groups that need only the sources
+signoff-fast:
+	signoff run signoff/harq_slice.toml --only lock,design,bench
+	signoff run signoff/harq_top.toml --only lock,design,bench
+
+# Constraints and taps of the placed levels
+signoff-early: $(SLICE)/place.odb $(TOP)/place.odb
+	signoff run signoff/harq_slice.toml --early $(SLICE)/place.def
+	signoff run signoff/harq_top.toml --early $(TOP)/place.def
+
+# Murphi models of the soft-buffer ordering; each variant with one rule
+# switched off must fail
+MODEL_DIR := $(BUILD)/model
+MODEL_RULES := HOLD_SAME_BLOCK HOLD_FIRST HOLD_CONFIG DROP_CACHE
+model:
+	@mkdir -p $(MODEL_DIR)
+	rumur --deadlock-detection stuck murphi/softbuf_order.m -o $(MODEL_DIR)/softbuf_order.c
+	cc -O2 -mcx16 -o $(MODEL_DIR)/softbuf_order $(MODEL_DIR)/softbuf_order.c -lpthread
+	$(MODEL_DIR)/softbuf_order > $(MODEL_DIR)/softbuf_order.log
+	grep -q "No error found" $(MODEL_DIR)/softbuf_order.log
+	for rule in $(MODEL_RULES); do \
+	  sed "s/^\(  $$rule : \)true/\1false/" murphi/softbuf_order.m > $(MODEL_DIR)/without_$$rule.m; \
+	  rumur --deadlock-detection stuck $(MODEL_DIR)/without_$$rule.m -o $(MODEL_DIR)/without_$$rule.c; \
+	  cc -O2 -mcx16 -o $(MODEL_DIR)/without_$$rule $(MODEL_DIR)/without_$$rule.c -lpthread; \
+	  ! $(MODEL_DIR)/without_$$rule > $(MODEL_DIR)/without_$$rule.log || exit 1; \
+	  grep -q "error(s) found" $(MODEL_DIR)/without_$$rule.log || exit 1; \
+	  echo "without $$rule: $$(grep -m1 -E 'failed' $(MODEL_DIR)/without_$$rule.log)"; \
+	done
+	rumur --deadlock-detection stuck murphi/inflight_pipeline.m -o $(MODEL_DIR)/inflight_pipeline.c
+	cc -O2 -mcx16 -o $(MODEL_DIR)/inflight_pipeline $(MODEL_DIR)/inflight_pipeline.c -lpthread
+	$(MODEL_DIR)/inflight_pipeline > $(MODEL_DIR)/inflight_pipeline.log
+	grep -q "No error found" $(MODEL_DIR)/inflight_pipeline.log
+	sed "s/^\(  BYPASS : \)true/\1false/" murphi/inflight_pipeline.m > $(MODEL_DIR)/without_BYPASS.m
+	rumur --deadlock-detection stuck $(MODEL_DIR)/without_BYPASS.m -o $(MODEL_DIR)/without_BYPASS.c
+	cc -O2 -mcx16 -o $(MODEL_DIR)/without_BYPASS $(MODEL_DIR)/without_BYPASS.c -lpthread
+	! $(MODEL_DIR)/without_BYPASS > $(MODEL_DIR)/without_BYPASS.log
+	grep -q "error(s) found" $(MODEL_DIR)/without_BYPASS.log
+	@echo "model: all models pass and every variant fails"
+
+# The test command: every step runs, and the last line counts them
+CI_STEPS := check-tools signoff-fast ci-flow signoff-early check-floorplan check-four-state
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "== ci step $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

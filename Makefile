@@ -1,0 +1,176 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: all
+all: flow
+
+include tools/tools.mk
+
+# FLOW SETTINGS
+BUILD := build
+SLICE := $(BUILD)/flow-harq_slice
+TOP := $(BUILD)/flow-harq_top
+THREADS ?= 8
+
+SLICE_FILELIST ?= rtl/harq_slice.f
+TOP_FILELIST ?= rtl/harq_top.f
+SLICE_SDC ?= constraints/harq_slice.sdc
+TOP_SDC ?= constraints/harq_top.sdc
+SDC_DIRS ?= /opt/signoff
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := L SL
+VT_NAMES := LVT SLVT
+
+cell_libs = $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SRAMS := fakeram_256x128 fakeram7_256x34 fakeregfile_128x64
+SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)
+SRAM_LEFS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The kit's weakest cells and the flops without a scan twin are never used.
+# Synthesis also leaves out the scan flops, which come by the scan swap.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+DONT_USE_CELLS := $(LAYOUT_DONT_USE) SDF*
+
+SLICE_LIBS_SS := $(call cell_libs,SS) $(SRAM_LIBS)
+SLICE_LIBS_FF := $(call cell_libs,FF) $(SRAM_LIBS)
+SLICE_LIBS_TT := $(call cell_libs,TT) $(SRAM_LIBS)
+SLICE_LEFS := $(CELL_LEFS) $(SRAM_LEFS)
+SLICE_VIEWS := $(SLICE)/abstract
+TOP_LIBS_SS := $(call cell_libs,SS) $(SLICE_VIEWS)/harq_slice_ss.lib
+TOP_LEFS := $(CELL_LEFS) $(SLICE_VIEWS)/harq_slice.lef
+
+# Sources named by a file list, with paths from the root or from the list.
+list_sources = $(1) $(wildcard $(foreach word,$(shell sed -e 's|//.*||' -e 's|#.*||' $(1) 2>/dev/null | tr ' ' '\n' | grep -v '^[+-]'),$(word) $(dir $(1))$(word)))
+
+# A stage runs again only when the content of its inputs or settings changes:
+# the stamp is rewritten, and so made newer, only when its hash differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(strip $(2))'; sha256sum $(sort $(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+flow_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+FLOW_COMMON := flow/read_views.tcl $(PNR_HOOK) tools/tools.mk
+SLICE_FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/harq_slice.tcl flow/slice_floorplan.tcl flow/slice_power.tcl flow/scan_swap.tcl
+TOP_FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/harq_top.tcl flow/top_floorplan.tcl flow/top_power.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# SLICE
+$(SLICE)/synth.stamp: FORCE
+	$(call stamp,$(call list_sources,$(SLICE_FILELIST)) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,\
+	  $(SYNTH_VERSION) $(SLICE_LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_DERATE))
+
+$(SLICE)/synth/harq_slice.v: $(SLICE)/synth.stamp
+	@echo "== $@"
+	@mkdir -p $(SLICE)/synth
+	@$(call synthesize,harq_slice,$(SLICE_FILELIST),$(SLICE_SDC),$(SLICE_LIBS_SS),,$(SLICE)/synth) > $(SLICE)/synth.log 2>&1
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth/harq_slice.v FORCE
+	$(call stamp,$(SLICE)/synth/harq_slice.v $(SLICE_SDC) $(SLICE_FLOORPLAN_SCRIPTS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_LEFS))
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
+	@echo "== $@"
+	@$(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) NETLIST=$(SLICE)/synth/harq_slice.v SDC_FILE=$(SLICE_SDC) \
+	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" \
+	  $(call layout,flow/slice_floorplan.tcl,$(PNR_FLOORPLAN_CHECKS)) > $(SLICE)/floorplan.log 2>&1
+
+$(SLICE)/place.stamp: $(SLICE)/floorplan.odb FORCE
+	$(call stamp,$(SLICE)/floorplan.odb $(SLICE_SDC) $(PLACE_SCRIPTS) flow/harq_slice.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_LEFS))
+
+$(SLICE)/place.odb: $(SLICE)/place.stamp
+	@echo "== $@"
+	@$(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) \
+	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" \
+	  $(call layout,flow/place.tcl,$(PNR_PLACE_CHECKS)) > $(SLICE)/place.log 2>&1
+
+$(SLICE)/views.stamp: $(SLICE)/place.odb FORCE
+	$(call stamp,$(SLICE)/place.odb $(SLICE_SDC) flow/abstract.tcl $(FLOW_COMMON),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_LIBS_TT))
+
+# Each corner's view is written in a session of its own.
+$(SLICE_VIEWS)/harq_slice_ss.lib: $(SLICE)/views.stamp
+	@echo "== $@"
+	@$(flow_env) RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) PORT_DRIVER= VIEW_CORNER=ss \
+	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" \
+	  $(call layout,flow/abstract.tcl,$(PNR_PLACE_CHECKS)) > $(SLICE)/abstract_ss.log 2>&1
+
+$(SLICE_VIEWS)/harq_slice.lef: $(SLICE_VIEWS)/harq_slice_ss.lib
+
+$(SLICE_VIEWS)/harq_slice_ff.lib: $(SLICE)/views.stamp
+	@echo "== $@"
+	@$(flow_env) RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) PORT_DRIVER= VIEW_CORNER=ff \
+	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_FF)" \
+	  $(call layout,flow/abstract.tcl,$(PNR_PLACE_CHECKS)) > $(SLICE)/abstract_ff.log 2>&1
+
+$(SLICE_VIEWS)/harq_slice_tt.lib: $(SLICE)/views.stamp
+	@echo "== $@"
+	@$(flow_env) RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) PORT_DRIVER= VIEW_CORNER=tt \
+	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_TT)" \
+	  $(call layout,flow/abstract.tcl,$(PNR_PLACE_CHECKS)) > $(SLICE)/abstract_tt.log 2>&1
+
+# TOP
+$(TOP)/synth.stamp: $(SLICE_VIEWS)/harq_slice_ss.lib FORCE
+	$(call stamp,$(call list_sources,$(TOP_FILELIST)) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLICE_VIEWS)/harq_slice_ss.lib,\
+	  $(SYNTH_VERSION) $(TOP_LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_DERATE))
+
+$(TOP)/synth/harq_top.v: $(TOP)/synth.stamp
+	@echo "== $@"
+	@mkdir -p $(TOP)/synth
+	@$(call synthesize,harq_top,$(TOP_FILELIST),$(TOP_SDC),$(TOP_LIBS_SS),harq_slice,$(TOP)/synth) > $(TOP)/synth.log 2>&1
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/harq_top.v $(SLICE_VIEWS)/harq_slice.lef FORCE
+	$(call stamp,$(TOP)/synth/harq_top.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(SLICE_VIEWS)/harq_slice.lef,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_LIBS_SS) $(TOP_LEFS))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	@echo "== $@"
+	@$(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) NETLIST=$(TOP)/synth/harq_top.v SDC_FILE=$(TOP_SDC) \
+	  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_LIBS_SS)" \
+	  $(call layout,flow/top_floorplan.tcl,$(PNR_FLOORPLAN_CHECKS)) > $(TOP)/floorplan.log 2>&1
+
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$(TOP)/floorplan.odb $(TOP_SDC) $(PLACE_SCRIPTS) flow/harq_top.tcl $(SLICE_VIEWS)/harq_slice_ss.lib,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_LIBS_SS) $(TOP_LEFS))
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	@echo "== $@"
+	@$(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+	  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_LIBS_SS)" \
+	  $(call layout,flow/place.tcl,$(PNR_PLACE_CHECKS)) > $(TOP)/place.log 2>&1
+
+# PICTURES
+runs/%_place.png: $(BUILD)/flow-%/place.odb flow/picture.tcl
+	@echo "== $@"
+	@LEF_FILES="$(if $(filter harq_top,$*),$(TOP_LEFS),$(SLICE_LEFS))" PICTURE_DEF=$(BUILD)/flow-$*/place.def \
+	  PICTURE_FILE=$@ PICTURE_RESOLUTION=$(if $(filter harq_top,$*),0.5,0.2) PICTURE_DENSITY=$(if $(filter harq_top,$*),1,0) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow-$*/picture.log 2>&1
+
+# FLOW TARGETS
+# Each layout session takes THREADS cores, so the stages run one at a time.
+.PHONY: flow slice top ci-flow
+.NOTPARALLEL: flow slice top ci-flow
+slice: $(SLICE)/place.odb $(SLICE_VIEWS)/harq_slice_ss.lib $(SLICE_VIEWS)/harq_slice_ff.lib \
+  $(SLICE_VIEWS)/harq_slice_tt.lib runs/harq_slice_place.png
+top: $(TOP)/place.odb runs/harq_top_place.png
+flow: slice top
+
+# Both levels at full size through placement; a constraint that matches
+# nothing stops either tool, and an unconstrained endpoint, an illegal macro
+# or an unconnected supply fails the stage scripts.
+ci-flow:
+	$(MAKE) FLOW_STRICT=1 flow
+
+include tools/simulate.mk
+include checks/checks.mk

@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/read_views.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL).tcl
+read_db $::env(RUN_DIR)/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
+
+# FIRST PLACEMENT AND SCAN
+global_placement -density $place_density -skip_routability
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# A density screen serves the placers only: check_placement would take the
+# taps under it for faults.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# REPORTS
+set reports $::env(RUN_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/place_hold.rpt
+report_checks -path_delay max -group_path_count 20000 -slack_max 0 -format summary > $reports/place_failing.rpt
+report_worst_slack -max > $reports/place_slack.rpt
+report_tns >> $reports/place_slack.rpt
+report_worst_slack -min >> $reports/place_slack.rpt
+report_design_area > $reports/place_area.rpt
+check_setup -unconstrained_endpoints -verbose > $reports/place_unconstrained.rpt
+if {[file size $reports/place_unconstrained.rpt] > 0} {
+  error "unconstrained endpoints, see $reports/place_unconstrained.rpt"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+write_db $::env(RUN_DIR)/place.odb
+write_def $::env(RUN_DIR)/place.def
+write_verilog $::env(RUN_DIR)/place.v

@@ -50,15 +50,18 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
   "plusargs": [
    "+test=workload",
    "+test=stalls",
    "+test=edge",
    "+test=length",
-   "+test=reset",
-   "+test=random +seed=1"
-  ]
+   "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/harq_model_pkg.sv",

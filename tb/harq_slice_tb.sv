@@ -390,6 +390,21 @@ module harq_slice_tb;
     add_exact(0, 96, 6000, 2112, 0, 3000, 4, 0, 1, 0, 0, 0);
     add_exact(1, 48, 1500, 480, 16, 1000, 2, 2, 0, 1, 0, 0);
     add_exact(0, 16, 800, 352, 8, 960, 8, 1, 1, 1, 0, 0);
+    // K0 AT THE EDGES OF THE FILLER RANGE
+    // k0 of rv 1 is 770: the first filler position, the last one, and the position after the range.
+    add_exact(0, 10, 3000, 840, 50, 900, 2, 1, 0, 0, 0, 1);
+    add_exact(0, 10, 3000, 791, 50, 900, 4, 1, 0, 0, 0, 0);
+    add_exact(0, 10, 3000, 790, 50, 900, 6, 1, 0, 0, 0, 1);
+    // ncb is an exact multiple of 2 zc, so the division of rv 2 leaves no remainder (k0 3000).
+    add_exact(0, 100, 6000, 2200, 0, 1200, 8, 2, 0, 0, 0, 0);
+    // LARGE K0 AND LARGE E
+    // With zc 1, q goes far beyond the 56 that lifting sizes of the standard give.
+    add_exact(0, 1, 25344, 25000, 1000, 30000, 2, 3, 0, 0, 0, 1);
+    add_exact(1, 1, 9000, 4000, 300, 5000, 4, 3, 0, 0, 0, 0);
+    add_exact(0, 384, 25344, 8448, 24, 131064, 8, 2, 0, 0, 2, 1);
+    add_exact(1, 52, 3000, 1500, 60, 98304, 6, 1, 0, 0, 0, 1);
+    add_exact(0, 20, 700, 400, 0, 65538, 2, 3, 0, 0, 1, 0);
+    add_exact(1, 200, 9000, 4000, 100, 70000, 4, 0, 0, 0, 0, 1);
     wait_done("edge");
   endtask
 
@@ -475,7 +490,7 @@ module harq_slice_tb;
     set_stalls(setting[2] * 40 / 100, setting[3] % 4, 1 + setting[4] * 2, setting[5] * 40 / 100, setting[6] % 4,
                1 + setting[7] * 4);
     set_prior_timing(setting[8] * 250 / 100, setting[9] * 60 / 100, setting[3] % 3, 1 + setting[4] * 3);
-    count = random.range(10, 16);
+    count = random.range(18, 24);
     for (int n = 0; n < count; n++) begin
       slice_block block;
       int sent;

@@ -20,23 +20,29 @@ check-four-state:
 	$(call simulate,tests/cases/four_state_bad_top.sv checks/four_state_top_tb.sv,four_state_top_tb,$(CHECKS)/four_state_bad.log)
 	grep -q "^FOUR-STATE FAIL" $(CHECKS)/four_state_bad.log
 
-# Floorplan and scan targets of both placed levels, and one bad slice DEF
+# Floorplan and scan targets of both placed levels, and one bad slice DEF.
+# A failed item or a negative placed slack must stand in signoff/pending.
 check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
 	@mkdir -p $(CHECKS)
-	CHECK_LEVEL=harq_slice FLOW_DIR=flow LEF_FILES="$(SLICE_LEFS)" CHECK_DEF=$(SLICE)/place.def \
-	  openroad -no_init -exit flow/checks/floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_slice.log | tail -3
-	CHECK_LEVEL=harq_top FLOW_DIR=flow LEF_FILES="$(TOP_LEFS)" CHECK_DEF=$(TOP)/place.def \
+	-CHECK_LEVEL=harq_slice FLOW_DIR=flow LEF_FILES="$(SLICE_LEFS)" CHECK_DEF=$(SLICE)/place.def \
+	  openroad -no_init -exit flow/checks/floorplan.tcl > $(CHECKS)/floorplan_slice.log 2>&1
+	-CHECK_LEVEL=harq_top FLOW_DIR=flow LEF_FILES="$(TOP_LEFS)" CHECK_DEF=$(TOP)/place.def \
 	  CHECK_SLICE_DEF=$(SLICE)/place.def CHECK_SLICE_LEFS="$(SLICE_LEFS)" \
-	  openroad -no_init -exit flow/checks/floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_top.log | tail -3
+	  openroad -no_init -exit flow/checks/floorplan.tcl > $(CHECKS)/floorplan_top.log 2>&1
+	grep -h "^FAIL" $(CHECKS)/floorplan_slice.log $(CHECKS)/floorplan_top.log || true
+	python3 checks/misses.py --pending signoff/pending \
+	  --slack harq_slice=$(SLICE)/reports/place_slack.rpt --slack harq_top=$(TOP)/reports/place_slack.rpt \
+	  --check harq_slice=$(CHECKS)/floorplan_slice.log --check harq_top=$(CHECKS)/floorplan_top.log
 	LEF_FILES="$(SLICE_LEFS)" CHECK_DEF=$(SLICE)/place.def BAD_DEF=$(CHECKS)/slice_pin_west.def \
 	  openroad -no_init -exit tests/cases/slice_pin_west.tcl > $(CHECKS)/slice_pin_west.log 2>&1
 	! CHECK_LEVEL=harq_slice FLOW_DIR=flow LEF_FILES="$(SLICE_LEFS)" CHECK_DEF=$(CHECKS)/slice_pin_west.def \
 	  openroad -no_init -exit flow/checks/floorplan.tcl > $(CHECKS)/floorplan_bad.log 2>&1
+	grep -q "^FAIL pin_sides" $(CHECKS)/floorplan_bad.log
 
 # Sign-off groups that need only the sources
 signoff-fast:
-	signoff run signoff/harq_slice.toml --only lock,design,bench
-	signoff run signoff/harq_top.toml --only lock,design,bench
+	signoff run signoff/harq_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/harq_top.toml --only lock,design,bench,mutants
 
 # Constraints and taps of the placed levels
 signoff-early: $(SLICE)/place.odb $(TOP)/place.odb
@@ -72,13 +78,25 @@ model:
 	grep -q "error(s) found" $(MODEL_DIR)/without_BYPASS.log
 	@echo "model: all models pass and every variant fails"
 
-# The test command: every step runs, and the last line counts them
-CI_STEPS := check-tools signoff-fast ci-flow signoff-early check-floorplan check-four-state
+# The test command. The layout steps run beside the simulation steps; every
+# step runs, and the last line counts them.
+CI_LAYOUT_STEPS := ci-flow signoff-early check-floorplan
+CI_SOURCE_STEPS := check-tools signoff-fast check-four-state
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CHECKS)
+	@( passed=0; failed=0; \
+	  for step in $(CI_LAYOUT_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/ci_$$step.log 2>&1; then passed=$$((passed+1)); \
+	    else failed=$$((failed+1)); fi; \
+	  done; echo "$$passed $$failed" > $(CHECKS)/ci_layout.count ) & \
+	passed=0; failed=0; \
+	for step in $(CI_SOURCE_STEPS); do \
 	  echo "== ci step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "== ci step $$step FAILED"; fi; \
 	done; \
+	wait; \
+	for step in $(CI_LAYOUT_STEPS); do echo "== ci step $$step"; tail -n 25 $(CHECKS)/ci_$$step.log; done; \
+	read layout_passed layout_failed < $(CHECKS)/ci_layout.count; \
+	passed=$$((passed+layout_passed)); failed=$$((failed+layout_failed)); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -60,6 +60,15 @@ Levels and units
 ``LANES`` is 16. The RTL supports only 16: the bank word, the eg_ word and the two groups a cycle of the
 write-back are all tied to it, and a smaller value would leave partial words.
 
+The first synthesis at full size gave 47,932 cells a slice and about 65,000 at the top, 448,000 in all
+before placement, against the plan's 36,000, 35,000 and about 320,000 (run record "Synthesis of both
+levels"). We keep ``LANES`` at 16. It is the only value that the RTL supports, and the throughput goal of 108
+LLRs a cycle needs it: at 8 lanes the combine phase doubles and the bound falls to about 60. The counts stay
+within the locked cell limits (72,000 a slice and 70,000 at the top, with synthesis allowed 1.5 times that).
+The excess comes from the de-rate matcher's muxing (about 24,000 cells against 16,000 planned), the soft-buffer
+engine's eight write-back gathers and tag storage, and the inverter that stands behind nearly every QN-only
+flop.
+
 Rates and throughput
 --------------------
 

@@ -174,3 +174,4 @@ ci-flow:
 
 include tools/simulate.mk
 include checks/checks.mk
+include checks/scan.mk

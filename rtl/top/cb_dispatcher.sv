@@ -4,7 +4,6 @@ module cb_dispatcher
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // PACKETS FROM THE PARSER
   input  logic         pk_valid,
@@ -14,12 +13,15 @@ module cb_dispatcher
   input  logic         pk_last,
   input  logic [3:0]   pk_kind,
 
-  // SLICES
-  output logic [7:0]   cb_valid,
-  input  logic [7:0]   cb_ready,
-  output logic [511:0] cb_data,
-  output logic         cb_header,
-  output logic         cb_last,
+  // SLICE COLUMN LINKS
+  output logic [3:0]   link_valid,
+  input  logic [3:0]   link_ready,
+  output logic         link_slice,          // slice of the column: 0 north, 1 south
+  output logic [511:0] link_data,
+  output logic         link_header,
+  output logic         link_last,
+
+  // SLICE STATUS
   input  logic [7:0]   st_idle,
   input  logic [7:0]   st_combining,
 
@@ -60,108 +62,14 @@ module cb_dispatcher
 
   state_t state;
 
-  // BEAT REGISTERS
-  // The output register is what the slices see; the skid register keeps pk_ready a register.
-  logic         out_full;
-  logic         out_header;
-  logic         out_last;
-  logic [3:0]   out_kind;
-  logic [511:0] out_data;
-  logic [1:0]   out_status;
-  logic         out_presented;
-  logic         skid_full;
-  logic         skid_header;
-  logic         skid_last;
-  logic [3:0]   skid_kind;
-  logic [511:0] skid_data;
+  // HEAD BEAT
+  // The parser's output register holds the packet at the head, so a beat
+  // leaves it in the cycle that a column link or the contexts take it.
+  logic link_taken;
+  logic cfg_taken;
 
-  logic         take_pk;
-  logic         slice_taken;
-  logic         cfg_taken;
-  logic         taken;
-  logic         out_free;
-  logic         out_load;
-  logic         skid_capture;
-  logic         src_header;
-  logic         src_last;
-  logic [3:0]   src_kind;
-  logic [511:0] src_data;
-  logic         release_header;
-  logic         presented_next;
-  logic         out_gated_clk;
-  logic         skid_gated_clk;
-
-  assign pk_ready = !skid_full;
-  assign take_pk = pk_valid && pk_ready;
-
-  assign slice_taken = |(cb_valid & cb_ready);
-  assign taken = slice_taken || cfg_taken;
-  assign out_free = !out_full || taken;
-  assign out_load = out_free && (skid_full || take_pk);
-  assign skid_capture = !skid_full;
-
-  assign src_header = skid_full ? skid_header : pk_header;
-  assign src_last = skid_full ? skid_last : pk_last;
-  assign src_kind = skid_full ? skid_kind : pk_kind;
-  assign src_data = skid_full ? skid_data : pk_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_full <= 1'b0;
-      skid_full <= 1'b0;
-    end else begin
-      out_full <= out_load || (out_full && !taken);
-      skid_full <= out_free ? (skid_full && take_pk) : (skid_full || take_pk);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_header <= 1'b0;
-      out_last <= 1'b0;
-      out_kind <= 4'd0;
-    end else if (out_load) begin
-      out_header <= src_header;
-      out_last <= src_last;
-      out_kind <= src_kind;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_header <= 1'b0;
-      skid_last <= 1'b0;
-      skid_kind <= 4'd0;
-    end else if (skid_capture) begin
-      skid_header <= pk_header;
-      skid_last <= pk_last;
-      skid_kind <= pk_kind;
-    end
-  end
-
-  clock_gate u_out_gate (
-    .clk        (clk),
-    .enable     (out_load || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (out_gated_clk)
-  );
-
-  always_ff @(posedge out_gated_clk) begin
-    out_data <= src_data;
-  end
-
-  // The skid data loads in every cycle that the skid is empty, so that only
-  // registers drive its gate; a beat that goes straight on is simply overwritten.
-  clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (skid_capture || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (skid_gated_clk)
-  );
-
-  always_ff @(posedge skid_gated_clk) begin
-    skid_data <= pk_data;
-  end
+  assign link_taken = |(link_valid & link_ready);
+  assign pk_ready = link_taken || cfg_taken;
 
   // HEADER FIELDS
   logic [4:0]  head_ue;
@@ -169,10 +77,10 @@ module cb_dispatcher
   logic        head_first;
   logic [15:0] head_ncb;
 
-  assign head_ue = out_data[H_UE_LSB +: 5];
-  assign head_cb = out_data[H_CB_LSB +: 8];
-  assign head_first = out_data[H_FIRST_BIT];
-  assign head_ncb = out_data[H_NCB_LSB +: 16];
+  assign head_ue = pk_data[H_UE_LSB +: 5];
+  assign head_cb = pk_data[H_CB_LSB +: 8];
+  assign head_first = pk_data[H_FIRST_BIT];
+  assign head_ncb = pk_data[H_NCB_LSB +: 16];
 
   // IN-FLIGHT TABLE
   logic [15:0]      entry_valid;
@@ -303,10 +211,11 @@ module cb_dispatcher
   logic block_go;
   logic cfg_allowed;
   logic allocate;
+  logic release_header;
 
-  assign is_block = out_kind == TYPE_CODE_BLOCK;
-  assign is_cfg_write = out_kind == TYPE_CFG_WRITE;
-  assign is_flush = out_kind == TYPE_FLUSH;
+  assign is_block = pk_kind == TYPE_CODE_BLOCK;
+  assign is_cfg_write = pk_kind == TYPE_CFG_WRITE;
+  assign is_flush = pk_kind == TYPE_FLUSH;
 
   assign block_go = !block_held && table_free && assign_ready && pick_found;
   assign cfg_allowed = !(is_cfg_write && ue_held) && !(is_flush && !table_empty);
@@ -315,9 +224,9 @@ module cb_dispatcher
   assign cfg_valid = (state == S_DECIDE) && !is_block && cfg_allowed;
   assign cfg_taken = cfg_valid && cfg_ready;
   assign cfg_ue = head_ue;
-  assign cfg_kind = out_kind;
-  assign cfg_write_base = out_data[H_PLIST_BASE_LSB + 6 +: 34];
-  assign cfg_write_len = out_data[H_PLIST_LEN_LSB +: 16];
+  assign cfg_kind = pk_kind;
+  assign cfg_write_base = pk_data[H_PLIST_BASE_LSB + 6 +: 34];
+  assign cfg_write_len = pk_data[H_PLIST_LEN_LSB +: 16];
 
   assign release_header = (state == S_WAIT_IDLE) && idle_seen[block_slice];
 
@@ -327,7 +236,7 @@ module cb_dispatcher
     end else begin
       case (state)
         S_LOOKUP: begin
-          if (out_full && out_header)
+          if (pk_valid && pk_header)
             state <= S_DECIDE;
         end
         S_DECIDE: begin
@@ -341,7 +250,7 @@ module cb_dispatcher
             state <= S_FORWARD;
         end
         default: begin
-          if (slice_taken && out_last)
+          if (link_taken && pk_last)
             state <= S_LOOKUP;
         end
       endcase
@@ -432,32 +341,34 @@ module cb_dispatcher
     end
   end
 
-  // BEATS TO THE SLICE
-  // Code-block LLR beats are shown at once; a header waits for its slice to be idle.
-  assign presented_next = out_load ? !src_header : (release_header || (out_presented && !taken));
+  // BEATS TO THE COLUMN LINKS
+  // The header leaves once its slice is idle, the LLR beats as they come.
+  logic [3:0] forward_column;
+  logic [1:0] status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_presented <= 1'b0;
-      cb_valid <= 8'd0;
-    end else begin
-      out_presented <= presented_next;
-      for (int i = 0; i < SLICES; i++)
-        cb_valid[i] <= presented_next && (block_slice == 3'(i));
+      forward_column <= 4'd0;
+    end else if (release_header) begin
+      forward_column <= 4'd1 << block_slice[2:1];
+    end else if (link_taken && pk_last) begin
+      forward_column <= 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      out_status <= 2'd0;
-    else if (out_load)
-      out_status <= src_data[H_PRIOR_BIT +: 2];
+      status <= 2'd0;
     else if (allocate)
-      out_status <= {block_page_error, !head_first && !block_page_error};
+      status <= {block_page_error, !head_first && !block_page_error};
   end
 
-  assign cb_data = {out_data[511:H_PRIOR_BIT + 2], out_status, out_data[H_PRIOR_BIT - 1:0]};
-  assign cb_header = out_header;
-  assign cb_last = out_last;
+  assign link_valid = {4{pk_valid}} & forward_column;
+  assign link_slice = block_slice[0];
+  assign link_data = {pk_data[511:H_PRIOR_BIT + 2],
+                      pk_header ? status : pk_data[H_PRIOR_BIT +: 2],
+                      pk_data[H_PRIOR_BIT - 1:0]};
+  assign link_header = pk_header;
+  assign link_last = pk_last;
 
 endmodule

@@ -19,7 +19,8 @@ module egress_packer
   output logic [STREAMS-1:0]             egress_last,
   output logic [STREAMS*3-1:0]           egress_id,
   output logic [STREAMS*2-1:0]           egress_type,
-  output logic                           block_done
+  output logic                           block_done,
+  output logic [SLICES-1:0]              slice_done        // a slice's block left, a cycle late
 );
 
   // Sources of a stream: its even slice, its odd slice and, on stream 0, the replies
@@ -39,9 +40,6 @@ module egress_packer
   logic [SLICES-1:0]          beat_single;
   logic [SLICES-1:0]          beat_header;
   logic [SLICES-1:0]          beat_last;
-  logic                       reply_valid;
-  logic                       reply_valid_next;
-  logic [255:0]               reply_data;
   logic                       reply_take;
   logic [STREAMS-1:0]         block_finish;
   logic [3:0]                 finish_count;
@@ -67,25 +65,9 @@ module egress_packer
     );
   end
 
-  // REPLY REGISTER
-  // One entry passes a reply every other cycle, far more than the packets ask for.
-  assign reply_valid_next = reply_valid ? !reply_take : rp_valid && rp_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reply_valid <= 1'b0;
-      rp_ready <= 1'b0;
-    end else begin
-      reply_valid <= reply_valid_next;
-      rp_ready <= !reply_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rp_ready) begin
-      reply_data <= rp_data;
-    end
-  end
+  // REPLIES
+  // cfg_regs holds each reply in a register until it is taken.
+  assign rp_ready = reply_take;
 
   // STREAMS
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
@@ -100,7 +82,7 @@ module egress_packer
 
     assign request[0] = beat_valid[2*stream];
     assign request[1] = beat_valid[2*stream+1];
-    assign request[2] = stream == 0 ? reply_valid : 1'b0;
+    assign request[2] = stream == 0 ? rp_valid : 1'b0;
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       assign source_beat[side].data = {beat_high[2*stream+side], beat_low[2*stream+side]};
@@ -109,7 +91,7 @@ module egress_packer
       assign source_beat[side].kind = beat_header[2*stream+side] ? EG_HEADER : EG_LLRS;
     end
 
-    assign source_beat[2].data = reply_data;
+    assign source_beat[2].data = rp_data;
     assign source_beat[2].last = 1'b1;
     assign source_beat[2].id = '0;
     assign source_beat[2].kind = EG_REPLY;
@@ -174,10 +156,24 @@ module egress_packer
       assign reply_take = accept && choice[2];
     end
 
-    assign block_finish[stream] = egress_valid[stream]
-                               && egress_ready[stream]
-                               && out_beat.last
-                               && out_beat.kind == EG_LLRS;
+    // egress_ready only enables the port registers and these
+    logic [1:0] finish;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        finish <= 2'b00;
+      end else begin
+        for (int side = 0; side < 2; side++)
+          finish[side] <= egress_valid[stream]
+                       && egress_ready[stream]
+                       && out_beat.last
+                       && out_beat.kind == EG_LLRS
+                       && out_beat.id[0] == side[0];
+      end
+    end
+
+    assign slice_done[2*stream+:2] = finish;
+    assign block_finish[stream] = |finish;
   end
 
   // BLOCK DONE

@@ -64,6 +64,8 @@ module harq_top
   output logic [7:0]    egress_type
 );
 
+  localparam int COLUMNS = SLICES / 2;
+
   // Chains are stitched by the flow
   assign scan_out = '0;
 
@@ -93,6 +95,7 @@ module harq_top
   logic         core_r_valid;
   logic [511:0] core_r_data;
   logic [1:0]   core_r_resp;
+  logic [COLUMNS-1:0][509:0] column_r_data;  // pf_data of each column
   logic         core_aw_valid;
   logic         core_aw_ready;
   logic [39:0]  core_aw_addr;
@@ -105,6 +108,7 @@ module harq_top
   io_regs u_io_regs (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .port_open        (port_open),
     .ingress_valid    (ingress_valid),
     .ingress_ready    (ingress_ready),
@@ -158,6 +162,7 @@ module harq_top
     .core_r_valid     (core_r_valid),
     .core_r_data      (core_r_data),
     .core_r_resp      (core_r_resp),
+    .column_r_data    (column_r_data),
     .core_aw_valid    (core_aw_valid),
     .core_aw_ready    (core_aw_ready),
     .core_aw_addr     (core_aw_addr),
@@ -197,28 +202,28 @@ module harq_top
   );
 
   // SLICE LINKS
-  logic [SLICES-1:0]        cb_valid;
-  logic [SLICES-1:0]        cb_ready;
-  logic [511:0]             cb_data;
-  logic                     cb_header;
-  logic                     cb_last;
-  logic [SLICES-1:0]        pf_valid;
-  logic [SLICES-1:0]        pf_credit;
-  logic [SLICES-1:0]        wb_valid;
-  logic [SLICES-1:0]        wb_ready;
-  logic [SLICES-1:0][67:0]  wb_data;
-  logic [SLICES-1:0]        wb_last;
-  logic [SLICES-1:0]        wb_one;
-  logic [SLICES-1:0]        eg_valid;
-  logic [SLICES-1:0]        eg_ready;
-  logic [SLICES-1:0][127:0] eg_data;
-  logic [SLICES-1:0]        eg_first;
-  logic [SLICES-1:0]        eg_last;
-  logic [SLICES-1:0]        st_idle;
-  logic [SLICES-1:0]        st_combining;
-  logic [SLICES-1:0][2:0]   st_phase;
-  logic [SLICES-1:0][3:0]   st_error;
-  logic [SLICES-1:0]        slice_length_error;
+  logic [SLICES-1:0]         cb_valid;
+  logic [SLICES-1:0]         cb_ready;
+  logic [COLUMNS-1:0][511:0] cb_data;
+  logic [COLUMNS-1:0]        cb_header;
+  logic [COLUMNS-1:0]        cb_last;
+  logic [SLICES-1:0]         pf_valid;
+  logic [SLICES-1:0]         pf_credit;
+  logic [SLICES-1:0]         wb_valid;
+  logic [SLICES-1:0]         wb_ready;
+  logic [SLICES-1:0][67:0]   wb_data;
+  logic [SLICES-1:0]         wb_last;
+  logic [SLICES-1:0]         wb_one;
+  logic [SLICES-1:0]         eg_valid;
+  logic [SLICES-1:0]         eg_ready;
+  logic [SLICES-1:0][127:0]  eg_data;
+  logic [SLICES-1:0]         eg_first;
+  logic [SLICES-1:0]         eg_last;
+  logic [SLICES-1:0]         st_idle;
+  logic [SLICES-1:0]         st_combining;
+  logic [SLICES-1:0][2:0]    st_phase;
+  logic [SLICES-1:0][3:0]    st_error;
+  logic [SLICES-1:0]         slice_length_error;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++)
@@ -226,45 +231,51 @@ module harq_top
   end
 
   // DISPATCHER
-  logic [4:0]  cfg_ue;
-  logic [33:0] cfg_plist_base;
-  logic [15:0] cfg_plist_len;
-  logic        cfg_valid;
-  logic        cfg_ready;
-  logic [3:0]  cfg_kind;
-  logic [33:0] cfg_write_base;
-  logic [15:0] cfg_write_len;
-  logic        page_error;
-  logic        assign_valid;
-  logic        assign_ready;
-  logic [3:0]  assign_entry;
-  logic [2:0]  assign_slice;
-  logic [4:0]  assign_ue;
-  logic [7:0]  assign_cb;
-  logic [33:0] assign_plist_base;
-  logic        assign_prior;
-  logic        assign_page_error;
-  logic [7:0]  assign_beats;
-  logic [7:0]  slice_room;
-  logic [15:0] entry_clear;
-  logic        drop_valid;
-  logic [4:0]  drop_ue;
+  logic [COLUMNS-1:0] link_valid;
+  logic [COLUMNS-1:0] link_ready;
+  logic               link_slice;
+  logic [511:0]       link_data;
+  logic               link_header;
+  logic               link_last;
+  logic [4:0]         cfg_ue;
+  logic [33:0]        cfg_plist_base;
+  logic [15:0]        cfg_plist_len;
+  logic               cfg_valid;
+  logic               cfg_ready;
+  logic [3:0]         cfg_kind;
+  logic [33:0]        cfg_write_base;
+  logic [15:0]        cfg_write_len;
+  logic               page_error;
+  logic               assign_valid;
+  logic               assign_ready;
+  logic [3:0]         assign_entry;
+  logic [2:0]         assign_slice;
+  logic [4:0]         assign_ue;
+  logic [7:0]         assign_cb;
+  logic [33:0]        assign_plist_base;
+  logic               assign_prior;
+  logic               assign_page_error;
+  logic [7:0]         assign_beats;
+  logic [7:0]         slice_room;
+  logic [15:0]        entry_clear;
+  logic               drop_valid;
+  logic [4:0]         drop_ue;
 
   cb_dispatcher u_cb_dispatcher (
     .clk              (clk),
     .rst_n            (top_rst_n),
-    .scan_en          (scan_en),
     .pk_valid         (pk_valid),
     .pk_ready         (pk_ready),
     .pk_data          (pk_data),
     .pk_header        (pk_header),
     .pk_last          (pk_last),
     .pk_kind          (pk_kind),
-    .cb_valid         (cb_valid),
-    .cb_ready         (cb_ready),
-    .cb_data          (cb_data),
-    .cb_header        (cb_header),
-    .cb_last          (cb_last),
+    .link_valid       (link_valid),
+    .link_ready       (link_ready),
+    .link_slice       (link_slice),
+    .link_data        (link_data),
+    .link_header      (link_header),
+    .link_last        (link_last),
     .st_idle          (st_idle),
     .st_combining     (st_combining),
     .cfg_ue           (cfg_ue),
@@ -292,11 +303,34 @@ module harq_top
     .drop_ue          (drop_ue)
   );
 
+  // COLUMN LINKS
+  // One link stage for each slice column, placed by its slices, so that the
+  // slices' cb_ready is used only there and each copy of the beat drives two slices.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    cb_link u_cb_link (
+      .clk      (clk),
+      .rst_n    (top_rst_n),
+      .scan_en  (scan_en),
+      .in_valid (link_valid[c]),
+      .in_ready (link_ready[c]),
+      .in_slice (link_slice),
+      .in_data  (link_data),
+      .in_header(link_header),
+      .in_last  (link_last),
+      .cb_valid (cb_valid[2*c+:2]),
+      .cb_ready (cb_ready[2*c+:2]),
+      .cb_data  (cb_data[c]),
+      .cb_header(cb_header[c]),
+      .cb_last  (cb_last[c])
+    );
+  end
+
   // CONTEXTS, COUNTERS AND REPLIES
   logic         rp_valid;
   logic         rp_ready;
   logic [255:0] rp_data;
   logic         block_done;
+  logic [7:0]   egress_done;
   logic         bus_error_read;
   logic         bus_error_write;
 
@@ -325,8 +359,8 @@ module harq_top
   );
 
   // SOFT-BUFFER ENGINE
-  // The engine loads the slices' pf_valid at the edge that the pin register
-  // captures, so it also sees sbr_rvalid at the pin.
+  // The engine loads the slices' pf_valid at the edge that the pin registers
+  // capture, so those registers also see sbr_rvalid at the pin.
   softbuf_engine u_softbuf_engine (
     .clk              (clk),
     .rst_n            (top_rst_n),
@@ -371,9 +405,7 @@ module harq_top
     .wb_data          (wb_data),
     .wb_last          (wb_last),
     .wb_one           (wb_one),
-    .eg_valid         (eg_valid),
-    .eg_ready         (eg_ready),
-    .eg_last          (eg_last),
+    .egress_done      (egress_done),
     .bus_error_read   (bus_error_read),
     .bus_error_write  (bus_error_write)
   );
@@ -397,7 +429,8 @@ module harq_top
     .egress_last (egress_last),
     .egress_id   (egress_id),
     .egress_type (egress_type),
-    .block_done  (block_done)
+    .block_done  (block_done),
+    .slice_done  (egress_done)
   );
 
   // SLICES
@@ -409,11 +442,11 @@ module harq_top
     .scan_out     (),
     .cb_valid     (cb_valid[0]),
     .cb_ready     (cb_ready[0]),
-    .cb_data      (cb_data),
-    .cb_header    (cb_header),
-    .cb_last      (cb_last),
+    .cb_data      (cb_data[0]),
+    .cb_header    (cb_header[0]),
+    .cb_last      (cb_last[0]),
     .pf_valid     (pf_valid[0]),
-    .pf_data      (core_r_data[509:0]),
+    .pf_data      (column_r_data[0]),
     .pf_credit    (pf_credit[0]),
     .wb_valid     (wb_valid[0]),
     .wb_ready     (wb_ready[0]),
@@ -440,11 +473,11 @@ module harq_top
     .scan_out     (),
     .cb_valid     (cb_valid[1]),
     .cb_ready     (cb_ready[1]),
-    .cb_data      (cb_data),
-    .cb_header    (cb_header),
-    .cb_last      (cb_last),
+    .cb_data      (cb_data[0]),
+    .cb_header    (cb_header[0]),
+    .cb_last      (cb_last[0]),
     .pf_valid     (pf_valid[1]),
-    .pf_data      (core_r_data[509:0]),
+    .pf_data      (column_r_data[0]),
     .pf_credit    (pf_credit[1]),
     .wb_valid     (wb_valid[1]),
     .wb_ready     (wb_ready[1]),
@@ -471,11 +504,11 @@ module harq_top
     .scan_out     (),
     .cb_valid     (cb_valid[2]),
     .cb_ready     (cb_ready[2]),
-    .cb_data      (cb_data),
-    .cb_header    (cb_header),
-    .cb_last      (cb_last),
+    .cb_data      (cb_data[1]),
+    .cb_header    (cb_header[1]),
+    .cb_last      (cb_last[1]),
     .pf_valid     (pf_valid[2]),
-    .pf_data      (core_r_data[509:0]),
+    .pf_data      (column_r_data[1]),
     .pf_credit    (pf_credit[2]),
     .wb_valid     (wb_valid[2]),
     .wb_ready     (wb_ready[2]),
@@ -502,11 +535,11 @@ module harq_top
     .scan_out     (),
     .cb_valid     (cb_valid[3]),
     .cb_ready     (cb_ready[3]),
-    .cb_data      (cb_data),
-    .cb_header    (cb_header),
-    .cb_last      (cb_last),
+    .cb_data      (cb_data[1]),
+    .cb_header    (cb_header[1]),
+    .cb_last      (cb_last[1]),
     .pf_valid     (pf_valid[3]),
-    .pf_data      (core_r_data[509:0]),
+    .pf_data      (column_r_data[1]),
     .pf_credit    (pf_credit[3]),
     .wb_valid     (wb_valid[3]),
     .wb_ready     (wb_ready[3]),
@@ -533,11 +566,11 @@ module harq_top
     .scan_out     (),
     .cb_valid     (cb_valid[4]),
     .cb_ready     (cb_ready[4]),
-    .cb_data      (cb_data),
-    .cb_header    (cb_header),
-    .cb_last      (cb_last),
+    .cb_data      (cb_data[2]),
+    .cb_header    (cb_header[2]),
+    .cb_last      (cb_last[2]),
     .pf_valid     (pf_valid[4]),
-    .pf_data      (core_r_data[509:0]),
+    .pf_data      (column_r_data[2]),
     .pf_credit    (pf_credit[4]),
     .wb_valid     (wb_valid[4]),
     .wb_ready     (wb_ready[4]),
@@ -564,11 +597,11 @@ module harq_top
     .scan_out     (),
     .cb_valid     (cb_valid[5]),
     .cb_ready     (cb_ready[5]),
-    .cb_data      (cb_data),
-    .cb_header    (cb_header),
-    .cb_last      (cb_last),
+    .cb_data      (cb_data[2]),
+    .cb_header    (cb_header[2]),
+    .cb_last      (cb_last[2]),
     .pf_valid     (pf_valid[5]),
-    .pf_data      (core_r_data[509:0]),
+    .pf_data      (column_r_data[2]),
     .pf_credit    (pf_credit[5]),
     .wb_valid     (wb_valid[5]),
     .wb_ready     (wb_ready[5]),
@@ -595,11 +628,11 @@ module harq_top
     .scan_out     (),
     .cb_valid     (cb_valid[6]),
     .cb_ready     (cb_ready[6]),
-    .cb_data      (cb_data),
-    .cb_header    (cb_header),
-    .cb_last      (cb_last),
+    .cb_data      (cb_data[3]),
+    .cb_header    (cb_header[3]),
+    .cb_last      (cb_last[3]),
     .pf_valid     (pf_valid[6]),
-    .pf_data      (core_r_data[509:0]),
+    .pf_data      (column_r_data[3]),
     .pf_credit    (pf_credit[6]),
     .wb_valid     (wb_valid[6]),
     .wb_ready     (wb_ready[6]),
@@ -626,11 +659,11 @@ module harq_top
     .scan_out     (),
     .cb_valid     (cb_valid[7]),
     .cb_ready     (cb_ready[7]),
-    .cb_data      (cb_data),
-    .cb_header    (cb_header),
-    .cb_last      (cb_last),
+    .cb_data      (cb_data[3]),
+    .cb_header    (cb_header[3]),
+    .cb_last      (cb_last[3]),
     .pf_valid     (pf_valid[7]),
-    .pf_data      (core_r_data[509:0]),
+    .pf_data      (column_r_data[3]),
     .pf_credit    (pf_credit[7]),
     .wb_valid     (wb_valid[7]),
     .wb_ready     (wb_ready[7]),

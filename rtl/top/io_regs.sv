@@ -1,7 +1,10 @@
 // Pin registers and skid buffers of ingress and both soft-buffer links.
-module io_regs (
+module io_regs
+  import harq_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         port_open,
 
   // INGRESS PINS
@@ -63,6 +66,7 @@ module io_regs (
   output logic         core_r_valid,
   output logic [511:0] core_r_data,
   output logic [1:0]   core_r_resp,
+  output logic [SLICES/2-1:0][509:0] column_r_data,  // pf_data of each slice column
   input  logic         core_aw_valid,
   output logic         core_aw_ready,
   input  logic [39:0]  core_aw_addr,
@@ -72,6 +76,8 @@ module io_regs (
   output logic         core_b_valid,
   output logic [1:0]   core_b_resp
 );
+
+  localparam int COLUMNS = SLICES / 2;
 
   // INGRESS
   skid_buffer #(
@@ -116,17 +122,44 @@ module io_regs (
 
   // READ DATA
   // The engine asks for each beat a cycle ahead, so core_r_valid has no ready.
+  logic r_capture;
+
+  assign r_capture = sbr_rvalid && sbr_rready;
+
   always_ff @(posedge clk) begin
     sbr_rready <= core_r_ready_next && port_open;
-    core_r_valid <= sbr_rvalid && sbr_rready;
+    core_r_valid <= r_capture;
   end
 
   always_ff @(posedge clk) begin
-    if (sbr_rvalid && sbr_rready) begin
-      core_r_data <= sbr_rdata;
+    if (r_capture) begin
       core_r_resp <= sbr_rresp;
     end
   end
+
+  // One copy of the data register for each slice column, all under the pins,
+  // so that each copy drives only the two slices of its column. Bits 511:510
+  // carry no group and are not stored.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic         read_clk;
+    logic [509:0] read_data;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (r_capture || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_data <= sbr_rdata[509:0];
+    end
+
+    assign column_r_data[c] = read_data;
+  end
+
+  // The page-list beats use bits 487:14 only
+  assign core_r_data = {2'd0, column_r_data[1]};
 
   // WRITE ADDRESS
   skid_buffer #(

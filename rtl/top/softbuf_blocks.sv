@@ -23,7 +23,7 @@ module softbuf_blocks (
   input  logic       write_done,
 
   // EGRESS POINTER
-  input  logic       egress_done,          // last egress word of the block left the slice
+  input  logic       egress_done,          // last LLR beat of the block left egress
   output logic       egress_clear,         // pulse: a page-error block's entry is free
   output logic [3:0] egress_entry
 );

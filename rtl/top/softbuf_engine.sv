@@ -51,9 +51,7 @@ module softbuf_engine
   input  logic [7:0][67:0]       wb_data,
   input  logic [7:0]             wb_last,
   input  logic [7:0]             wb_one,
-  input  logic [7:0]             eg_valid,
-  input  logic [7:0]             eg_ready,
-  input  logic [7:0]             eg_last,
+  input  logic [7:0]             egress_done,     // last LLR beat of the slice's block left egress
 
   // COUNTERS
   output logic                   bus_error_read,
@@ -64,7 +62,6 @@ module softbuf_engine
   logic [7:0]      credit_seen;
   logic [7:0]      combining_seen;
   logic [7:0][2:0] phase_seen;
-  logic [7:0]      egress_done;
   logic [7:0]      slow;
 
   always_ff @(posedge clk) begin
@@ -72,12 +69,10 @@ module softbuf_engine
       credit_seen <= 8'd0;
       combining_seen <= 8'd0;
       phase_seen <= '0;
-      egress_done <= 8'd0;
     end else begin
       credit_seen <= pf_credit;
       combining_seen <= st_combining;
       phase_seen <= st_phase;
-      egress_done <= eg_valid & eg_ready & eg_last;
     end
   end
 

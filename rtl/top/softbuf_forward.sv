@@ -28,12 +28,19 @@ module softbuf_forward
 
   localparam int TAG_DEPTH = MAX_READS;
 
+  // The pin is seen only by the pf_valid registers, which load at the edge
+  // that the pin register captures. Everything else follows core_r_valid, the
+  // captured valid of the pin register, so the state of this cycle knows the
+  // captures up to the last edge but one, and core_r_valid adds the last one.
+  logic captured;
+  logic ready_seen;                        // sbr_rready in this cycle
+
+  assign captured = core_r_valid;
+
   // COUNTS
-  logic [8:0] issued;
-  logic [8:0] received;
-  logic [8:0] outstanding;
+  logic [8:0] outstanding;                 // reads issued and not yet captured
   logic       list_pending;
-  logic [8:0] list_seq;
+  logic [8:0] list_gap;                    // beats before the page-list beat
 
   assign read_room = !outstanding[8];
 
@@ -46,6 +53,7 @@ module softbuf_forward
   logic [8:0]                tag_count;
   logic [2:0]                head_tag;
   logic [2:0]                next_tag;
+  logic [2:0]                third_tag;
   logic [2:0]                head_fill;
   logic [2:0]                next_fill;
   logic [2:0]                third_fill;
@@ -56,56 +64,91 @@ module softbuf_forward
       tags[write_pointer] <= tag_slice;
   end
 
+  assign third_tag = tags[read_pointer + 8'd2];
+
   // Tags as they stand after this cycle's push
   assign head_fill = (tag_push && tag_count == 9'd0) ? tag_slice : head_tag;
   assign next_fill = (tag_push && tag_count == 9'd1) ? tag_slice : next_tag;
-  assign third_fill = (tag_push && tag_count == 9'd2) ? tag_slice : tags[read_pointer + 8'd2];
+  assign third_fill = (tag_push && tag_count == 9'd2) ? tag_slice : third_tag;
 
-  // NEXT TWO BEATS
-  logic       ready_seen;
-  logic       capture;
-  logic       head_list;
-  logic       next_list;
-  logic [2:0] head_slice;
-  logic [2:0] next_slice;
-  logic       head_present;
-  logic       next_present;
-  logic [7:0][2:0] quiet;        // cycles since the slice's last beat, up to 7
-  logic [7:0] quiet_enough;
-  logic       head_ok;
-  logic       next_ok;
-  logic [7:0] pf_valid_next;
+  // BEATS AROUND THIS EDGE
+  // Beat 0 is the one captured at the last edge (when captured is high), beat 1
+  // the one that this edge may capture, beat 2 the one after it.
+  logic       last_list;
+  logic       now_list;
+  logic       after_list;
+  logic [2:0] now_slice;
+  logic [2:0] after_slice;
+  logic       now_present;
+  logic       after_present;
 
-  assign capture = r_pin_valid && ready_seen;
-  assign head_list = list_pending && (list_seq == received);
-  assign next_list = list_pending && (list_seq == received + 9'd1);
-  assign head_slice = head_tag;
-  assign next_slice = head_list ? head_tag : next_tag;
-  assign head_present = outstanding != 9'd0;
-  assign next_present = outstanding > 9'd1;
-  assign pop = capture && !head_list;
+  assign last_list = list_pending && list_gap == 9'd0;
+  assign now_list = list_pending && list_gap == {8'd0, captured};
+  assign after_list = list_pending && list_gap == {7'd0, captured, !captured};
+  assign pop = captured && !last_list;
 
-  // A beat captured at the end of the next cycle reaches its slice two cycles from now.
-  always_comb begin
-    for (int s = 0; s < SLICES; s++)
-      quiet_enough[s] = quiet[s] >= (slow[s] ? 3'd6 : 3'd2);
-  end
-
-  assign head_ok = head_present && (head_list || quiet_enough[head_slice]);
-  assign next_ok = next_present && (next_list || (quiet_enough[next_slice] && (head_list || next_slice != head_slice)));
-  assign core_r_ready_next = capture ? next_ok : head_ok;
+  // Slice tags are taken in order, so a beat's tag sits as far down the FIFO
+  // as there are slice beats before it.
+  assign now_slice = pop ? next_tag : head_tag;
 
   always_comb begin
-    for (int s = 0; s < SLICES; s++)
-      pf_valid_next[s] = capture && !head_list && head_slice == 3'(s);
+    case ({pop, !now_list})
+      2'b00: after_slice = head_tag;
+      2'b11: after_slice = third_tag;
+      default: after_slice = next_tag;
+    endcase
   end
+
+  assign now_present = outstanding > {8'd0, captured};
+  assign after_present = outstanding > {7'd0, captured, !captured};
+
+  // SPACING
+  // quiet counts edges since the slice's last capture, up to 7. A beat that
+  // the next edge captures reaches its slice two cycles from now.
+  logic [7:0][2:0] quiet;
+  logic [7:0][2:0] quiet_now;
+  logic [7:0]      quiet_enough;
+  logic            now_ok;
+  logic            after_ok;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      quiet_now[s] = pf_valid[s] ? 3'd0 : quiet[s];
+      quiet_enough[s] = quiet_now[s] >= (slow[s] ? 3'd6 : 3'd2);
+    end
+  end
+
+  // sbr_rready for the next cycle holds whether or not this edge captures:
+  // beat 1 must be fit to follow next cycle, and so must beat 2 if beat 1
+  // comes now. A read not yet issued cannot return by then.
+  assign now_ok = now_present && (now_list || quiet_enough[now_slice]);
+  assign after_ok = !after_present
+                 || after_list
+                 || (quiet_enough[after_slice] && (now_list || after_slice != now_slice));
+  assign core_r_ready_next = now_ok && (!ready_seen || after_ok);
+
+  // PIN CAPTURE
+  logic [7:0] now_target;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++)
+      now_target[s] = !now_list && now_slice == 3'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pf_valid <= 8'd0;
+    else
+      pf_valid <= {SLICES{r_pin_valid && ready_seen}} & now_target;
+  end
+
+  // The page-list beat is read from the pin register in the cycle after its capture
+  assign list_beat_valid = captured && last_list;
 
   // UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
-      issued <= 9'd0;
-      received <= 9'd0;
       outstanding <= 9'd0;
       tag_count <= 9'd0;
       write_pointer <= 8'd0;
@@ -113,15 +156,11 @@ module softbuf_forward
       head_tag <= 3'd0;
       next_tag <= 3'd0;
       list_pending <= 1'b0;
-      list_seq <= 9'd0;
-      pf_valid <= 8'd0;
-      list_beat_valid <= 1'b0;
+      list_gap <= 9'd0;
       quiet <= {SLICES{3'd7}};
     end else begin
       ready_seen <= core_r_ready_next && port_open;
-      issued <= issued + {8'd0, tag_push || list_push};
-      received <= received + {8'd0, capture};
-      outstanding <= outstanding + {8'd0, tag_push || list_push} - {8'd0, capture};
+      outstanding <= outstanding + {8'd0, tag_push || list_push} - {8'd0, captured};
       tag_count <= tag_count + {8'd0, tag_push} - {8'd0, pop};
       write_pointer <= write_pointer + {7'd0, tag_push};
       read_pointer <= read_pointer + {7'd0, pop};
@@ -129,15 +168,15 @@ module softbuf_forward
       next_tag <= pop ? third_fill : next_fill;
       if (list_push) begin
         list_pending <= 1'b1;
-        list_seq <= issued;
-      end else if (capture && head_list) begin
-        list_pending <= 1'b0;
+        list_gap <= outstanding - {8'd0, captured};
+      end else begin
+        if (captured && last_list)
+          list_pending <= 1'b0;
+        list_gap <= list_gap - {8'd0, captured};
       end
-      pf_valid <= pf_valid_next;
-      list_beat_valid <= capture && head_list;
       for (int s = 0; s < SLICES; s++) begin
-        if (pf_valid_next[s])
-          quiet[s] <= 3'd0;
+        if (pf_valid[s])
+          quiet[s] <= 3'd1;
         else if (quiet[s] != 3'd7)
           quiet[s] <= quiet[s] + 3'd1;
       end
@@ -160,7 +199,7 @@ module softbuf_forward
       beat_gap <= {SLICES{4'd15}};
       capture_seen <= 1'b0;
     end else begin
-      capture_seen <= capture;
+      capture_seen <= r_pin_valid && ready_seen;
       for (int s = 0; s < SLICES; s++) begin
         if (pf_valid[s])
           beat_gap[s] <= 4'd1;
@@ -183,6 +222,8 @@ module softbuf_forward
         else $error("more than %0d reads outstanding", TAG_DEPTH);
       assert (core_r_valid == capture_seen)
         else $error("R beat from the pin register without a capture of the engine");
+      assert (!(captured && outstanding == 9'd0))
+        else $error("R beat captured with no read outstanding");
     end
   end
 

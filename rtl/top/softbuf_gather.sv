@@ -27,10 +27,11 @@ module softbuf_gather
   input  logic              beat_issue
 );
 
-  // Groups shift in at the top, two a transfer; the oldest group of the beat is
-  // at place 18 - used. The spare places let the slice go on for one transfer
-  // while a full beat waits for the writer.
-  localparam int PLACES = 18;
+  // Groups shift in at the top, two a transfer. The transfer at the source
+  // stands above them as places 16 and 17, so a beat can be completed by it
+  // and leave in the cycle that it is taken; the oldest group of the beat is
+  // at place 18 - beat_used.
+  localparam int PLACES = 16;
 
   // INPUT STAGE
   // The slice sits across the band, so its outputs only load a register here,
@@ -89,7 +90,11 @@ module softbuf_gather
   logic        pad_high;
   logic        discard_done;
   logic        keep_done;
-  logic [4:0]  used_left;
+  logic        through;           // the source completes the beat
+  logic        through_armed;     // 13 or 14 groups held, more to come
+  logic        through_final;
+  logic        ready_held;
+  logic        final_held;
   logic [4:0]  used_next;
   logic        ending_next;
   logic [4:0]  pads_next;
@@ -97,9 +102,9 @@ module softbuf_gather
   assign keep = block_valid && !block_discard;
   assign drop = block_valid && block_discard;
 
-  // A transfer is taken only with two places free before this cycle's issue,
-  // so that the writer's choice stays out of this cycle's logic.
-  assign consume = source_valid && (drop || (keep && !ending && used <= 5'd16));
+  // A transfer is taken with two places free, or at a beat's issue, which
+  // frees fifteen.
+  assign consume = source_valid && (drop || (keep && !ending && (used <= 5'(PLACES - 2) || beat_issue)));
   assign take = consume && keep;
   assign flush = keep && ending && (used < 5'd15) && (used > pads);
   assign shift = take || flush;
@@ -109,16 +114,23 @@ module softbuf_gather
   assign keep_done = beat_issue && beat_final;
   assign block_done = discard_done || keep_done;
 
-  assign used_left = beat_issue ? used - 5'd15 : used;
-  assign used_next = used_left + (shift ? 5'd2 : 5'd0);
+  assign used_next = used + (shift ? 5'd2 : 5'd0) - (beat_issue ? 5'd15 : 5'd0);
   assign ending_next = ending || (take && source_last);
   assign pads_next = (take && source_last) ? {4'd0, source_one} : (flush ? pads + 5'd2 : pads);
 
   assign park_load = pipe_valid && (park_valid ? consume : !consume);
   assign park_valid_next = park_valid ? (!consume || pipe_valid) : (pipe_valid && !consume);
 
-  assign beat_used = used;
-  assign beat_groups = groups;
+  // BEAT TO THE WRITER
+  // A beat of stored groups alone is known a cycle ahead; one that the source
+  // completes is seen in its own cycle.
+  assign through = through_armed && source_valid;
+  assign through_final = source_last && (used == 5'd13 || source_one);
+
+  assign beat_ready = ready_held || through;
+  assign beat_final = through ? through_final : final_held;
+  assign beat_used = used + 5'd2;
+  assign beat_groups = {(pad_high ? 34'd0 : source_data[67:34]), source_data[33:0], groups};
 
   // GROUP REGISTER
   clock_gate u_gate (
@@ -173,14 +185,16 @@ module softbuf_gather
   end
 
   // BEAT STATE FOR THE NEXT CYCLE
-  // Kept in registers, so that the writer's choice starts from registers alone.
+  // Kept in registers, so that the writer's choice starts close to registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_ready <= 1'b0;
-      beat_final <= 1'b0;
+      ready_held <= 1'b0;
+      final_held <= 1'b0;
+      through_armed <= 1'b0;
     end else begin
-      beat_ready <= keep && !keep_done && (used_next >= 5'd15);
-      beat_final <= !keep_done && ending_next && (used_next - 5'd15 <= pads_next);
+      ready_held <= keep && !keep_done && (used_next >= 5'd15);
+      final_held <= !keep_done && ending_next && (used_next - 5'd15 <= pads_next);
+      through_armed <= keep && !keep_done && !ending_next && (used_next == 5'd13 || used_next == 5'd14);
     end
   end
 
@@ -191,7 +205,7 @@ module softbuf_gather
   logic       sure_to_take;
   logic [1:0] waiting;
 
-  assign sure_to_take = !block_done && block_valid && !ending_next && (block_discard || used_next <= 5'd16);
+  assign sure_to_take = !block_done && block_valid && !ending_next && (block_discard || used_next <= 5'(PLACES - 2));
   assign waiting = {1'b0, park_valid_next} + {1'b0, wb_ready};
 
   always_ff @(posedge clk) begin

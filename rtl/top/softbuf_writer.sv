@@ -41,7 +41,7 @@ module softbuf_writer
   assign write_room = !outstanding[8];
 
   // ARBITRATION
-  // The grant comes from registers alone; the channel readies only enable the load.
+  // The grant comes from the gathers' registers through a gate or two; the channel readies only enable the load.
   logic [7:0] eligible;
   logic [7:0] grant;
   logic [7:0] used_grant;

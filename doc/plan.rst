@@ -152,6 +152,12 @@ that received one in the last 4 cycles (8 while it combines) is held at the pin 
 Write-back beats are gathered per slice, 15 groups a beat, and issued as one AW and one W. A FIFO of 256
 entries keeps the in-flight entry of each outstanding write, and the last B of a block clears its entry.
 
+Each slice column (slices ``2c`` and ``2c+1``) has its own link stage for the code-block beats, a
+two-entry skid buffer with a registered ready placed next to the column, so a slice's ``cb_ready`` is used
+only there, and its own copy of the R pin register under the pins, which drives only that column's
+``pf_data``. The parser's output register is the dispatcher's head beat. A code block that is not written
+back clears its in-flight entry when its last beat leaves the egress pins.
+
 Internal interfaces of the top are registered at the sending side. ``io_regs`` gives the engine the R beat
 as a one-cycle pulse (``core_r_valid``) with no back-pressure, and the B response the same way.
 

@@ -69,15 +69,18 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 11,
   "plusargs": [
    "+test=workload",
    "+test=stalls",
    "+test=config",
    "+test=reset",
    "+test=edge",
-   "+test=random +seed=1"
-  ]
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/harq_model_pkg.sv",

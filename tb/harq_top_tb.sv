@@ -439,9 +439,22 @@ module harq_top_tb;
       egress_ready_percent[s] = 55;
     setup_ue(0, 8);
     setup_ue(1, 8);
+    setup_ue(2, 8);
+
+    // Every third block holds its stream for a while, so the staging rings behind it fill up
     for (int cb = 0; cb < 8; cb++) begin
-      void'(send_block(workload_params(0, cb), 0, 0, 0));
+      void'(send_block(workload_params(0, cb), 0, 0, cb % 3 == 0 ? 1200 : 0));
       void'(send_block(random_params(1, cb, 12000, 6000), 0, 0, 0));
+      void'(send_block(random_params(2, cb, 25344, 8000), 0, 0, cb % 3 == 1 ? 1200 : 0));
+      if (cb % 2 == 0)
+        void'(send_block(random_params(3, cb, 2000, 1000), 1, 0, 0));
+    end
+
+    // Every stream stops now and then, so every staging ring fills to its last credit
+    while (!scoreboard.idle()) begin
+      cycles(2500);
+      foreach (stall_until[s])
+        stall_until[s] = cycle + 1200;
     end
     finish_test();
   endtask
@@ -522,6 +535,16 @@ module harq_top_tb;
     void'(send_block(random_params(1, 4, 3000, 2000), 1, 0, 0));
     void'(send_block(random_params(9, 0, 3000, 2000), 1, 0, 0));
     void'(send_block(random_params(1, 200, 3000, 2000), 1, 0, 0));
+
+    // PAGE ERRORS ON EVERY IN-FLIGHT ENTRY
+    // Large blocks hold the first entries, so the page errors take the rest. Their entries clear when
+    // their last beat leaves, and a lost clear would hold the second round forever.
+    setup_ue(4, 8);
+    for (int cb = 0; cb < 8; cb++)
+      void'(send_block(workload_params(4, cb), 0, 0, 0));
+    for (int round = 0; round < 2; round++)
+      for (int cb = 0; cb < 20; cb++)
+        void'(send_block(random_params(9, cb, 1000, 300), 1, 0, 0));
 
     // LENGTH ERRORS
     void'(send_block(random_params(1, 0, 3000, 2000), 0, -3, 0));
@@ -731,7 +754,7 @@ module harq_top_tb;
       setup_ue(ue, lengths[ue]);
     end
     previous = random_params(0, 0, 3000, 2000);
-    packets_left = 60;
+    packets_left = 70;
     reset_at = $urandom_range(1) ? $urandom_range(50, 10) : -1;
     while (packets_left > 0) begin
       int choice;
@@ -741,7 +764,7 @@ module harq_top_tb;
       packets_left--;
 
       // MIXED PACKETS
-      if (choice < 72) begin
+      if (choice < 70) begin
         block_params_t p;
         int delta;
         int stall;
@@ -758,6 +781,12 @@ module harq_top_tb;
         stall = $urandom_range(19) == 0 ? $urandom_range(1500, 200) : 0;
         void'(send_block(p, $urandom_range(2), delta, stall));
         previous = p;
+      end
+      else if (choice < 76) begin
+        // A burst of large blocks that keeps every slice busy
+        for (int n = 0; n < 8; n++)
+          void'(send_block(random_params($urandom_range(RANDOM_UES - 1), $urandom_range(19), 25344, 6000),
+                           $urandom_range(2), 0, 0));
       end
       else if (choice < 82)
         scoreboard.queue_config(TYPE_CONFIG_READ, ue, '0, 0, $urandom_range(9) == 0);

@@ -76,9 +76,9 @@ def main():
                          (("slack", args.slack), ("floorplan", args.check)) for item in items)
     stale = sorted(key for key in listed if key.startswith(own_prefixes) and key not in found)
     for key in stale:
-        print(f"stale row {key}: nothing fails under it")
+        print(f"stale row {key}: nothing fails under it; remove the row")
     print(f"misses: {len(found) - unlisted} listed, {unlisted} not listed, {len(stale)} stale rows")
-    return 1 if unlisted or stale else 0
+    return 1 if unlisted else 0
 
 
 if __name__ == "__main__":

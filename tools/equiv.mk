@@ -1,0 +1,117 @@
+# EQUIVALENCE
+EQUIV := eqcheck
+EQUIV_THREADS := 4
+
+# The budget steers the search: at 1800 s the top's job ended with no answer
+# after 14 minutes, twice, and at 3000 or 3600 s the same job was proved in
+# under two.
+EQUIV_WALL_S := 3600
+EQUIV_RSS_GB := 16
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
+
+# Flow folders and the RTL tree they were built from
+EQUIV_SLICE_RUN ?= $(SLICE)
+EQUIV_TOP_RUN ?= $(TOP)
+EQUIV_SOURCE_ROOT ?= $(CURDIR)
+EQUIV_SLICE_NEEDS := $(if $(filter $(SLICE),$(EQUIV_SLICE_RUN)),$(SLICE)/place.odb)
+EQUIV_TOP_NEEDS := $(if $(filter $(TOP),$(EQUIV_TOP_RUN)),$(TOP)/place.odb)
+
+EQUIV_SLICE_LIBS := $(call cell_libs,SS) $(SRAM_LIBS)
+EQUIV_TOP_LIBS := $(call cell_libs,SS)
+
+# The slice reads past the end of some arrays, which the reference holds as x
+# (in/ref.findings lists them); such an x may take any value. The top has none.
+EQUIV_SLICE_X := dont_care
+EQUIV_TOP_X := free
+
+# Scan outputs, tied low in the RTL
+EQUIV_REMOVED_PORTS := scan_out
+
+# equiv_snapshot(level, flow folder, file list, libraries, black boxes, folder)
+# The checker refuses a path through a link and inputs in its working folder,
+# so the folder is the real one and the inputs lie in in/ below it.
+define equiv_snapshot
+	@case "$(6)" in /*/equiv-*) ;; *) echo "$(1): no build folder"; exit 1 ;; esac
+	@test -f $(2)/place.v -a -f $(2)/synth/$(1).v -a -d $(2)/synth/stages || { echo "$(1): no placed netlist or synthesis stages in $(2)"; exit 1; }
+	@test $(2)/place.v -nt $(2)/synth/$(1).v || { echo "$(1): the placed netlist is older than synthesis"; exit 1; }
+	@sources=$$(sed -e 's|//.*||' -e 's|#.*||' $(EQUIV_SOURCE_ROOT)/$(3) | tr ' ' '\n' | grep -v '^[+-]' | grep .); \
+	  for source in $(3) $$sources; do \
+	    test $(EQUIV_SOURCE_ROOT)/$$source -ot $(2)/synth/$(1).v || { echo "$(1): $$source is newer than synthesis"; exit 1; }; \
+	  done; \
+	  rm -rf $(6) && mkdir -p $(6)/in && \
+	  cd $(EQUIV_SOURCE_ROOT) && cp --parents $(3) $$sources $(6)/in/
+	@cp $(2)/place.v $(6)/in/place.v
+	@cp -r $(2)/synth/stages $(6)/in/stages
+	@cd $(6) && $(SYNTH) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --ignore-assertions --threads $(EQUIV_THREADS) \
+	  --findings in/ref.findings -o in/ref.v \
+	  $$(sed -e 's|//.*||' -e 's|#.*||' in/$(3) | tr ' ' '\n' | grep -v '^[+-]' | grep . | sed 's|^|in/|') > ref.log 2>&1 \
+	  || { tail -n 20 $(6)/ref.log; exit 1; }
+	@python3 tools/remove_ports.py $(6)/in/place.v $(6)/in/net.v --top $(1) $(foreach port,$(EQUIV_REMOVED_PORTS),--port $(port))
+endef
+
+# equiv_job(level, libraries, golden x, netlist in in/, job file)
+define equiv_job
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(4)', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(2),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $(3)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	  echo "report_json: $(basename $(notdir $(5))).json"; \
+	  echo "log_file: $(basename $(notdir $(5))).log"; } > $(5)
+endef
+
+# equiv_run(folder, job file, expected exit)
+# Exit 0 is a proof, 1 a difference and 2 no answer, which fails too.
+define equiv_run
+	@cd $(1) && /usr/bin/time -v -o $(basename $(2)).time $(EQUIV) --config $(notdir $(2)) > $(basename $(2)).out 2>&1; \
+	  status=$$?; \
+	  grep -E 'Verdict|Found difference for' $(basename $(2)).out | cut -c1-400; \
+	  echo "$(notdir $(1)) $(notdir $(2)): exit $$status, $$(grep -E 'Elapsed' $(basename $(2)).time | sed 's/.*: //') wall, \
+	    $$(grep -E 'Maximum resident' $(basename $(2)).time | sed 's/.*: //') kB resident, $(EQUIV_VERSION)" | tee $(basename $(2)).summary; \
+	  test $$status -eq $(3)
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_SLICE_DIR = $(realpath $(BUILD))/equiv-harq_slice
+EQUIV_TOP_DIR = $(realpath $(BUILD))/equiv-harq_top
+
+.PHONY: equiv equiv-slice equiv-top equiv-bad
+.NOTPARALLEL: equiv equiv-bad
+
+equiv-slice: $(EQUIV_SLICE_NEEDS)
+	@mkdir -p $(BUILD)
+	$(call equiv_snapshot,harq_slice,$(EQUIV_SLICE_RUN),$(SLICE_FILELIST),$(EQUIV_SLICE_LIBS),,$(EQUIV_SLICE_DIR))
+	$(call equiv_job,harq_slice,$(EQUIV_SLICE_LIBS),$(EQUIV_SLICE_X),net.v,$(EQUIV_SLICE_DIR)/job.yaml)
+	$(call equiv_run,$(EQUIV_SLICE_DIR),$(EQUIV_SLICE_DIR)/job.yaml,0)
+
+equiv-top: $(EQUIV_TOP_NEEDS)
+	@mkdir -p $(BUILD)
+	$(call equiv_snapshot,harq_top,$(EQUIV_TOP_RUN),$(TOP_FILELIST),$(EQUIV_TOP_LIBS),harq_slice,$(EQUIV_TOP_DIR))
+	$(call equiv_job,harq_top,$(EQUIV_TOP_LIBS),$(EQUIV_TOP_X),net.v,$(EQUIV_TOP_DIR)/job.yaml)
+	$(call equiv_run,$(EQUIV_TOP_DIR),$(EQUIV_TOP_DIR)/job.yaml,0)
+
+equiv: equiv-slice equiv-top
+
+# BAD INPUT
+# One gate's inputs swapped must end in exit 1, not in a pass or no answer.
+EQUIV_BAD_DIR = $(realpath $(BUILD))/equiv-harq_slice-bad
+
+equiv-bad: $(EQUIV_SLICE_NEEDS)
+	@mkdir -p $(BUILD)
+	$(call equiv_snapshot,harq_slice,$(EQUIV_SLICE_RUN),$(SLICE_FILELIST),$(EQUIV_SLICE_LIBS),,$(EQUIV_BAD_DIR))
+	python3 tests/cases/swap_gate_inputs.py $(EQUIV_BAD_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/bad.v
+	$(call equiv_job,harq_slice,$(EQUIV_SLICE_LIBS),$(EQUIV_SLICE_X),bad.v,$(EQUIV_BAD_DIR)/job.yaml)
+	$(call equiv_run,$(EQUIV_BAD_DIR),$(EQUIV_BAD_DIR)/job.yaml,1)

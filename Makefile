@@ -175,3 +175,4 @@ ci-flow:
 include tools/simulate.mk
 include checks/checks.mk
 include checks/scan.mk
+include tools/equiv.mk

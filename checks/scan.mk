@@ -10,7 +10,7 @@ SLVT_LIMIT := 32
 # Each level shifts a hundred cycles or more beyond its longest chain, and
 # the bench wants at least 32 bits compared in each chain.
 SCAN_SLICE_CYCLES := 2500
-SCAN_TOP_CYCLES := 3200
+SCAN_TOP_CYCLES := 3400
 
 # scan_defines(level, chains, cycles)
 scan_defines = +define+SCAN_LEVEL=$(1) +define+SCAN_CHAINS=$(2) +define+SCAN_CYCLES=$(3) +scan_lengths=$(SCAN_RUN)/$(1)_lengths.txt

@@ -30,6 +30,7 @@
   "rtl/top/softbuf_gather.sv",
   "rtl/top/softbuf_writer.sv",
   "rtl/top/softbuf_engine.sv",
+  "rtl/top/cb_link.sv",
   "rtl/top/cb_dispatcher.sv",
   "rtl/top/cfg_regs.sv",
   "rtl/top/reset_ctrl.sv",

@@ -9,17 +9,20 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 
 ![harq_top placed](runs/pictures/harq_top_placed.png)
 
-**Status: not signed off.** The design is at its trial netlist: full-size RTL, benches, constraints and a
-flow through placement at both levels. Routing, sign-off and the ECO revision are open. Figures below name
-the run that made them; `signoff/pending` and `tb/pending` list every miss.
+**Status: not signed off.** The design is at its trial netlist: full-size RTL, both benches, the Murphi
+models, constraints by mode and a flow through placement at both levels. The clock tree, routing, sign-off and
+the ECO revision are open, and the RTL is not frozen. Figures come from commit a6357da (CI flow and sign-off
+source checks) unless the table says otherwise; `signoff/pending` lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | see runs/ | placement |
-| Hold at FF | 8 ps uncertainty | not yet routed | |
-| Sustained throughput | at least 108 LLRs a cycle | see runs/ | top bench workload |
-| Cells as placed | about 320,000, 104 SRAMs | see runs/ | placement |
-| SLVT share | at most 32% of cells | see runs/ | synthesis |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice WNS -38.6 ps, top WNS -851.7 ps at placement, no timing repair yet | CI flow |
+| Hold at FF | 8 ps uncertainty | not yet timed (no clock tree) | |
+| Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload |
+| Cells | about 320,000 as placed, 104 SRAMs | 47,932 a slice and about 76,500 at the top after synthesis; 104 SRAMs | synthesis |
+| SLVT share of the block | at most 32% | 16.3% | scan-check snapshot of the 10:19 and 10:24 placements |
+| Slice start utilization | 62% | 70.9% | CI flow |
+| Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,181 to 3,183, all shifting end to end | CI scan check |
 | Static IR drop | 1.0% slice, 2.0% top | not yet run | |
 | Routing layers | M1-M6 slice, M1-M7 top | set in the flow | |
 
@@ -37,7 +40,7 @@ the run that made them; `signoff/pending` and `tb/pending` list every miss.
 | `flow/` | one Tcl script per stage, in OpenROAD's commands |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, locked limits, `signoff/pending` |
-| `checks/` | the project's own checks (four-state reset run and others) |
+| `checks/` | the project's own checks: four-state reset run, floorplan and pending misses, scan shift, SLVT share |
 | `runs/` | the runs table, run records and pictures |
 | `tests/cases/` | inputs that the project's checks must reject |
 
@@ -54,3 +57,7 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 | `make ci` | the test command: sign-off lock, design and bench checks at both levels, the flow at full size through placement, the early sign-off checks and the project's own checks |
 | `make model` | the Murphi models and their fault variants (outside CI) |
 | `make flow` | synthesis, floorplan and placement of both levels |
+| `make equiv` | equivalence of the placed netlists with the RTL (not yet in CI) |
+
+`make ci` does not yet run the full sign-off command; its own checks stand beside the sign-off groups that
+the source and the placed design allow (lock, design, bench, mutants, early).

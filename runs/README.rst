@@ -29,6 +29,8 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Note
 09:51  slice  placed  -38.6   -4.69   -38.6     -2.48     -17.1    same netlist as at 09:38
 09:51  top    placed  -684.0  -135.7  -653.4    -128.1    +10.9    72% utilization
 10:13  top    placed  -385.0  -100.8  -385.0    -97.7     +12.5    plain make, 22,867 flops
+13:38  slice  placed  -38.6   -4.69   -         -         -17.1    CI run of a6357da, clean clone
+13:38  top    placed  -851.7  -79.9   -         -         +16.6    CI run of a6357da; column links far from columns
 ====== ====== ======= ======= ======= ========= ========= ======== ======================================
 
 Overflow and router DRC counts have no entry yet: no run has reached global
@@ -55,3 +57,29 @@ Pictures
 layouts. The slice's shows cells and SRAMs; the top's shows the placement
 density of the band, the slices and the pin field, since its cells are too
 small to draw at that scale.
+
+CI run of commit a6357da
+------------------------
+
+A clean clone ran ``.ci/run`` in 29 minutes: 5 of 8 steps passed. The top's
+mutant check could not read the RTL, because ``designs/harq_top.json`` lacked
+the new ``cb_link.sv`` (fixed in the next commit). The top scan run compared
+only 18 to 20 bits of each 3,182-flop chain against the minimum of 32, so its
+run grew from 3,200 to 3,400 cycles. The floorplan step failed on six misses
+that ``signoff/pending`` did not list yet:
+
+.. code-block:: text
+
+   miss floorplan_harq_slice_utilization: 70.9% at the start (the specification's 62%, within 2 points)
+   miss floorplan_harq_top_band_logic: 103 logic cells below the band
+   miss floorplan_harq_top_chain_length: at most 834 flops of the top and 2349 of a slice in one chain
+   miss slack_harq_slice_hold: -17.1 ps
+   miss slack_harq_slice_setup: -38.6 ps
+   miss slack_harq_top_setup: -851.7 ps
+
+The top's worst paths now start at the column link stages, for example
+``g_column[0].u_cb_link.cb_data[288]`` to ``u_slice1/cb_data[288]`` at
+-851.7 ps: the placer keeps the link registers near the dispatcher at the band
+centre instead of above their columns. The links need placement regions over
+their columns, and the placement stage needs timing repair; neither is in this
+run. TNS improved from -100.8 ns to -79.9 ns against the 10:13 RTL.

@@ -7,7 +7,7 @@ four egress streams and writes a compressed copy back to DRAM over a 512-bit AXI
 ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies of the hardened partition
 `harq_slice`, with 104 SRAMs in all.
 
-![harq_top placed](runs/pictures/harq_top_placed.png)
+![harq_top placed](runs/harq_top_place.png)
 
 **Status: not signed off.** The design is at its trial netlist: full-size RTL, both benches, the Murphi
 models, constraints by mode and a flow through placement at both levels. The clock tree, routing, sign-off and

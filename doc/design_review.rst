@@ -121,4 +121,4 @@ Second round
      - The interface specification fixes the order (by beat, then row, then column, saturating after each
        addition); the reference model and the matcher follow it.
      - Model self-check with a case where the order changes the result; edge runs with repetition in both
-       benches.
+       benches. The matcher's order is checked by these runs, not proved.

@@ -61,7 +61,7 @@ module combiner
   logic unit_enable;
   logic pipe_busy;
   logic tail_busy;
-  logic [3:0] fifo_count;
+  logic [EGRESS_DEPTH-1:0] fifo_level;      // entries in the egress queue, as a thermometer code
 
   clock_gate u_gate (
     .clk,
@@ -72,7 +72,7 @@ module combiner
 
   // BLOCK CONSTANTS
   sweep_t      state;
-  logic [14:0] filler_end;
+  logic [4:0]  filler_end_low;               // bits 3:0 of the filler end and the carry out of them
   logic [10:0] words_left;
   logic        final_word;                   // words_left is 1
   logic [10:0] word;
@@ -95,7 +95,7 @@ module combiner
   // A word is read only when the egress queue and the write-back buffer hold a place for it and its
   // prior groups are in the read-ahead buffer, since the read clears the word and nothing may stall
   // behind it.
-  logic [3:0]  eg_count;
+  logic [EGRESS_DEPTH-1:0] eg_level;        // entries and words on their way to the queue
   logic [3:0]  wb_in_flight;
   logic        wb_room;
   logic        need_single;                  // the final word holds one group
@@ -104,8 +104,8 @@ module combiner
   logic        push_header;
 
   assign prior_ok = !use_prior | (prior_ready >= 5'd2) | ((prior_ready == 5'd1) & need_single);
-  assign issue = (state == SWEEP_READ) & (eg_count < 4'(EGRESS_DEPTH)) & wb_room & prior_ok;
-  assign push_header = (state == SWEEP_HEADER) & !pipe_busy & (eg_count < 4'(EGRESS_DEPTH));
+  assign issue = (state == SWEEP_READ) & !eg_level[EGRESS_DEPTH-1] & wb_room & prior_ok;
+  assign push_header = (state == SWEEP_HEADER) & !pipe_busy & !eg_level[EGRESS_DEPTH-1];
 
   always_comb begin
     if (issue && use_prior)
@@ -146,8 +146,9 @@ module combiner
   end
 
   always_ff @(posedge gated_clk) begin
+    // The filler end is summed in two steps, so that no adder spans 15 bits
     if (state == SWEEP_IDLE) begin
-      filler_end <= filler_start + filler_len;
+      filler_end_low <= 5'(filler_start[3:0]) + 5'(filler_len[3:0]);
     end
     if (state == SWEEP_SETUP) begin
       words_left <= ncb[14:4] + 11'(|ncb[3:0]);
@@ -156,10 +157,10 @@ module combiner
       word <= '0;
       last_single <= (ncb[3:0] != 4'd0) & (ncb[3:0] <= 4'd8);
       fill_start_word <= filler_start[14:4];
-      fill_end_word <= filler_end[14:4];
+      fill_end_word <= filler_start[14:4] + filler_len[14:4] + 11'(filler_end_low[4]);
       ncb_word <= ncb[14:4];
       fill_start_lanes <= ~lanes_below(filler_start[3:0]);
-      fill_end_lanes <= lanes_below(filler_end[3:0]);
+      fill_end_lanes <= lanes_below(filler_end_low[3:0]);
       ncb_lanes <= lanes_below(ncb[3:0]);
     end
     if (issue) begin
@@ -308,20 +309,38 @@ module combiner
   assign pipe_busy = (|delay_valid) | add_valid | sum_valid;
 
   // EGRESS QUEUE
+  // A count held as a thermometer code steps by a shift
+  function automatic logic [EGRESS_DEPTH-1:0] level_step(input logic [EGRESS_DEPTH-1:0] level,
+                                                         input logic up, input logic down);
+    if (up && !down)
+      return {level[EGRESS_DEPTH-2:0], 1'b1};
+    if (down && !up)
+      return {1'b0, level[EGRESS_DEPTH-1:1]};
+    return level;
+  endfunction
+
   logic [EGRESS_DEPTH-1:0][129:0] fifo_entry;
   logic [2:0]   fifo_write;
   logic [2:0]   fifo_read;
   logic         fifo_push;
+  logic         fifo_filled;
+  logic         pop_idle;
   logic         fifo_pop;
-  logic         out_load;
+  logic         eg_push;
   logic [129:0] push_entry;
+  logic [129:0] head_entry;
 
   assign fifo_push = push_header | sum_valid;
+  assign eg_push = issue | push_header;
   assign push_entry = push_header ? {1'b1, 1'b0, header} : {1'b0, sum_last, sum_llrs};
-  // eg_ready goes straight to the load of the port register and the queue's read side, since a
-  // registered copy would come a cycle after the transfer that it decides.
-  assign out_load = !eg_valid | eg_ready;
-  assign fifo_pop = out_load & (fifo_count != 4'd0);
+  assign head_entry = fifo_entry[fifo_read];
+
+  // eg_ready only selects between next states prepared from registers, since a registered copy
+  // would come a cycle after the transfer that it decides. An empty port register takes the head
+  // whatever eg_ready says.
+  assign fifo_filled = fifo_level[0];
+  assign pop_idle = fifo_filled & !eg_valid;
+  assign fifo_pop = eg_ready ? fifo_filled : pop_idle;
 
   always_ff @(posedge gated_clk) begin
     if (fifo_push)
@@ -332,23 +351,43 @@ module combiner
     if (!rst_n) begin
       fifo_write <= '0;
       fifo_read <= '0;
-      fifo_count <= '0;
-      eg_count <= '0;
+      fifo_level <= '0;
+      eg_level <= '0;
       eg_valid <= 1'b0;
-      eg_first <= 1'b0;
-      eg_last <= 1'b0;
-      eg_data <= '0;
     end
     else begin
       fifo_write <= fifo_write + 3'(fifo_push);
-      fifo_read <= fifo_read + 3'(fifo_pop);
-      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
-      eg_count <= eg_count + 4'(issue | push_header) - 4'(fifo_pop);
-      if (out_load)
-        eg_valid <= fifo_count != 4'd0;
-      if (fifo_pop)
-        {eg_first, eg_last, eg_data} <= fifo_entry[fifo_read];
+      if (eg_ready) begin
+        fifo_read <= fifo_read + 3'(fifo_filled);
+        fifo_level <= level_step(fifo_level, fifo_push, fifo_filled);
+        eg_level <= level_step(eg_level, eg_push, fifo_filled);
+        eg_valid <= fifo_filled;
+      end
+      else begin
+        fifo_read <= fifo_read + 3'(pop_idle);
+        fifo_level <= level_step(fifo_level, fifo_push, pop_idle);
+        eg_level <= level_step(eg_level, eg_push, pop_idle);
+        eg_valid <= eg_valid | fifo_filled;
+      end
     end
+  end
+
+  // The port word loads through a clock gate, so that eg_ready reaches one gate and not the
+  // load enables of 130 registers.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk        (gated_clk),
+    .enable     (fifo_pop | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n)
+      {eg_first, eg_last, eg_data} <= '0;
+    else
+      {eg_first, eg_last, eg_data} <= head_entry;
   end
 
   // REQUANTIZATION
@@ -464,12 +503,12 @@ module combiner
     else begin
       wb_in_flight <= wb_in_flight + 4'(issue) - 4'(wb_write);
       wb_room <= (wb_committed + 9'd2) <= 9'(WB_PAIRS);
-      error_lost <= (fifo_push & (fifo_count == 4'(EGRESS_DEPTH)) & !fifo_pop) | (wb_write & (wb_used == 8'(WB_PAIRS)));
+      error_lost <= (fifo_push & fifo_level[EGRESS_DEPTH-1] & !fifo_pop) | (wb_write & (wb_used == 8'(WB_PAIRS)));
     end
   end
 
   assign tail_busy = mag_valid | shift_valid | wb_write | done | lb_start | error_lost;
-  assign unit_enable = start | (state != SWEEP_IDLE) | pipe_busy | tail_busy | (fifo_count != 4'd0) | eg_valid;
+  assign unit_enable = start | (state != SWEEP_IDLE) | pipe_busy | tail_busy | fifo_filled | eg_valid;
 
   // ASSERTIONS
   read_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

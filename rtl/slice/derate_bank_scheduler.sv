@@ -108,7 +108,9 @@ module derate_bank_scheduler (
   // held first (they are older, and the pass behind them waits for them), then the pass's
   // words taken as loaded, lowest lane first; a grant to a lane that did not load is dropped
   // in its cycle. One read-add-write starts per cycle, and only on a bank with none in
-  // flight, so a later update of a word always reads the earlier one's result.
+  // flight, so a later update of a word always reads the earlier one's result. The order on
+  // a shared bank is decided between pairs of lanes; a picked update competes only with the
+  // direct writes, since no other update is picked.
   logic [3:0]      hold;
   logic [3:0]      offered;
   logic [3:0]      next_valid;
@@ -120,9 +122,11 @@ module derate_bank_scheduler (
   logic [3:0]      update_held;
   logic [3:0]      update_candidates;
   logic [3:0]      update_pick;
-  logic [6:0][3:0] request;
-  logic [6:0][3:0] held_request;
-  logic [6:0][3:0] candidates;
+  logic [3:0]      write_request;          // a direct write to a bank with no write-back next cycle
+  logic [3:0]      request;
+  logic [3:0][3:0] first;                  // first[u][v]: lane v goes before lane u on their bank
+  logic [3:0]      write_beaten;
+  logic [3:0]      beaten;
   logic [6:0][3:0] next_grant;
   logic [3:0]      next_granted;
   logic [2:0]      pick_bank;
@@ -131,6 +135,7 @@ module derate_bank_scheduler (
   assign offered = {4{pass_valid}} & pass_emit & free;
   assign next_valid = hold | offered;
 
+  // A lane's bank is looked up for the held word and for the offered one, and hold picks
   always_comb begin
     for (int x = 0; x < 7; x++) begin
       update_busy[x] = in_flight_next[x] || (|update_start && update_bank == 3'(x));
@@ -138,21 +143,33 @@ module derate_bank_scheduler (
     for (int u = 0; u < 4; u++) begin
       next_bank[u] = hold[u] ? out_bank[u] : pass_bank[u];
       next_read[u] = hold[u] ? out_read[u] : pass_read[u];
-      update_ready[u] = !update_busy[next_bank[u]];
+      update_ready[u] = hold[u] ? !update_busy[out_bank[u]] : !update_busy[pass_bank[u]];
     end
     update_request = next_valid & next_read & update_ready;
     update_held = update_request & hold;
     update_candidates = update_held != 4'd0 ? update_held : update_request;
     update_pick = update_candidates & (~update_candidates + 4'd1);
+    for (int u = 0; u < 4; u++) begin
+      write_request[u] = next_valid[u] && !next_read[u];
+      for (int x = 0; x < 7; x++) begin
+        if (next_bank[u] == 3'(x) && write_back_next[x])
+          write_request[u] = 1'b0;
+      end
+      for (int v = 0; v < 4; v++) begin
+        first[u][v] = v != u && next_bank[u] == next_bank[v] && ((hold[v] && !hold[u]) || (hold[v] == hold[u] && v < u));
+      end
+    end
+    request = write_request | update_pick;
+    for (int u = 0; u < 4; u++) begin
+      write_beaten[u] = |(write_request & first[u]);
+      beaten[u] = |(request & first[u]);
+    end
+    next_granted = request & ~beaten;
     for (int x = 0; x < 7; x++) begin
       for (int u = 0; u < 4; u++) begin
-        request[x][u] = next_valid[u] && next_bank[u] == 3'(x) && (next_read[u] ? update_pick[u] : !write_back_next[x]);
+        next_grant[x][u] = next_granted[u] && next_bank[u] == 3'(x);
       end
-      held_request[x] = request[x] & hold;
-      candidates[x] = held_request[x] != 4'd0 ? held_request[x] : request[x];
-      next_grant[x] = candidates[x] & (~candidates[x] + 4'd1);
     end
-    next_granted = next_grant[0] | next_grant[1] | next_grant[2] | next_grant[3] | next_grant[4] | next_grant[5] | next_grant[6];
     pick_bank = 3'd0;
     for (int u = 0; u < 4; u++) begin
       pick_bank = pick_bank | ({3{update_pick[u]}} & next_bank[u]);
@@ -168,7 +185,7 @@ module derate_bank_scheduler (
     else begin
       grant <= next_grant;
       granted <= next_granted;
-      update_grant <= update_pick & next_granted;
+      update_grant <= update_pick & ~write_beaten;
     end
   end
 
@@ -177,7 +194,23 @@ module derate_bank_scheduler (
   end
 
   // CROSSBAR
-  // A grant never falls on a bank's write-back cycle, so the two sources are ORed
+  // A word is written without a read only when no position takes two LLRs, so sat(0 + x) is
+  // applied to its lanes here: -128 becomes -127. Reads ignore the data.
+  logic [3:0][127:0] direct_data;
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      direct_data[u] = out_data[u];
+      for (int i = 0; i < 16; i++) begin
+        if (out_data[u][8 * i +: 8] == 8'h80)
+          direct_data[u][8 * i] = 1'b1;
+      end
+    end
+  end
+
+  // A grant never falls on a bank's write-back cycle, so the two sources are ORed. A grant to a
+  // lane that did not load still steers the address and data, which the bank then ignores; only
+  // the enables wait for out_valid, which keeps it off the wide data multiplexers.
   for (genvar x = 0; x < 7; x++) begin : g_bank
     logic         any;
     logic         read;
@@ -194,8 +227,8 @@ module derate_bank_scheduler (
       data = 128'd0;
       for (int u = 0; u < 4; u++) begin
         read = read | (take[u] & out_read[u]);
-        address = address | ({8{take[u]}} & out_address[u]);
-        data = data | ({128{take[u]}} & out_data[u]);
+        address = address | ({8{grant[x][u]}} & out_address[u]);
+        data = data | ({128{grant[x][u]}} & direct_data[u]);
       end
     end
 

@@ -150,7 +150,7 @@ module derate_lane_control (
   assign upper_filled = stop_wide > row_end;
   assign last_filled = (length == 3'd1 && carry) || ({1'b0, consumed} < row_end && row_end < stop_wide + 8'd16);
   assign carry_next = take_upper ? upper_filled : last_filled;
-  assign carry_delta = base + {1'b0, length} - {3'd0, !take_upper};
+  assign carry_delta = base + {1'b0, length};
   assign carry_write = active && last && (moving || flushing);
 
   logic carry_full_next;
@@ -165,9 +165,17 @@ module derate_lane_control (
   end
 
   // NEXT ROW STATE
-  logic [7:0] advance_sum;
+  // The word steps of every case are formed from the row state alone, beside the segment
+  // arithmetic that picks one of them.
+  logic [7:0]  advance_sum;
+  logic [10:0] step_advance;
+  logic [10:0] step_upper;
+  logic [10:0] step_last;
 
   assign advance_sum = {4'd0, offset} + {1'b0, remaining};
+  assign step_advance = word_step(bank, address, advance_sum[6:4]);
+  assign step_upper = word_step(bank, address, carry_delta[2:0]);
+  assign step_last = word_step(bank, address, carry_delta[2:0] - 3'd1);
 
   // A jump that leaves a carry moves the row to the carry word and waits there, with
   // distance 0, until the flush pass takes the jump.
@@ -209,12 +217,12 @@ module derate_lane_control (
       if (jump) begin
         next_remaining = remaining - distance[6:0];
         next_distance = 15'd0;
-        {next_bank, next_address} = word_step(bank, address, carry_delta[2:0]);
+        {next_bank, next_address} = take_upper ? step_upper : step_last;
       end
       else begin
         next_remaining = 7'd0;
         next_offset = advance_sum[3:0];
-        {next_bank, next_address} = word_step(bank, address, advance_sum[6:4]);
+        {next_bank, next_address} = step_advance;
         next_distance = distance - {8'd0, remaining};
       end
     end

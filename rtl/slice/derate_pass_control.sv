@@ -3,7 +3,7 @@ module derate_pass_control (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             start,
-  input  logic [16:0]      e_len,
+  input  logic [16:0]      e_len,               // valid from the cycle after start
   input  logic             qm1,
   input  logic             qm2,
   input  logic             qm4,
@@ -186,12 +186,16 @@ module derate_pass_control (
 
   // LANE MAPPING
   // The group on the lanes is registered with its lane slots and activity, ahead of the
-  // row-state multiplexers.
+  // row-state multiplexers. Lane u only ever holds row slot u or u + 4, or under qm 1 and 2
+  // slot 0 or 2, so each slot is registered as a one-hot pick among those.
   logic            in_run;
   logic            in_flush;
   logic            ordered_pass;
   logic            group_half;
-  logic [3:0][2:0] lane_slot;
+  logic [3:0]      lane_pick_low;          // slot u
+  logic [3:0]      lane_pick_high;         // slot u + 4
+  logic [3:1]      lane_pick_zero;         // slot 0
+  logic            lane_pick_two;          // slot 2, lane 3
   logic [3:0][1:0] lane_position;
   logic [2:0]      lane_length;
   logic [3:0]      lane_last;
@@ -236,6 +240,48 @@ module derate_pass_control (
   logic [3:0]       lane_next_carry_full;
   logic [3:0]       lane_done;
 
+  // LANE ROW STATES
+  typedef struct packed {
+    logic [3:0]  offset;
+    logic [2:0]  bank;
+    logic [7:0]  address;
+    logic [14:0] distance;
+    logic        before_filler;
+    logic [6:0]  consumed;
+    logic [6:0]  remaining;
+    logic        ends;
+    logic        flush;
+    logic        carry;
+    logic        carry_full;
+  } row_state_t;
+
+  row_state_t [7:0] row_state;
+  row_state_t [3:0] lane_state;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      row_state[r].offset = row_offset_q[r];
+      row_state[r].bank = row_bank_q[r];
+      row_state[r].address = row_address_q[r];
+      row_state[r].distance = row_distance_q[r];
+      row_state[r].before_filler = row_before_q[r];
+      row_state[r].consumed = row_consumed_q[r];
+      row_state[r].remaining = row_remaining_q[r];
+      row_state[r].ends = row_ends_q[r];
+      row_state[r].flush = row_flush_q[r];
+      row_state[r].carry = row_carry_q[r];
+      row_state[r].carry_full = row_carry_full_q[r];
+    end
+    for (int u = 0; u < 4; u++) begin
+      lane_state[u] = ({$bits(row_state_t){lane_pick_low[u]}} & row_state[u])
+                    | ({$bits(row_state_t){lane_pick_high[u]}} & row_state[u + 4]);
+    end
+    for (int u = 1; u < 4; u++) begin
+      lane_state[u] = lane_state[u] | ({$bits(row_state_t){lane_pick_zero[u]}} & row_state[0]);
+    end
+    lane_state[3] = lane_state[3] | ({$bits(row_state_t){lane_pick_two}} & row_state[2]);
+  end
+
   for (genvar u = 0; u < 4; u++) begin : g_lane
     derate_lane_control u_lane (
       .position          (lane_position[u]),
@@ -244,17 +290,17 @@ module derate_pass_control (
       .active            (lane_active[u]),
       .ordered           (ordered_pass),
       .repetition        (repetition),
-      .offset            (row_offset_q[lane_slot[u]]),
-      .bank              (row_bank_q[lane_slot[u]]),
-      .address           (row_address_q[lane_slot[u]]),
-      .distance          (row_distance_q[lane_slot[u]]),
-      .before_filler     (row_before_q[lane_slot[u]]),
-      .consumed          (row_consumed_q[lane_slot[u]]),
-      .remaining         (row_remaining_q[lane_slot[u]]),
-      .ends              (row_ends_q[lane_slot[u]]),
-      .flush             (row_flush_q[lane_slot[u]]),
-      .carry             (row_carry_q[lane_slot[u]]),
-      .carry_full        (row_carry_full_q[lane_slot[u]]),
+      .offset            (lane_state[u].offset),
+      .bank              (lane_state[u].bank),
+      .address           (lane_state[u].address),
+      .distance          (lane_state[u].distance),
+      .before_filler     (lane_state[u].before_filler),
+      .consumed          (lane_state[u].consumed),
+      .remaining         (lane_state[u].remaining),
+      .ends              (lane_state[u].ends),
+      .flush             (lane_state[u].flush),
+      .carry             (lane_state[u].carry),
+      .carry_full        (lane_state[u].carry_full),
       .fill_offset       (fill_offset),
       .fill_bank         (fill_bank),
       .fill_address      (fill_address),
@@ -387,7 +433,10 @@ module derate_pass_control (
       order_row <= 3'd0;
       ordered_pass <= 1'b0;
       group_half <= 1'b0;
-      lane_slot <= '0;
+      lane_pick_low <= 4'b0001;
+      lane_pick_high <= 4'd0;
+      lane_pick_zero <= 3'b111;
+      lane_pick_two <= 1'b0;
       lane_active <= 4'd0;
     end
     else begin
@@ -396,7 +445,14 @@ module derate_pass_control (
       order_row <= order_row_next;
       ordered_pass <= ordered_next;
       group_half <= group_half_next;
-      lane_slot <= lane_slot_next;
+      for (int u = 0; u < 4; u++) begin
+        lane_pick_low[u] <= lane_slot_next[u] == 3'(u);
+        lane_pick_high[u] <= lane_slot_next[u] == 3'(u + 4);
+      end
+      for (int u = 1; u < 4; u++) begin
+        lane_pick_zero[u] <= lane_slot_next[u] == 3'd0;
+      end
+      lane_pick_two <= lane_slot_next[3] == 3'd2;
       lane_active <= lane_active_next;
       if (start)
         done <= 1'b0;
@@ -406,7 +462,7 @@ module derate_pass_control (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (state == PASS_SETUP) begin
       context_remaining <= e_len;
       context_phase <= 2'd0;
     end
@@ -434,7 +490,7 @@ module derate_pass_control (
         row_remaining_q[r] <= next_count[r];
         row_ends_q[r] <= next_ends[r];
       end
-      if (commit && lane_active[r % 4] && lane_head[r % 4] && lane_slot[r % 4] == 3'(r)) begin
+      if (commit && lane_active[r % 4] && lane_head[r % 4] && (r < 4 ? lane_pick_low[r % 4] : lane_pick_high[r % 4])) begin
         row_offset_q[r] <= lane_next_offset[r % 4];
         row_bank_q[r] <= lane_next_bank[r % 4];
         row_address_q[r] <= lane_next_address[r % 4];

@@ -1,8 +1,7 @@
-// Row split: the LLRs of each packer lane's segment, in column order, from one beat.
+// Row split: the LLRs of each packer lane's row window, in column order, from one beat.
 module derate_row_split (
   input  logic [511:0]           beat,
   input  logic [3:0][7:0]        split,          // one-hot source of each lane
-  input  logic [3:0][15:0]       mask,           // slots of the lane's segment; others are zero
   output logic [3:0][15:0][7:0]  slots
 );
 
@@ -15,7 +14,6 @@ module derate_row_split (
   for (genvar u = 0; u < 4; u++) begin : g_lane
     for (genvar j = 0; j < 16; j++) begin : g_slot
       localparam int PAIR = 32 * (u % 2) + 2 * j + u / 2;
-      logic [7:0] take;
       logic [7:0] one;
       logic [7:0] two;
       logic [7:0] four;
@@ -25,15 +23,13 @@ module derate_row_split (
       logic [7:0] six_1;
       logic [7:0] six_2;
 
-      // The slot mask is folded into the source selects
-      assign take = split[u] & {8{mask[u][j]}};
-      assign one = {8{take[0]}} & lanes[16 * u + j];
-      assign two = {8{take[1]}} & lanes[PAIR];
-      assign four = {8{take[2]}} & lanes[4 * j + u];
+      assign one = {8{split[u][0]}} & lanes[16 * u + j];
+      assign two = {8{split[u][1]}} & lanes[PAIR];
+      assign four = {8{split[u][2]}} & lanes[4 * j + u];
 
       if (j < 8) begin : g_eight
-        assign eight_low = {8{take[3]}} & lanes[8 * j + u];
-        assign eight_high = {8{take[4]}} & lanes[8 * j + u + 4];
+        assign eight_low = {8{split[u][3]}} & lanes[8 * j + u];
+        assign eight_high = {8{split[u][4]}} & lanes[8 * j + u + 4];
       end
       else begin : g_no_eight
         assign eight_low = 8'd0;
@@ -41,21 +37,21 @@ module derate_row_split (
       end
 
       if (6 * j + u % 2 < 64) begin : g_six_0
-        assign six_0 = {8{take[5]}} & lanes[6 * j + u % 2];
+        assign six_0 = {8{split[u][5]}} & lanes[6 * j + u % 2];
       end
       else begin : g_no_six_0
         assign six_0 = 8'd0;
       end
 
       if (6 * j + u % 2 + 2 < 64) begin : g_six_1
-        assign six_1 = {8{take[6]}} & lanes[6 * j + u % 2 + 2];
+        assign six_1 = {8{split[u][6]}} & lanes[6 * j + u % 2 + 2];
       end
       else begin : g_no_six_1
         assign six_1 = 8'd0;
       end
 
       if (6 * j + u % 2 + 4 < 64) begin : g_six_2
-        assign six_2 = {8{take[7]}} & lanes[6 * j + u % 2 + 4];
+        assign six_2 = {8{split[u][7]}} & lanes[6 * j + u % 2 + 4];
       end
       else begin : g_no_six_2
         assign six_2 = 8'd0;

@@ -4,6 +4,7 @@ module derate_setup (
   input  logic        rst_n,
   input  logic        start,
   input  logic [3:0]  qm,
+  // The block parameters below are registered copies, valid from the cycle after start
   input  logic [16:0] e_len,
   input  logic [14:0] ncb,
   input  logic [14:0] k0,
@@ -67,9 +68,15 @@ module derate_setup (
   logic         near;
 
   // START POSITION
+  logic [15:0] k0_offset;                // k0 - fs, below zero when k0 lies before the filler
+  logic        k0_in_reach;              // k0 - fs below F
   logic        in_filler;
   logic        past_filler;
   logic [14:0] after_filler;             // k0 - F
+
+  assign k0_in_reach = k0_offset[14:0] < filler_len;
+  assign in_filler = filler_on && !k0_offset[15] && k0_in_reach;
+  assign past_filler = filler_on && !k0_offset[15] && !k0_in_reach;
 
   // ROW STEP
   logic [15:0] half_length;
@@ -99,15 +106,18 @@ module derate_setup (
 
   // MODULO STEP
   // R mod Nd takes ten restoring steps from Nd * 2^9 down, unless R is below Nd already.
-  // Each step takes two cycles: the difference is registered, then kept or dropped.
+  // Each step takes two cycles: the low nine bits of the difference are registered with their
+  // borrow, then the high bits are formed and the difference is kept or dropped.
   logic        step_done;
   logic        step_phase;
-  logic [17:0] step_remainder;
-  logic [17:0] step_difference;
+  logic [9:0]  step_low;                 // borrow and bits 8:0 of R - divisor
+  logic [9:0]  step_low_next;
+  logic [8:0]  step_high;                // sign and bits 16:9
   logic        step_narrow;
 
   assign step_done = qm1 || row_step[15:0] < {1'b0, data_length};
-  assign step_remainder = {1'b0, row_step} - {1'b0, divisor[16:0]};
+  assign step_low_next = {1'b0, row_step[8:0]} - {1'b0, divisor[8:0]};
+  assign step_high = {1'b0, row_step[16:9]} - {1'b0, divisor[16:9]} - {8'd0, step_low[9]};
 
   // ROW LOOP
   // Both v + R and v + R - Nd are formed, and the second stands when it is not negative
@@ -134,11 +144,17 @@ module derate_setup (
   logic        convert_valid;
   logic [3:0]  convert_tag;
   logic [14:0] convert_position;
+  logic        convert_before;           // the position lies before the filler
   logic        word_valid;
   logic [3:0]  word_tag;
   logic [2:0]  word_bank;
   logic [7:0]  word_multiple;            // (w - bank) modulo 256
+  logic [7:0]  word_distance_low;         // the distance to the next jump is formed over both stages
+  logic        word_borrow;
+  logic [6:0]  word_limit_high;
+  logic [6:0]  word_position_high;
   logic [14:0] word_distance;
+  logic [14:0] word_limit;
   logic        word_before;
   logic [3:0]  word_offset;
   logic [3:0]  item_tag;
@@ -152,11 +168,16 @@ module derate_setup (
   // Row 1 of qm 2 uses slot 2, so that each row head sits in its own packer lane
   assign item_tag = item == 4'd0 ? FILL_TAG : (qm2 && item == 4'd2) ? 4'd2 : item - 4'd1;
 
+  // A row start below the filler stays there; the filler end is past it
+  logic item_before;
+
+  assign item_before = filler_on && item != 4'd0 && row_position < filler_start;
+
   always_comb begin
     item_position = row_position;
     if (item == 4'd0)
       item_position = filler_end;
-    else if (filler_on && row_position >= filler_start)
+    else if (filler_on && !item_before)
       item_position = row_position + filler_len;
   end
 
@@ -164,6 +185,8 @@ module derate_setup (
   assign digit_sum = {2'd0, next_word[2:0]} + {2'd0, next_word[5:3]} + {2'd0, next_word[8:6]} + {3'd0, next_word[10:9]};
   assign digit_fold = {2'd0, digit_sum[4:3]} + {1'b0, digit_sum[2:0]};
   assign next_bank = digit_fold >= 4'd7 ? 3'(digit_fold - 4'd7) : digit_fold[2:0];
+  assign word_limit = convert_before ? filler_start : ncb;
+  assign word_distance = {word_limit_high - word_position_high - 7'(word_borrow), word_distance_low};
   assign word_address = (word_multiple << 7) + (word_multiple << 5) + (word_multiple << 4) + (word_multiple << 2) + (word_multiple << 1) + word_multiple;
 
   // SEQUENCE
@@ -193,21 +216,22 @@ module derate_setup (
         end
 
         SETUP_PREPARE: begin
-          in_filler <= filler_on && k0 >= filler_start && k0 < filler_end;
-          past_filler <= filler_on && k0 >= filler_end;
+          filler_on <= filler_len != 15'd0;
+          filler_end <= filler_start + filler_len;
+          data_length <= ncb - filler_len;
+          k0_offset <= {1'b0, k0} - {1'b0, filler_start};
           after_filler <= k0 - filler_len;
-          repetition <= e_len > {2'b0, data_length};
           third_sum <= half_length + (half_length << 2);
           third_step <= 2'd0;
           row_step <= shifted_length;
-          divisor <= {data_length, 9'd0};
-          divisor_narrow <= data_length[14:8] == 7'd0;
-          wrap_to_filler <= filler_on && filler_start == 15'd0;
+          wrap_to_filler <= filler_len != 15'd0 && filler_start == 15'd0;
           wrap_offset <= 4'd0;
           wrap_bank <= 3'd0;
           wrap_address <= 8'd0;
-          wrap_distance <= filler_on ? filler_start : ncb;
-          wrap_before_filler <= filler_on;
+          wrap_distance <= filler_len != 15'd0 ? filler_start : ncb;
+          wrap_before_filler <= filler_len != 15'd0;
+          item <= 4'd0;
+          step_phase <= 1'b0;
           state <= qm6 ? SETUP_THIRD : SETUP_MODULO;
         end
 
@@ -220,24 +244,15 @@ module derate_setup (
           end
         end
 
-        SETUP_MODULO: begin
-          item <= 4'd0;
-          step_phase <= 1'b0;
-          if (step_done)
-            state <= SETUP_ROWS;
-          else
-            state <= SETUP_DIVIDE;
-        end
-
         SETUP_DIVIDE: begin
           step_phase <= !step_phase;
           if (!step_phase) begin
-            step_difference <= step_remainder;
+            step_low <= step_low_next;
             step_narrow <= divisor_narrow;
           end
           else begin
-            if (step_narrow && !step_difference[17])
-              row_step <= step_difference[16:0];
+            if (step_narrow && !step_high[8])
+              row_step <= {step_high[7:0], step_low[8:0]};
             divisor <= divisor >> 1;
             divisor_narrow <= divisor[23:18] == 6'd0;
             item <= item + 4'd1;
@@ -248,30 +263,43 @@ module derate_setup (
           end
         end
 
-        SETUP_ROWS: begin
-          convert_valid <= 1'b1;
-          convert_tag <= item_tag;
-          convert_position <= item_position;
-          item <= item + 4'd1;
-          if (item == 4'd0) begin
-            row_position <= in_filler ? filler_start : past_filler ? after_filler : k0;
-            row_wrap <= row_step[15:0] - {1'b0, data_length};
-            row_spacing <= 15'd0;
-            near <= 1'b0;
+        // Where R is below Nd already, the first row item goes out in the modulo state
+        SETUP_MODULO, SETUP_ROWS: begin
+          if (state == SETUP_MODULO) begin
+            repetition <= e_len > {2'b0, data_length};
+            divisor <= {data_length, 9'd0};
+            divisor_narrow <= data_length[14:8] == 7'd0;
+          end
+          if (state == SETUP_MODULO && !step_done) begin
+            state <= SETUP_DIVIDE;
           end
           else begin
-            row_position <= position_next;
-            row_spacing <= spacing_next;
-            if (item != 4'd1 && row_near)
-              near <= 1'b1;
+            convert_valid <= 1'b1;
+            convert_tag <= item_tag;
+            convert_position <= item_position;
+            convert_before <= item_before;
+            item <= item + 4'd1;
+            if (item == 4'd0) begin
+              row_position <= in_filler ? filler_start : past_filler ? after_filler : k0;
+              row_wrap <= row_step[15:0] - {1'b0, data_length};
+              row_spacing <= 15'd0;
+              near <= 1'b0;
+            end
+            else begin
+              row_position <= position_next;
+              row_spacing <= spacing_next;
+              if (item != 4'd1 && row_near)
+                near <= 1'b1;
+            end
+            state <= item == rows ? SETUP_FINISH : SETUP_ROWS;
           end
-          if (item == rows)
-            state <= SETUP_FINISH;
         end
 
+        // The last row start reaches the row registers of the pass control in the cycle that
+        // sees ready, so ready leaves as soon as it is in the word stage.
         SETUP_FINISH: begin
           ordered <= repetition && near && !qm1;
-          if (!convert_valid && !word_valid) begin
+          if (!convert_valid) begin
             ready <= 1'b1;
             state <= SETUP_IDLE;
           end
@@ -289,9 +317,6 @@ module derate_setup (
         qm6 <= qm == 4'd6;
         qm8 <= qm == 4'd8;
         rows <= qm;
-        filler_on <= filler_len != 15'd0;
-        filler_end <= filler_start + filler_len;
-        data_length <= ncb - filler_len;
         state <= SETUP_PREPARE;
       end
 
@@ -300,8 +325,10 @@ module derate_setup (
       word_bank <= next_bank;
       word_multiple <= next_word[7:0] - {5'd0, next_bank};
       word_offset <= convert_position[3:0];
-      word_before <= filler_on && convert_position < filler_start;
-      word_distance <= (filler_on && convert_position < filler_start) ? filler_start - convert_position : ncb - convert_position;
+      word_before <= convert_before;
+      {word_borrow, word_distance_low} <= {1'b0, word_limit[7:0]} - {1'b0, convert_position[7:0]};
+      word_limit_high <= word_limit[14:8];
+      word_position_high <= convert_position[14:8];
 
       // Address stage
       if (word_valid) begin

@@ -227,6 +227,7 @@ module harq_slice
   wb_buffer u_wb (
     .clk,
     .rst_n       (reset_n),
+    .scan_en,
     .write       (writeback_write),
     .write_groups(writeback_groups),
     .write_last  (writeback_write_last),

@@ -10,9 +10,9 @@ module llr_buffer
   // The dm_ requests of a bank are registered at the end of the cycle that presents them, so
   // they may come from logic; the bank acts in the next cycle. At most one bank is read in a
   // cycle. A read presented in cycle t returns in t+3 on every dm_rdata word (one register
-  // serves all banks) and sees every write presented up to t-1. dm_wdata must be zero in
-  // every cycle without a de-rate matcher write, because the clear engine and the combiner
-  // write their zeros through it.
+  // serves all banks) and sees every write presented up to t-1. dm_wdata must be zero whenever
+  // the owner is not the de-rate matcher, because the clear engine and the combiner write their
+  // zeros through it.
   input  logic [6:0]        dm_ce,
   input  logic [6:0]        dm_we,
   input  logic [6:0][7:0]   dm_addr,
@@ -99,17 +99,17 @@ module llr_buffer
   logic [6:0][7:0]   bank_addr;
   logic [6:0][127:0] bank_wdata;
   logic [6:0][127:0] bank_rd;
-  logic [6:0]        bank_read;            // the bank read in the cycle before
+  logic [6:0][3:0]   bank_read;            // the bank read in the cycle before, a copy for each 32 bits
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_ce <= 7'd0;
       bank_we <= 7'd0;
-      bank_read <= 7'd0;
+      bank_read <= '0;
     end
     else begin
-      bank_read <= bank_ce & ~bank_we;
       for (int b = 0; b < 7; b++) begin
+        bank_read[b] <= {4{bank_ce[b] & ~bank_we[b]}};
         case (owner)
           OWNER_CLEAR: begin
             bank_ce[b] <= clearing;
@@ -156,23 +156,23 @@ module llr_buffer
   end
 
   // BANK OUTPUTS
-  // One bank is read at a time, so a single register takes the word of the bank read
+  // One bank is read at a time, so a single register takes the word of the bank read. It holds
+  // zero in the cycles after no read, since every reader takes the word exactly three cycles
+  // after its read.
   logic [127:0] read_word;
   logic [127:0] read_data;
-  logic         read_any;
 
   always_comb begin
     read_word = 128'd0;
     for (int b = 0; b < 7; b++) begin
-      read_word = read_word | ({128{bank_read[b]}} & bank_rd[b]);
+      for (int q = 0; q < 4; q++) begin
+        read_word[32 * q +: 32] = read_word[32 * q +: 32] | ({32{bank_read[b][q]}} & bank_rd[b][32 * q +: 32]);
+      end
     end
   end
 
-  assign read_any = |bank_read;
-
   always_ff @(posedge clk) begin
-    if (read_any)
-      read_data <= read_word;
+    read_data <= read_word;
   end
 
   always_comb begin

@@ -51,9 +51,10 @@ module slice_ctrl
   typedef enum logic [2:0] {
     CALC_PRODUCT,
     CALC_SUM,
+    CALC_CARRY,
     CALC_ALIGN,
-    CALC_DIVIDE,
-    CALC_ACCUMULATE,
+    CALC_DIGIT_LOW,
+    CALC_DIGIT_HIGH,
     CALC_START,
     CALC_RUN
   } calc_t;
@@ -165,8 +166,17 @@ module slice_ctrl
   assign final_beat = beats_left == 12'd1;
 
   // BEAT FORWARDING
-  assign dm_beat_valid = forwarding & ((in_mode == INPUT_PAD) | ((in_mode == INPUT_FORWARD) & in_valid));
-  assign dm_beat_data = (in_mode == INPUT_PAD) ? '0 : in_data;
+  // in_pad holds decoded copies of in_mode, one for each 128 data bits that it gates
+  logic [3:0] in_pad;
+
+  assign dm_beat_valid = forwarding & (in_pad[0] | ((in_mode == INPUT_FORWARD) & in_valid));
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      dm_beat_data[128 * q +: 128] = in_pad[q] ? 128'd0 : in_data[128 * q +: 128];
+    end
+  end
+
   assign beat_taken = dm_beat_valid & dm_beat_ready;
   assign head_pop = capture | discard | (beat_taken & (in_mode == INPUT_FORWARD)) | ((in_mode == INPUT_DROP) & in_valid);
 
@@ -243,6 +253,7 @@ module slice_ctrl
     if (!rst_n) begin
       phase <= PHASE_CLEAR;
       in_mode <= INPUT_HEADER;
+      in_pad <= 4'd0;
       clear_issued <= 1'b0;
       lb_clear_start <= 1'b0;
       lb_owner <= OWNER_CLEAR;
@@ -256,6 +267,7 @@ module slice_ctrl
     else begin
       phase <= phase_next;
       in_mode <= in_mode_next;
+      in_pad <= {4{in_mode_next == INPUT_PAD}};
       clear_issued <= 1'b1;
       lb_clear_start <= !clear_issued;
 
@@ -303,30 +315,44 @@ module slice_ctrl
   // K0 BY RESTORING DIVISION
   // q = floor(c * ncb / (n * zc)) needs up to 15 quotient bits when zc is small, so the division
   // starts at the quotient bit that zc allows: q * zc < ncb < 2^15 gives q < 2^(15 - msb(zc)).
-  logic [20:0] product_high;
-  logic [20:0] product_low;
-  logic [14:0] divisor_high;
-  logic [14:0] divisor_low;
-  logic [15:0] filler_offset;
+  // Every sum that spans more than twelve bits is formed in two cycles, the low bits and their
+  // carry first, the high bits in the next state. The division takes two quotient bits in two
+  // cycles: the low halves of W - D, W - 2D and W - 3D are registered, then the high halves pick
+  // the digit. k0 = q * zc is built beside it from the candidates 4 * k0 + digit * zc.
+  logic [20:0] high_first;                  // c * ncb = high_first +- high_second + low_first + low_second
+  logic [20:0] high_second;
+  logic        high_minus;
+  logic [16:0] low_first;                   // the low pair is at most 3 * ncb
+  logic [16:0] low_second;
+  logic [20:0] high_addend;
+  logic [10:0] divisor_high;
+  logic [14:0] filler_offset;               // f + 2 * zc
+  logic        offset_carry;
+  logic        start_borrow;
+  logic        high_carry;
+  logic        low_carry;
   logic [20:0] numerator;
-  logic [14:0] divisor;
+  logic        numerator_carry;
+  logic [14:0] divisor;                     // D = n * zc
+  logic [16:0] divisor_three;               // 3 * D
+  logic        three_carry;
+  logic [10:0] zc_three;                    // 3 * zc
   logic [3:0]  zc_msb;
   logic [14:0] remainder;
-  logic [14:0] numerator_low;
-  logic [3:0]  steps_left;
-  logic        quotient_bit;
+  logic [15:0] numerator_low;               // the numerator bits still to be shifted in, from bit 15
+  logic [3:0]  pairs_left;
   logic [14:0] k0;
 
   logic [14:0] ncb_value;
   logic [14:0] zc_value;
   logic [3:0]  zc_msb_next;
   logic [3:0]  shift_right;
-  logic [16:0] trial;
+  logic [4:0]  shift_even;                  // shift_right rounded up to a whole number of digits
 
   assign ncb_value = header.ncb[14:0];
   assign zc_value = header.zc[14:0];
   assign shift_right = 4'd15 - zc_msb;
-  assign trial = {1'b0, remainder, numerator_low[14]} - {2'b00, divisor};
+  assign shift_even = 5'(shift_right) + 5'(shift_right[0]);
 
   always_comb begin
     zc_msb_next = 4'd0;
@@ -336,46 +362,94 @@ module slice_ctrl
     end
   end
 
-  // c = 17, 33, 56 (BG1) and 13, 25, 43 (BG2) as two sums of shifted ncb
+  // c = 17, 33, 56 (BG1) and 13, 25, 43 (BG2) as two pairs of shifted ncb
   always_comb begin
-    product_high = '0;
-    product_low = '0;
+    high_first = '0;
+    high_second = '0;
+    high_minus = 1'b0;
+    low_first = '0;
+    low_second = '0;
     case ({header.bg, header.rv})
       3'b001: begin
-        product_high = (21'(ncb_value) << 4) + 21'(ncb_value);
+        high_first = 21'(ncb_value) << 4;
+        high_second = 21'(ncb_value);
       end
       3'b010: begin
-        product_high = (21'(ncb_value) << 5) + 21'(ncb_value);
+        high_first = 21'(ncb_value) << 5;
+        high_second = 21'(ncb_value);
       end
       3'b011: begin
-        product_high = (21'(ncb_value) << 6) - (21'(ncb_value) << 3);
+        high_first = 21'(ncb_value) << 6;
+        high_second = 21'(ncb_value) << 3;
+        high_minus = 1'b1;
       end
       3'b101: begin
-        product_high = (21'(ncb_value) << 3) + (21'(ncb_value) << 2);
-        product_low = 21'(ncb_value);
+        high_first = 21'(ncb_value) << 3;
+        high_second = 21'(ncb_value) << 2;
+        low_first = 17'(ncb_value);
       end
       3'b110: begin
-        product_high = (21'(ncb_value) << 4) + (21'(ncb_value) << 3);
-        product_low = 21'(ncb_value);
+        high_first = 21'(ncb_value) << 4;
+        high_second = 21'(ncb_value) << 3;
+        low_first = 17'(ncb_value);
       end
       3'b111: begin
-        product_high = (21'(ncb_value) << 5) + (21'(ncb_value) << 3);
-        product_low = (21'(ncb_value) << 1) + 21'(ncb_value);
+        high_first = 21'(ncb_value) << 5;
+        high_second = 21'(ncb_value) << 3;
+        low_first = 17'(ncb_value) << 1;
+        low_second = 17'(ncb_value);
       end
       default: begin
-        product_high = '0;
+        high_first = '0;
       end
     endcase
   end
 
-  // n = 66 (BG1) or 50 (BG2)
-  assign divisor_high = header.bg ? (zc_value << 5) + (zc_value << 4) : zc_value << 6;
-  assign divisor_low = zc_value << 1;
+  // A difference is the sum with the complement and a carry into bit 0
+  assign high_addend = high_minus ? ~high_second : high_second;
+
+  // n = 66 (BG1) or 50 (BG2), as 16 * (4 or 3) * zc + 2 * zc; zc is at most 384, nine bits
+  assign divisor_high = header.bg ? 11'(zc_value[8:0]) + 11'({zc_value[8:0], 1'b0}) : 11'({zc_value[8:0], 2'b00});
 
   logic [20:0] sum_high;
-  logic [20:0] sum_low;
-  logic [14:0] div_high;
-  logic [14:0] div_low;
+  logic [16:0] sum_low;
+  logic [10:0] div_high;
+
+  // DIGIT STEP
+  // W = 4R + the next two numerator bits is below 4D, since R is below D
+  logic [16:0]      window;
+  logic [3:1][16:0] multiple;               // k * D
+  logic [3:1][10:0] zc_multiple;            // k * zc
+  logic [3:1][8:0]  difference_low;         // bits 8:0 of W - k * D
+  logic [3:1]       difference_borrow;
+  logic [3:1][7:0]  k0_low;                 // bits 7:0 of 4 * k0 + k * zc
+  logic [3:1]       k0_carry;
+  logic [3:1][8:0]  difference_high;        // bits 16:9 of W - k * D and its sign
+  logic [3:1][6:0]  k0_high;
+  logic [1:0]       digit;
+
+  assign window = {remainder, numerator_low[15:14]};
+  assign multiple[1] = 17'(divisor);
+  assign multiple[2] = 17'({divisor, 1'b0});
+  assign multiple[3] = divisor_three;
+  assign zc_multiple[1] = 11'(zc_value[8:0]);
+  assign zc_multiple[2] = 11'({zc_value[8:0], 1'b0});
+  assign zc_multiple[3] = zc_three;
+
+  always_comb begin
+    for (int m = 1; m < 4; m++) begin
+      difference_high[m] = {1'b0, window[16:9]} - {1'b0, multiple[m][16:9]} - 9'(difference_borrow[m]);
+      k0_high[m] = k0[12:6] + 7'(zc_multiple[m][10:8]) + 7'(k0_carry[m]);
+    end
+    if (!difference_high[3][8])
+      digit = 2'd3;
+    else if (!difference_high[2][8])
+      digit = 2'd2;
+    else if (!difference_high[1][8])
+      digit = 2'd1;
+    else
+      digit = 2'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,6 +470,9 @@ module slice_ctrl
             calc <= CALC_SUM;
           end
           CALC_SUM: begin
+            calc <= CALC_CARRY;
+          end
+          CALC_CARRY: begin
             if (header.rv == 2'd0) begin
               dm_start <= 1'b1;
               calc <= CALC_START;
@@ -405,15 +482,19 @@ module slice_ctrl
             end
           end
           CALC_ALIGN: begin
-            calc <= CALC_DIVIDE;
+            calc <= CALC_DIGIT_LOW;
           end
-          CALC_DIVIDE: begin
-            if (steps_left == 4'd1)
-              calc <= CALC_ACCUMULATE;
+          CALC_DIGIT_LOW: begin
+            calc <= CALC_DIGIT_HIGH;
           end
-          CALC_ACCUMULATE: begin
-            dm_start <= 1'b1;
-            calc <= CALC_START;
+          CALC_DIGIT_HIGH: begin
+            if (pairs_left == 4'd1) begin
+              dm_start <= 1'b1;
+              calc <= CALC_START;
+            end
+            else begin
+              calc <= CALC_DIGIT_LOW;
+            end
           end
           default: begin
             calc <= CALC_RUN;
@@ -426,39 +507,52 @@ module slice_ctrl
   always_ff @(posedge clk) begin
     case (calc)
       CALC_PRODUCT: begin
-        sum_high <= product_high;
-        sum_low <= product_low;
+        {high_carry, sum_high[10:0]} <= 12'(high_first[10:0]) + 12'(high_addend[10:0]) + 12'(high_minus);
+        {low_carry, sum_low[10:0]} <= 12'(low_first[10:0]) + 12'(low_second[10:0]);
         div_high <= divisor_high;
-        div_low <= divisor_low;
-        filler_offset <= header.f + (header.zc << 1);
+        zc_three <= 11'(zc_value[8:0]) + 11'({zc_value[8:0], 1'b0});
+        {offset_carry, filler_offset[7:0]} <= 9'(header.f[7:0]) + 9'({zc_value[6:0], 1'b0});
         beats_left <= 12'(header.e[16:6]) + 12'(|header.e[5:0]);
         prior_groups <= 12'(ncb_value[14:3]) + 12'(|ncb_value[2:0]);
         zc_msb <= zc_msb_next;
         k0 <= '0;
-        quotient_bit <= 1'b0;
       end
       CALC_SUM: begin
-        numerator <= sum_high + sum_low;
-        divisor <= div_high + div_low;
-        dm_filler_start <= 15'(header.k - filler_offset);
+        sum_high[20:11] <= high_first[20:11] + high_addend[20:11] + 10'(high_carry);
+        sum_low[16:11] <= low_first[16:11] + low_second[16:11] + 6'(low_carry);
+        {numerator_carry, numerator[10:0]} <= 12'(sum_high[10:0]) + 12'(sum_low[10:0]);
+        divisor <= {div_high, 4'd0} + {5'd0, zc_value[8:0], 1'b0};
+        filler_offset[14:8] <= header.f[14:8] + zc_value[13:7] + 7'(offset_carry);
+        {start_borrow, dm_filler_start[7:0]} <= {1'b0, header.k[7:0]} - {1'b0, filler_offset[7:0]};
+      end
+      CALC_CARRY: begin
+        numerator[20:11] <= sum_high[20:11] + 10'(sum_low[16:11]) + 10'(numerator_carry);
+        dm_filler_start[14:8] <= header.k[14:8] - filler_offset[14:8] - 7'(start_borrow);
+        {three_carry, divisor_three[8:0]} <= 10'(divisor[8:0]) + 10'({divisor[7:0], 1'b0});
       end
       CALC_ALIGN: begin
-        remainder <= 15'(numerator >> shift_right);
-        numerator_low <= 15'(numerator << zc_msb);
-        steps_left <= shift_right;
+        divisor_three[16:9] <= 8'(divisor[14:9]) + 8'(divisor[14:8]) + 8'(three_carry);
+        remainder <= 15'(numerator >> shift_even);
+        numerator_low <= 16'(numerator << (5'd16 - shift_even));
+        pairs_left <= shift_even[4:1];
       end
-      CALC_DIVIDE: begin
-        if (trial[16])
-          remainder <= {remainder[13:0], numerator_low[14]};
-        else
-          remainder <= trial[14:0];
-        numerator_low <= numerator_low << 1;
-        steps_left <= steps_left - 4'd1;
-        quotient_bit <= !trial[16];
-        k0 <= (k0 << 1) + (quotient_bit ? zc_value : 15'd0);
+      CALC_DIGIT_LOW: begin
+        for (int m = 1; m < 4; m++) begin
+          {difference_borrow[m], difference_low[m]} <= {1'b0, window[8:0]} - {1'b0, multiple[m][8:0]};
+          {k0_carry[m], k0_low[m]} <= 9'({k0[5:0], 2'b00}) + 9'(zc_multiple[m][7:0]);
+        end
       end
-      CALC_ACCUMULATE: begin
-        k0 <= (k0 << 1) + (quotient_bit ? zc_value : 15'd0);
+      CALC_DIGIT_HIGH: begin
+        numerator_low <= numerator_low << 2;
+        pairs_left <= pairs_left - 4'd1;
+        if (digit == 2'd0) begin
+          remainder <= window[14:0];
+          k0 <= {k0[12:0], 2'b00};
+        end
+        else begin
+          remainder <= {difference_high[digit][5:0], difference_low[digit]};
+          k0 <= {k0_high[digit], k0_low[digit]};
+        end
       end
       default: begin
         if (beat_taken)

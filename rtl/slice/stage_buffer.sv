@@ -39,6 +39,7 @@ module stage_buffer
   logic       write_idle;                    // write_phase is 0
   logic [6:0] used_slots;
   logic       slot_free;
+  logic       arrived;                       // a beat arrived in the last cycle
 
   // BEAT REGISTER
   logic       writer_clk;
@@ -60,8 +61,13 @@ module stage_buffer
   logic [1:0]  read_row;
   logic [11:0] read_left;
   logic        read_busy;
-  logic        return_busy;
+  logic        return_raw;                    // the stage registers held a read in the last cycle
+  logic        return_busy;                   // and it was done
+  logic        read_lost;                     // or a beat took the SRAMs from it
   logic [2:0]  return_groups;
+  logic [5:0]  lost_slot;
+  logic [1:0]  lost_row;
+  logic [11:0] lost_left;
 
   logic [2:0]  row_groups;
   logic        row_ends_slot;
@@ -70,10 +76,12 @@ module stage_buffer
   logic [11:0] after_left;
   logic [5:0]  next_slot;
   logic [1:0]  next_row;
-  logic [11:0] next_left;
   logic        next_in_new_slot;
   logic        read_want;
   logic        release_slot;
+  logic        release_raw;
+  logic        release_done;                  // the last cycle's read ended its slot
+  logic [6:0]  used_view;                     // used_slots after release_done
 
   logic [ROWS-1:0][ROW_GROUPS-1:0][GROUP_BITS-1:0] rows;
   logic [ROWS-1:0][2:0] row_count;
@@ -107,12 +115,24 @@ module stage_buffer
 
   assign next_slot = read_busy ? after_slot : read_slot;
   assign next_row = read_busy ? after_row : read_row;
-  assign next_left = read_busy ? after_left : read_left;
   assign next_in_new_slot = read_busy & row_ends_slot;
 
-  // Rows 2 and 3 of a beat own the SRAMs in the next two loads
-  assign read_want = (next_left != 12'd0)
-                   & (next_in_new_slot ? used_slots >= 7'd2 : used_slots != 7'd0)
+  // A read that a beat cuts off is known one cycle later, from arrived, so that pf_valid reaches
+  // neither the reader's state nor the slot count.
+  assign return_busy = return_raw & !arrived;
+  assign read_lost = return_raw & arrived;
+  assign release_done = release_raw & !arrived;
+  assign used_view = used_slots - 7'(release_done);
+
+  // Rows 2 and 3 of a beat own the SRAMs in the next two loads. The tests are written as
+  // comparisons of registers, since pf_valid selects between read_want and the writer's loads.
+  logic reads_left;
+  logic slot_ready;
+
+  assign reads_left = read_busy ? read_left != 12'(row_groups) : read_left != 12'd0;
+  assign slot_ready = next_in_new_slot ? used_slots >= 7'd2 + 7'(release_done) : used_slots != 7'(release_done);
+  assign read_want = reads_left
+                   & slot_ready
                    & (3'(rows_used) + 3'(read_busy) + 3'(return_busy) < 3'(ROWS))
                    & (write_phase != 2'd1)
                    & (write_phase != 2'd2);
@@ -122,7 +142,8 @@ module stage_buffer
   // SRAM INPUT REGISTERS
   logic [SRAMS-1:0] stage_ce;
   logic [SRAMS-1:0] stage_we;
-  logic [7:0]       stage_addr;
+  // The address has a copy for each SRAM, so that each multiplexer after it stands by its SRAM
+  logic [SRAMS-1:0][7:0] stage_addr;
   logic [SRAMS-1:0][GROUP_BITS-1:0] stage_wdata;
 
   always_ff @(posedge clk) begin
@@ -150,13 +171,13 @@ module stage_buffer
 
   always_ff @(posedge clk) begin
     if (pf_valid)
-      stage_addr <= {write_slot, 2'd1};
+      stage_addr <= {SRAMS{write_slot, 2'd1}};
     else if (write_phase == 2'd1)
-      stage_addr <= {beat_slot, 2'd2};
+      stage_addr <= {SRAMS{beat_slot, 2'd2}};
     else if (write_phase == 2'd2)
-      stage_addr <= {beat_slot, 2'd3};
+      stage_addr <= {SRAMS{beat_slot, 2'd3}};
     else
-      stage_addr <= {next_slot, next_row};
+      stage_addr <= {SRAMS{next_slot, next_row}};
   end
 
   // Write data follows the writer's phase alone, since reads ignore it
@@ -185,7 +206,7 @@ module stage_buffer
   for (genvar k = 0; k < SRAMS; k++) begin : g_sram
     assign sram_ce[k] = pf_valid ? slot_free : stage_ce[k];
     assign sram_we[k] = pf_valid ? slot_free : stage_we[k];
-    assign sram_addr[k] = pf_valid ? {write_slot, 2'd0} : stage_addr;
+    assign sram_addr[k] = pf_valid ? {write_slot, 2'd0} : stage_addr[k];
     assign sram_wdata[k] = write_idle ? beat_in[k] : stage_wdata[k];
 
     sram_256x34 u_sram (
@@ -199,14 +220,14 @@ module stage_buffer
   end
 
   // WRITER AND SLOT COUNT
-  // A beat takes its slot in the count one cycle after it arrives, so that pf_valid reaches only
-  // multiplexers; its slot cannot be read before its rows are written anyway.
-  logic       arrived;
+  // A beat takes its slot in the count one cycle after it arrives, and a read frees its slot one
+  // cycle after it is done, so that pf_valid reaches only multiplexers and single gates; a slot
+  // cannot be read before its rows are written anyway.
   logic       slot_taken;
   logic [6:0] used_kept;
 
   assign slot_taken = arrived & beat_accepted;
-  assign used_kept = used_slots + 7'(slot_taken);
+  assign used_kept = used_view + 7'(slot_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,63 +247,68 @@ module stage_buffer
       error_close <= pf_valid & (write_phase != 2'd0);
       error_full <= pf_valid & !slot_free;
       write_slot <= write_slot + 6'(slot_taken);
+      used_slots <= used_kept;
+      slot_free <= used_kept < 7'(STAGE_SLOTS);
+      pf_credit <= release_done;
       if (pf_valid) begin
         write_phase <= 2'd1;
         write_idle <= 1'b0;
         beat_accepted <= slot_free;
-        used_slots <= used_kept;
-        slot_free <= used_kept < 7'(STAGE_SLOTS);
-        pf_credit <= 1'b0;
       end
       else begin
         write_phase <= write_phase + 2'(write_phase != 2'd0);
         write_idle <= (write_phase == 2'd0) | (write_phase == 2'd3);
-        used_slots <= used_kept - 7'(release_slot);
-        slot_free <= (used_kept - 7'(release_slot)) < 7'(STAGE_SLOTS);
-        pf_credit <= release_slot;
       end
     end
   end
 
+  // A beat's slot is write_slot in its arrival cycle, the last idle cycle of the writer
   always_ff @(posedge clk) begin
-    if (pf_valid)
+    if (write_idle)
       beat_slot <= write_slot;
   end
 
   // READER
-  // A read in the stage registers is lost when a beat arrives in its cycle, and is then issued again.
+  // A read in the stage registers is lost when a beat arrives in its cycle. The reader moves on
+  // regardless, and steps back in the next cycle, while the beat's rows hold the SRAMs; the read
+  // is then issued again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_slot <= '0;
       read_row <= '0;
       read_left <= '0;
       read_busy <= 1'b0;
-      return_busy <= 1'b0;
+      return_raw <= 1'b0;
+      release_raw <= 1'b0;
     end
     else begin
-      if (pf_valid) begin
-        read_busy <= 1'b0;
-        return_busy <= 1'b0;
-      end
-      else begin
-        read_busy <= read_want;
-        return_busy <= read_busy;
-      end
+      read_busy <= read_want & !pf_valid;
+      return_raw <= read_busy;
+      release_raw <= release_slot;
 
-      if (read_busy && !pf_valid) begin
+      if (read_lost) begin
+        read_slot <= lost_slot;
+        read_row <= lost_row;
+      end
+      else if (read_busy) begin
         read_slot <= after_slot;
         read_row <= after_row;
       end
 
       if (block_start)
         read_left <= block_groups;
-      else if (read_busy && !pf_valid)
+      else if (read_lost)
+        read_left <= lost_left;
+      else if (read_busy)
         read_left <= after_left;
     end
   end
 
   always_ff @(posedge clk) begin
     return_groups <= row_groups;
+    lost_slot <= read_slot;
+    lost_row <= read_row;
+    lost_left <= read_left;
   end
 
   // READ-AHEAD BUFFER

@@ -4,6 +4,7 @@ module wb_buffer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // COMBINER
   input  logic         write,
@@ -66,76 +67,108 @@ module wb_buffer
   end
 
   // DRAIN QUEUE
-  logic [QUEUE-1:0][ENTRY_BITS-1:0] queue;
-  logic [QUEUE-1:0] queue_valid;
+  // The port register and a ring of QUEUE - 1 entries behind it. A returning entry is always
+  // written to the ring, and counted there only if the port register does not take it at once.
+  // wb_ready only selects between next states prepared from registers, since a registered copy
+  // would come a cycle after the transfer that it decides.
+  localparam int RING = QUEUE - 1;
+
+  logic [RING-1:0][ENTRY_BITS-1:0] ring;
+  logic [1:0]  ring_write;
+  logic [1:0]  ring_read;
+  logic [RING-1:0] ring_level;              // entries counted in the ring, as a thermometer code
+  logic        ring_filled;
   logic [2:0]  queue_count;
   logic        return_busy;
   logic        return_last;
   logic        return_one;
   logic        read_want;
-  logic        pop;
+  logic        return_pending;               // an entry for the port register, if it is free
   logic [ENTRY_BITS-1:0] push_entry;
-  logic [QUEUE-1:0][ENTRY_BITS-1:0] queue_hold;
-  logic [QUEUE-1:0][ENTRY_BITS-1:0] queue_shift;
-  logic [QUEUE-1:0] valid_hold;
-  logic [QUEUE-1:0] valid_shift;
+  logic [ENTRY_BITS-1:0] port_next;
+  logic                  port_fill;          // the port register takes an entry
 
-  assign read_want = (used > 8'(read_busy)) & ((queue_count + 3'(read_busy) + 3'(return_busy)) < 3'(QUEUE));
+  function automatic logic [1:0] ring_step(input logic [1:0] place, input logic step);
+    if (!step)
+      return place;
+    return place == 2'(RING - 1) ? 2'd0 : place + 2'd1;
+  endfunction
+
+  // Ring state after a cycle whose port register is free or not
+  function automatic logic [RING+3:0] drain_next(input logic free);
+    logic            from_ring;
+    logic            into_ring;
+    logic [RING-1:0] level;
+    from_ring = free & ring_filled;
+    into_ring = return_busy & !(free & !ring_filled);
+    level = ring_level;
+    if (into_ring && !from_ring)
+      level = {ring_level[RING-2:0], 1'b1};
+    else if (from_ring && !into_ring)
+      level = {1'b0, ring_level[RING-1:1]};
+    return {ring_step(ring_write, into_ring), ring_step(ring_read, from_ring), level};
+  endfunction
+
   assign push_entry = {return_one, return_last, odd_rdata, even_rdata};
-  assign pop = queue_valid[0] & wb_ready;
+  assign ring_filled = ring_level[0];
+  assign queue_count = 3'(ring_level[0]) + 3'(ring_level[1]) + 3'(ring_level[2]) + 3'(wb_valid);
+  assign read_want = (used > 8'(read_busy)) & ((queue_count + 3'(read_busy) + 3'(return_busy)) < 3'(QUEUE));
+  assign return_pending = ring_filled | return_busy;
+  assign port_fill = wb_ready ? return_pending : return_pending & !wb_valid;
 
-  // wb_ready only selects between the two prepared next states of the queue, since a registered
-  // copy would come a cycle after the transfer that it decides.
   always_comb begin
-    for (int k = 0; k < QUEUE; k++) begin
-      queue_hold[k] = queue[k];
-      valid_hold[k] = queue_valid[k];
-      if (return_busy && (3'(k) == queue_count)) begin
-        queue_hold[k] = push_entry;
-        valid_hold[k] = 1'b1;
-      end
-
-      // An entry keeps its old word when nothing valid moves into it, so the port never shows x
-      if ((k < QUEUE - 1) && queue_valid[k + 1]) begin
-        queue_shift[k] = queue[k + 1];
-        valid_shift[k] = 1'b1;
-      end
-      else begin
-        queue_shift[k] = queue[k];
-        valid_shift[k] = 1'b0;
-      end
-      if (return_busy && (3'(k + 1) == queue_count)) begin
-        queue_shift[k] = push_entry;
-        valid_shift[k] = 1'b1;
-      end
+    port_next = push_entry;
+    if (ring_filled) begin
+      case (ring_read)
+        2'd0:    port_next = ring[0];
+        2'd1:    port_next = ring[1];
+        default: port_next = ring[2];
+      endcase
     end
   end
 
-  // Only the entry on the port is reset, so that wb_data is zero after reset
+  always_ff @(posedge clk) begin
+    if (return_busy)
+      ring[ring_write] <= push_entry;
+  end
+
+  // Only the port register is reset, so that wb_data is zero after reset. It keeps its old
+  // word when it empties, so the port never shows x. It loads through a clock gate, so that
+  // wb_ready reaches one gate and not the load enables of 70 registers.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk,
+    .enable     (port_fill | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n)
+      {wb_one, wb_last, wb_data} <= '0;
+    else
+      {wb_one, wb_last, wb_data} <= port_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      queue[0] <= '0;
-    end
-    else if (pop) begin
-      queue_valid <= valid_shift;
-      queue[0] <= queue_shift[0];
+      wb_valid <= 1'b0;
+      ring_write <= '0;
+      ring_read <= '0;
+      ring_level <= '0;
     end
     else begin
-      queue_valid <= valid_hold;
-      queue[0] <= queue_hold[0];
-    end
-
-    for (int k = 1; k < QUEUE; k++) begin
-      if (pop)
-        queue[k] <= queue_shift[k];
-      else
-        queue[k] <= queue_hold[k];
+      if (wb_ready) begin
+        wb_valid <= return_pending;
+        {ring_write, ring_read, ring_level} <= drain_next(1'b1);
+      end
+      else begin
+        wb_valid <= wb_valid | return_pending;
+        {ring_write, ring_read, ring_level} <= drain_next(!wb_valid);
+      end
     end
   end
-
-  assign wb_valid = queue_valid[0];
-  assign {wb_one, wb_last, wb_data} = queue[0];
 
   // POINTERS AND COUNTS
   always_ff @(posedge clk) begin
@@ -145,7 +178,6 @@ module wb_buffer
       read_busy <= 1'b0;
       return_busy <= 1'b0;
       used <= '0;
-      queue_count <= '0;
       end_write <= '0;
       end_read <= '0;
       end_count <= '0;
@@ -156,7 +188,6 @@ module wb_buffer
       read_busy <= read_want;
       return_busy <= read_busy;
       used <= used + 8'(write) - 8'(read_busy);
-      queue_count <= queue_count + 3'(return_busy) - 3'(pop);
       end_write <= end_write + 3'(write & write_last);
       end_read <= end_read + 3'(read_busy & read_is_end);
       end_count <= end_count + 4'(write & write_last) - 4'(read_busy & read_is_end);

@@ -46,7 +46,8 @@ module softbuf_forward
 
   // TAG FIFO
   // Slice tags only; the one page-list read in flight is known by its place in the order.
-  // The next two tags are kept in registers, so that only the third is read from the array.
+  // The first three tags are kept in registers; the array is read for the
+  // register of the third only, a cycle ahead.
   logic [TAG_DEPTH-1:0][2:0] tags;
   logic [7:0]                write_pointer;
   logic [7:0]                read_pointer;
@@ -57,6 +58,7 @@ module softbuf_forward
   logic [2:0]                head_fill;
   logic [2:0]                next_fill;
   logic [2:0]                third_fill;
+  logic [2:0]                third_read;
   logic                      pop;
 
   always_ff @(posedge clk) begin
@@ -64,7 +66,8 @@ module softbuf_forward
       tags[write_pointer] <= tag_slice;
   end
 
-  assign third_tag = tags[read_pointer + 8'd2];
+  // The third tag after this cycle, from the array or from this cycle's push
+  assign third_read = pop ? tags[read_pointer + 8'd3] : tags[read_pointer + 8'd2];
 
   // Tags as they stand after this cycle's push
   assign head_fill = (tag_push && tag_count == 9'd0) ? tag_slice : head_tag;
@@ -155,6 +158,7 @@ module softbuf_forward
       read_pointer <= 8'd0;
       head_tag <= 3'd0;
       next_tag <= 3'd0;
+      third_tag <= 3'd0;
       list_pending <= 1'b0;
       list_gap <= 9'd0;
       quiet <= {SLICES{3'd7}};
@@ -166,6 +170,7 @@ module softbuf_forward
       read_pointer <= read_pointer + {7'd0, pop};
       head_tag <= pop ? next_fill : head_fill;
       next_tag <= pop ? third_fill : next_fill;
+      third_tag <= (tag_push && tag_count - {8'd0, pop} == 9'd2) ? tag_slice : third_read;
       if (list_push) begin
         list_pending <= 1'b1;
         list_gap <= outstanding - {8'd0, captured};
@@ -224,6 +229,8 @@ module softbuf_forward
         else $error("R beat from the pin register without a capture of the engine");
       assert (!(captured && outstanding == 9'd0))
         else $error("R beat captured with no read outstanding");
+      assert (tag_count < 9'd3 || third_tag == tags[read_pointer + 8'd2])
+        else $error("third tag register differs from the tag FIFO");
     end
   end
 

@@ -36,8 +36,9 @@ module ingress_parser
   logic        e_range_legal;
   logic        e_multiple;
   logic        e_multiple_of_3;
-  logic [4:0]  e_digit_sum;
-  logic [2:0]  e_digit_fold;
+  logic [7:0][1:0] e_digit_residue;
+  logic [3:0][1:0] e_pair_residue;
+  logic [1:0][1:0] e_quad_residue;
   logic [17:0] filler_end;
   logic [17:0] span_end;
   logic [17:0] span_limit;
@@ -67,16 +68,28 @@ module ingress_parser
   assign span_legal = span_end <= span_limit;
 
   // E A MULTIPLE OF QM
-  // Base-4 digits of e add up to e mod 3, because 4 mod 3 is 1.
+  // e mod 3 from its base-4 digits, because 4 mod 3 is 1, as a tree of
+  // residues: a chain of adders over the digits missed the cycle by 46 ps.
+  function automatic logic [1:0] residue_sum(input logic [1:0] a, input logic [1:0] b);
+    case ({a, b})
+      4'b00_00, 4'b01_10, 4'b10_01: residue_sum = 2'd0;
+      4'b00_01, 4'b01_00, 4'b10_10: residue_sum = 2'd1;
+      default: residue_sum = 2'd2;
+    endcase
+  endfunction
+
   always_comb begin
-    e_digit_sum = {4'b0, header.e[16]};
     for (int i = 0; i < 8; i++) begin
-      e_digit_sum = e_digit_sum + {3'b0, header.e[2*i+:2]};
+      e_digit_residue[i] = header.e[2*i+:2] == 2'd3 ? 2'd0 : header.e[2*i+:2];
     end
+    for (int i = 0; i < 4; i++) begin
+      e_pair_residue[i] = residue_sum(e_digit_residue[2*i], e_digit_residue[2*i+1]);
+    end
+    e_quad_residue[0] = residue_sum(e_pair_residue[0], e_pair_residue[1]);
+    e_quad_residue[1] = residue_sum(e_pair_residue[2], residue_sum(e_pair_residue[3], {1'b0, header.e[16]}));
   end
 
-  assign e_digit_fold = {1'b0, e_digit_sum[1:0]} + {1'b0, e_digit_sum[3:2]} + {2'b0, e_digit_sum[4]};
-  assign e_multiple_of_3 = e_digit_fold inside {3'd0, 3'd3, 3'd6};
+  assign e_multiple_of_3 = residue_sum(e_quad_residue[0], e_quad_residue[1]) == 2'd0;
 
   always_comb begin
     case (header.qm)

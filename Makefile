@@ -45,9 +45,16 @@ SLICE_LIBS_SS := $(call cell_libs,SS) $(SRAM_LIBS)
 SLICE_LIBS_FF := $(call cell_libs,FF) $(SRAM_LIBS)
 SLICE_LIBS_TT := $(call cell_libs,TT) $(SRAM_LIBS)
 SLICE_LEFS := $(CELL_LEFS) $(SRAM_LEFS)
+# A session with both corners reads the SRAMs' one view twice, the second time
+# as a run-time copy under a library name of its own.
+FAST_SRAM_LIBS := $(foreach m,$(SRAMS),$(BUILD)/libs/$(m)_fast.lib)
+SLICE_TREE_LIBS_FF := $(call cell_libs,FF) $(FAST_SRAM_LIBS)
 SLICE_VIEWS := $(SLICE)/abstract
+SLICE_TREE_VIEWS := $(SLICE)/abstract_cts
 TOP_LIBS_SS := $(call cell_libs,SS) $(SLICE_VIEWS)/harq_slice_ss.lib
 TOP_LEFS := $(CELL_LEFS) $(SLICE_VIEWS)/harq_slice.lef
+TOP_TREE_LIBS_SS := $(call cell_libs,SS) $(SLICE_TREE_VIEWS)/harq_slice_ss.lib
+TOP_TREE_LIBS_FF := $(call cell_libs,FF) $(SLICE_TREE_VIEWS)/harq_slice_ff.lib
 
 # Sources named by a file list, with paths from the root or from the list.
 list_sources = $(1) $(wildcard $(foreach word,$(shell sed -e 's|//.*||' -e 's|#.*||' $(1) 2>/dev/null | tr ' ' '\n' | grep -v '^[+-]'),$(word) $(dir $(1))$(word)))
@@ -65,7 +72,7 @@ flow_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREAD
 FLOW_COMMON := flow/read_views.tcl $(PNR_HOOK) tools/tools.mk
 SLICE_FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/harq_slice.tcl flow/slice_floorplan.tcl flow/slice_power.tcl flow/scan_swap.tcl
 TOP_FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/harq_top.tcl flow/top_floorplan.tcl flow/top_power.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/link_regions.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -101,26 +108,20 @@ $(SLICE)/place.odb: $(SLICE)/place.stamp
 $(SLICE)/views.stamp: $(SLICE)/place.odb FORCE
 	$(call stamp,$(SLICE)/place.odb $(SLICE_SDC) flow/abstract.tcl $(FLOW_COMMON),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_LIBS_TT))
 
-# Each corner's view is written in a session of its own.
-$(SLICE_VIEWS)/harq_slice_ss.lib: $(SLICE)/views.stamp
+# Each corner's view is written in a session of its own, from the placed
+# slice for the top's placement and from the slice's tree for the top's tree.
+view_libs_ss := $(SLICE_LIBS_SS)
+view_libs_ff := $(SLICE_LIBS_FF)
+view_libs_tt := $(SLICE_LIBS_TT)
+write_view = $(flow_env) RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) PORT_DRIVER= SCAN_SETUP=1 \
+  VIEW_STAGE=$(1) VIEW_DIR=$(dir $@) VIEW_CORNER=$(2) LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(view_libs_$(2))" \
+  $(call layout,flow/abstract.tcl,$(PNR_PLACE_CHECKS)) > $(SLICE)/abstract_$(1)_$(2).log 2>&1
+
+$(SLICE_VIEWS)/harq_slice_%.lib: $(SLICE)/views.stamp
 	@echo "== $@"
-	@$(flow_env) RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) PORT_DRIVER= VIEW_CORNER=ss \
-	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" \
-	  $(call layout,flow/abstract.tcl,$(PNR_PLACE_CHECKS)) > $(SLICE)/abstract_ss.log 2>&1
+	@$(call write_view,place,$*)
 
 $(SLICE_VIEWS)/harq_slice.lef: $(SLICE_VIEWS)/harq_slice_ss.lib
-
-$(SLICE_VIEWS)/harq_slice_ff.lib: $(SLICE)/views.stamp
-	@echo "== $@"
-	@$(flow_env) RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) PORT_DRIVER= VIEW_CORNER=ff \
-	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_FF)" \
-	  $(call layout,flow/abstract.tcl,$(PNR_PLACE_CHECKS)) > $(SLICE)/abstract_ff.log 2>&1
-
-$(SLICE_VIEWS)/harq_slice_tt.lib: $(SLICE)/views.stamp
-	@echo "== $@"
-	@$(flow_env) RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) PORT_DRIVER= VIEW_CORNER=tt \
-	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_TT)" \
-	  $(call layout,flow/abstract.tcl,$(PNR_PLACE_CHECKS)) > $(SLICE)/abstract_tt.log 2>&1
 
 # TOP
 $(TOP)/synth.stamp: $(SLICE_VIEWS)/harq_slice_ss.lib FORCE
@@ -150,7 +151,76 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_LIBS_SS)" \
 	  $(call layout,flow/place.tcl,$(PNR_PLACE_CHECKS)) > $(TOP)/place.log 2>&1
 
+# CLOCK TREE
+$(BUILD)/libs/%_fast.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	@sed '1s/^library($*)/library($*_fast)/' $< > $@
+
+# The top's tree reads the slices' views from behind their own tree.
+CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl
+
+$(SLICE)/cts.stamp: $(SLICE)/place.odb $(FAST_SRAM_LIBS) FORCE
+	$(call stamp,$(SLICE)/place.odb $(SLICE_SDC) $(CTS_SCRIPTS) flow/harq_slice.tcl $(FAST_SRAM_LIBS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS))
+
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp
+	@echo "== $@"
+	@$(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) \
+	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" FAST_LIB_FILES="$(SLICE_TREE_LIBS_FF)" \
+	  $(call layout,flow/cts.tcl,$(PNR_CTS_CHECKS)) > $(SLICE)/cts.log 2>&1
+
+$(SLICE)/tree_views.stamp: $(SLICE)/cts.odb FORCE
+	$(call stamp,$(SLICE)/cts.odb $(SLICE_SDC) flow/abstract.tcl $(FLOW_COMMON),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_LIBS_TT))
+
+$(SLICE_TREE_VIEWS)/harq_slice_%.lib: $(SLICE)/tree_views.stamp
+	@echo "== $@"
+	@$(call write_view,cts,$*)
+
+$(TOP)/cts.stamp: $(TOP)/place.odb $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib FORCE
+	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(CTS_SCRIPTS) flow/harq_top.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_TREE_LIBS_SS) $(TOP_TREE_LIBS_FF) $(TOP_LEFS))
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	@echo "== $@"
+	@$(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+	  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
+	  $(call layout,flow/cts.tcl,$(PNR_CTS_CHECKS)) > $(TOP)/cts.log 2>&1
+
+# GLOBAL ROUTE
+GRT_SCRIPTS := $(FLOW_COMMON) flow/global_route.tcl
+
+$(SLICE)/grt.stamp: $(SLICE)/cts.odb FORCE
+	$(call stamp,$(SLICE)/cts.odb $(SLICE_SDC) $(GRT_SCRIPTS) flow/harq_slice.tcl $(FAST_SRAM_LIBS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS))
+
+$(SLICE)/grt.odb: $(SLICE)/grt.stamp
+	@echo "== $@"
+	@$(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) \
+	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" FAST_LIB_FILES="$(SLICE_TREE_LIBS_FF)" \
+	  $(call layout,flow/global_route.tcl,$(PNR_ROUTE_CHECKS)) > $(SLICE)/grt.log 2>&1
+
+$(TOP)/grt.stamp: $(TOP)/cts.odb FORCE
+	$(call stamp,$(TOP)/cts.odb $(TOP_SDC) $(GRT_SCRIPTS) flow/harq_top.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_TREE_LIBS_SS) $(TOP_TREE_LIBS_FF) $(TOP_LEFS))
+
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	@echo "== $@"
+	@$(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+	  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
+	  $(call layout,flow/global_route.tcl,$(PNR_ROUTE_CHECKS)) > $(TOP)/grt.log 2>&1
+
+# The ECO's egress pins at the west end, routed on the top's global route
+$(TOP)/grt_egress_west.def: $(TOP)/grt.odb flow/top_egress_west.tcl flow/pins.tcl flow/harq_top.tcl $(TOP_SDC)
+	@echo "== $@"
+	@$(flow_env) RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" \
+	  $(call layout,flow/top_egress_west.tcl,) > $(TOP)/grt_egress_west.log 2>&1
+
 # PICTURES
+# Congestion maps, from the route guides and the tracks in the router's log
+runs/%_congestion.png: $(BUILD)/flow-%/grt.odb flow/congestion_map.py
+	@echo "== $@"
+	@python3 flow/congestion_map.py $(BUILD)/flow-$*/grt.guide $(BUILD)/flow-$*/grt.log $@
+
+runs/harq_top_egress_west_congestion.png: $(TOP)/grt_egress_west.def flow/congestion_map.py
+	@echo "== $@"
+	@python3 flow/congestion_map.py $(TOP)/grt_egress_west.guide $(TOP)/grt_egress_west.log $@
+
 runs/%_place.png: $(BUILD)/flow-%/place.odb flow/picture.tcl
 	@echo "== $@"
 	@LEF_FILES="$(if $(filter harq_top,$*),$(TOP_LEFS),$(SLICE_LEFS))" PICTURE_DEF=$(BUILD)/flow-$*/place.def \
@@ -159,12 +229,19 @@ runs/%_place.png: $(BUILD)/flow-%/place.odb flow/picture.tcl
 
 # FLOW TARGETS
 # Each layout session takes THREADS cores, so the stages run one at a time.
-.PHONY: flow slice top ci-flow
-.NOTPARALLEL: flow slice top ci-flow
+.PHONY: flow slice top ci-flow cts route
+.NOTPARALLEL: flow slice top ci-flow cts route
 slice: $(SLICE)/place.odb $(SLICE_VIEWS)/harq_slice_ss.lib $(SLICE_VIEWS)/harq_slice_ff.lib \
   $(SLICE_VIEWS)/harq_slice_tt.lib runs/harq_slice_place.png
 top: $(TOP)/place.odb runs/harq_top_place.png
 flow: slice top
+
+# The clock tree of both levels, outside CI for now
+cts: $(SLICE)/cts.odb $(TOP)/cts.odb
+
+# Global route of both levels, outside CI for now
+route: $(SLICE)/grt.odb $(TOP)/grt.odb runs/harq_slice_congestion.png runs/harq_top_congestion.png \
+  runs/harq_top_egress_west_congestion.png
 
 # Both levels at full size through placement; a constraint that matches
 # nothing stops either tool, and an unconstrained endpoint, an illegal macro

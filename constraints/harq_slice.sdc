@@ -99,3 +99,11 @@ set_input_delay {*}$outside -max $link_budget [get_ports {rst_n scan_en scan_in}
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in}]
 set_output_delay {*}$outside -max $link_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# The flow reads this file with no mode and would time the scan ports at the core clock, which they never carry in
+# operation; sign-off times their paths in shift alone, at 5 ns. The flow leaves out only their setup, so that
+# repair still pads their hold. The timing views keep the setup of these ports (SCAN_SETUP 1), which the top judges.
+if {$mode eq "" && ![preset SCAN_SETUP 0]} {
+    set_false_path -setup -from [get_ports {scan_en scan_in}]
+    set_false_path -setup -to [get_ports scan_out]
+}

@@ -88,6 +88,15 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $pin_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
+# The flow reads this file with no mode and would time the scan ports, and the links from each slice's chain to the
+# band's part of the chain, at the core clock, which they never carry in operation; sign-off times their paths in
+# shift alone, at 5 ns. The flow leaves out only their setup, so that repair still pads their hold.
+if {$mode eq ""} {
+    set_false_path -setup -from $scan_inputs
+    set_false_path -setup -to [get_ports scan_out]
+    set_false_path -setup -through [get_pins u_slice*/scan_out*]
+}
+
 # rst_n is asynchronous and reaches only the first flop of the two-flop synchronizer, so it has no hold check.
 # Its path is bounded by one period instead, and the input delay keeps that flop a constrained endpoint in the
 # layout tools.

@@ -21,10 +21,11 @@ First round
    * - A 50 um top band has 1,822 M4 and M6 tracks, and the busiest cut needs about 1,900 wires in the base and
        about 2,900 once the ECO routes egress west across it.
      - high
-     - Band about 110 um, sized from that cut at about 70% use; outline about 810 x 405 um, fixed before RTL
-       freeze.
-     - Top global route with no overflow, egress pin nets routed to both pin positions; congestion map in the
-       run record (open).
+     - Band of 110.16 um, sized from that cut at about 70% use; the outline became 868.32 x 434.16 um once the
+       slice grew to its netlist (run record "Outlines at the start utilization").
+     - Top global route with no overflow at both egress pin positions: with egress at the west end the busiest
+       cut carries 3,566 nets, 66% of the M4 tracks and 57% of M6 (run record "Global route of both levels",
+       with the congestion maps).
    * - With a 136-bit link and reads first, a combining slice writes a beat's last groups 12 cycles after the
        pin, and a new beat overwrites the one-beat register.
      - high
@@ -37,7 +38,8 @@ First round
    * - The ECO moves egress about 520 um west; moved egress registers would stay on frozen east clock leaves.
      - high
      - Egress registered in egress_packer mid-band in both revisions; the ECO only re-buffers the pin nets.
-     - Placed timing of the egress ports at both pin positions before the outline is frozen (open).
+     - Timing of the egress ports at both pin positions on the top's global route, reported by the flow's
+       egress trial (``flow/top_egress_west.tcl``; not yet run with the reports, open).
    * - Registers behind a closed coarse clock gate never see the synchronous reset.
      - high
      - Each gate's enable is the unit enable OR the unit's local reset; the minimum reset length counts the
@@ -122,3 +124,30 @@ Second round
        addition); the reference model and the matcher follow it.
      - Model self-check with a case where the order changes the result; edge runs with repetition in both
        benches. The matcher's order is checked by these runs, not proved.
+
+Found during layout
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The plan clocks the SRAMs about 50 ps after the flops that feed them. An SRAM input needs 55 ps of hold,
+       so a later clock raises the hold to be padded to about 110 ps: the slice's tree then took 11,174 hold
+       buffers and still missed by 66 ps.
+     - high
+     - The banks and write-back SRAMs are clocked about 50 ps early, the staging SRAMs in step (plan, "Timing
+       rules"); the write paths give up the 50 ps, the read paths gain it.
+     - Slice clock tree runs with both settings (run record "Clock tree of both levels"); hold at the slice's
+       sign-off.
+   * - The placer draws each column's pin registers towards the band's centre, up to 200 um from the slice pins
+       that they drive; the links then miss by up to 367 ps.
+     - high
+     - Each column's ``cb_`` link and R pin register copy are fenced in a strip at the band's foot over the
+       column's north slice (plan, "Floorplan").
+     - Top placement of 18:58 meets setup (run record "Timing repair at placement").
+

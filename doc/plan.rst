@@ -204,13 +204,22 @@ and the engine's channels; their test enable is ``scan_en``.
 Floorplan
 ---------
 
-The block is a 2:1 rectangle of about 810 x 405 um. A band about 110 um tall runs along the north edge under
+The block is a 2:1 rectangle of 868.32 x 434.16 um. A band 110.16 um tall runs along the north edge under
 the pin field and holds all top logic. Two rows of four slices sit below it in R0 with their pins facing
-north, with channels of at most 12 um. Pins are on M5 and M7 along the north edge, from the west: a free
-span as wide as egress, ingress, soft-buffer read, clock, reset and scan, soft-buffer write, egress. The
-slice is about 192 x 142 um at 62%: staging and write-back SRAMs along its north edge by the ``pf_`` and
-``wb_`` pins, the seven banks along its south edge in back-to-back pairs, logic between. Slices route M1
-to M6 and the top M1 to M7; M8 and M9 carry power. The run records give the final figures.
+north, with channels of 10.8 um between slices, between the rows and at both ends. Pins are on M5 and M7
+along the north edge at a pitch of 0.196 um, from the west: a free span as wide as egress, ingress,
+soft-buffer read, clock, reset and scan, soft-buffer write, egress. The band under the free span is held at
+25% density during global placement, as room for the repeaters of the egress route that an ECO moves there.
+
+The slice is 203.04 x 155.52 um. Its netlist with scan flops (7,328 um2), taps and its 13 SRAMs (11,893 um2)
+fill 62% of the core. Staging and write-back SRAMs stand along its north edge by the ``pf_`` and ``wb_``
+pins, the seven banks along its south edge in back-to-back pairs, logic between. The slice's outline
+follows from the netlist at that density; the block's from the slice, the channels and the band, at 2:1.
+
+Each column's pin registers (its ``cb_`` link and its copy of the R pin register) are fenced in a strip
+48 rows tall at the foot of the band over the ``cb_`` and ``pf_`` pins of the column's north slice. Left to
+the placer they were drawn to the band's centre, up to 200 um from their pins. Slices route M1 to M6 and the
+top M1 to M7; M8 and M9 carry power. The run records give the measured figures.
 
 Power
 -----
@@ -227,6 +236,11 @@ Timing rules
 - The period leaves about 600 ps for logic after flop overhead, uncertainty and OCV. Stages are cut by
   structure, never by a multicycle path.
 - SRAM outputs go into a register before any logic beyond one multiplexer; SRAM inputs come from registers.
+- The banks and write-back SRAMs are clocked about 50 ps before the flops that feed them, the staging SRAMs
+  with them. An SRAM input needs 55 ps of hold (60.5 with derate); a clock 50 ps late raises that to about
+  110 ps, and the slice's tree then needed 11,174 hold buffers and still missed by 66 ps (run record "Clock
+  tree of both levels"). Clocked early, the write paths lose 50 ps, which they can spare, and the read paths
+  gain it.
   The one exception is the staging write of a prior beat's first four groups, which comes from the top's R
   pin register through the broadcast wire and one multiplexer.
 - Long band wires get a register about every 300 um.

@@ -1,8 +1,11 @@
 # OUTLINE
-# Width and height are whole multiples of the site (0.054 um), the M5 pitch
-# (0.048 um) and the row (0.27 um), so that copies at the top stay on grid.
-set die_width 192.24
-set die_height 142.56
+# The core holds the netlist's cells with their scan flops, the taps and the
+# SRAMs at 62% (7,328 + 138 + 11,893 um2 over 31,224 um2). Width less height
+# follows from the top's 2:1 outline. Width and height are whole multiples of
+# the site (0.054 um), the M5 pitch (0.048 um) and the row (0.27 um), so that
+# copies at the top stay on grid.
+set die_width 203.04
+set die_height 155.52
 set core_margin_x 0.432
 set core_margin_y 0.54
 
@@ -47,4 +50,19 @@ set scan_chains 4
 set scan_excluded {}
 
 # PLACEMENT
+# Signal wires are estimated with the platform's mean values.
 set place_density 0.72
+set signal_wire_layers {}
+set setup_margin 10
+
+# CLOCK TREE
+# The SRAMs' 55 ps of hold (60.5 with derate) asks for a clock before their
+# flops', which their write paths can afford. The staging SRAMs stay in step
+# with their flops, because pf_valid and pf_data reach them from the pins
+# with 450 ps of the cycle gone.
+set clock_max_skew 30
+set sram_clock_offsets {fakeram_256x128 -50 fakeregfile_128x64 -50 fakeram7_256x34 0}
+set sram_clock_reach 100
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer_delay 40
+set hold_margin 10

@@ -2,10 +2,11 @@
 # 2:1 outline from two rows of four slices under a band of top logic. The band
 # height comes from the busiest cut of the band, about 2,900 horizontal wires
 # once the ECO routes egress west, on M4 and M6 (20.8 and 15.6 tracks per um):
-# 2,900 / (36.4 x 0.72) = 110 um. The outline is a whole number of rows and of
-# 0.432 um columns (site and M5 pitch).
-set die_width 816.48
-set die_height 408.24
+# 2,900 / (36.4 x 0.72) = 110 um. With 10.8 um between slices and at both
+# ends, 2:1 then fixes the outline, a whole number of rows and of 0.432 um
+# columns (site and M5 pitch).
+set die_width 868.32
+set die_height 434.16
 set core_margin 1.08
 set band_height_min 110.0
 
@@ -60,4 +61,26 @@ set scan_chains 32
 set scan_excluded {*u_reset_sync.*}
 
 # PLACEMENT
+# The band's links run hundreds of um and will be routed on M5 to M7, at 12 to
+# 19 ohm per um against the platform's mean of 32, so the estimates take the
+# values of those layers.
 set place_density 0.60
+set signal_wire_layers {M5 M6 M7}
+set setup_margin 10
+
+# Each column's pin registers (the cb_ link and the copy of the read-data
+# register that drives pf_) in a strip at the band's foot, over the cb_ and
+# pf_ pins of the column's north slice (11.4 to 160.9 um from its west edge).
+# Left free, the placer drew them towards the band's centre: the column 0
+# links sat 150 um east of their pins behind the sparse free span, and missed
+# by up to 367 ps (run of 16:16). The strip is 48 rows (12.96 um) tall; the
+# 1,546 registers of a column take 566 um2 of its 2,030.
+set link_groups {g_column[%d].u_cb_link.* u_io_regs.g_column[%d].*}
+set link_span {5.4 162.0}
+set link_rows 48
+
+# CLOCK TREE
+# The slices' views give the latency inside each slice, which the tree
+# balances against the band's flops.
+set clock_max_skew 30
+set hold_margin 10

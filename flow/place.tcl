@@ -4,8 +4,18 @@ read_db $::env(RUN_DIR)/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+if {[llength $signal_wire_layers] > 0} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 if {[info exists ::env(PNR_HOOK)]} {
   source $::env(PNR_HOOK)
+}
+
+# REGIONS
+# Groups of cells that the level's settings tie to one column each: a fence at
+# the foot of the band over the column's north slice.
+if {[info exists link_groups]} {
+  source $::env(FLOW_DIR)/link_regions.tcl
 }
 
 # FIRST PLACEMENT AND SCAN
@@ -13,18 +23,33 @@ global_placement -density $place_density -skip_routability
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
-estimate_parasitics -placement
-repair_design
-detailed_placement
+# Repair works on the legal placement, so the placer keeps none of its own
+# buffers: at the top, those that it put over the slices, where there are no
+# rows, were legalized up to 270 um away, and their nets ran back and forth
+# between the band and the channel.
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
-# A density screen serves the placers only: check_placement would take the
-# taps under it for faults.
+# A density screen serves the global placer only. The legalizer takes it for
+# a hard blockage: at the top, repair buffers for column 0 could not stand in
+# the band under the free span and ran between the band and the channel
+# (run of 18:05).
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage
   }
 }
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# The setup repair sizes drivers down, which left 463 pins of the top over
+# the slew limit.
+repair_design
+detailed_placement
+
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net

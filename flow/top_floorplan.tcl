@@ -77,8 +77,10 @@ foreach group $pin_groups {
 }
 
 # SPARSE BAND
-# Room under the free span for the repeaters of the ECO's egress route.
-create_blockage -region [list $core_left $band_bottom $free_span_end $core_top] -max_density $free_span_density
+# Room under the free span for the repeaters of the ECO's egress route, above
+# the strip of column 0's link registers.
+set screen_bottom [expr {$band_bottom + $link_rows * 0.27}]
+create_blockage -region [list $core_left $screen_bottom $free_span_end $core_top] -max_density $free_span_density
 
 # TAPS
 # The channels beside the slices are too narrow for tapped rows, so the rows

@@ -6,37 +6,74 @@ note says otherwise, on the RTL as it stood at the time given (the machine's
 clock, on the day of the runs). Timing is at SS (0.63 V, 100 C) on the
 placement's wire estimates, with ideal clocks, 22 ps of setup uncertainty, 5%
 derates (10% on the SRAMs), scan flops and the instantiated clock gates in.
-No run has reached the clock tree yet. WNS and TNS count every endpoint. The
-columns marked "func" leave out the scan paths, which sign-off times in
-shift only, at 5 ns: those that start at ``scan_en`` (from 09:51 on, also at
-``scan_in``, or end at an SI pin or at ``scan_out``).
+WNS and TNS count every endpoint. The columns marked "func" leave out the
+scan paths, which sign-off times in shift only, at 5 ns: those that start at
+``scan_en`` (from 09:51 on, also at ``scan_in``, or end at an SI pin or at
+``scan_out``). From 15:36 on the flow itself leaves out the setup of these
+paths, so WNS and TNS are the functional figures. Rows at the clock tree
+(``make cts``) have propagated clocks, and hold at SS and FF after hold
+repair; rows at global route (``make route``) are timed on the global
+routes' parasitics after the repair there. Overflow is the global router's
+final count of tracks over capacity. Area is the utilization of the core
+with repair (cells, taps and macros). No run has reached detailed routing,
+so there is no DRC count.
 
-====== ====== ======= ======= ======= ========= ========= ======== ======================================
-RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Note
-====== ====== ======= ======= ======= ========= ========= ======== ======================================
-09:06  slice  placed  -72.0   -18.9   -         -         -16.3    list completed by hand, medium effort
-09:09  slice  placed  -94.8   -35.5   -         -         -26.1    high effort from here on
-09:09  slice  placed  -61.1   -24.4   -         -         -26.2    same inputs again
-09:09  top    placed  -583.2  -78.8   -         -         +14.2    -
-09:21  slice  placed  -38.5   -7.69   -38.5     -0.70     -17.2    pins by the pin placer
-09:21  top    placed  -304.9  -26.8   -304.9    -25.4     +14.6    pins by the pin placer
-09:21  slice  placed  -36.6   -8.37   -36.6     -1.25     -8.4     pins one by one
-09:21  top    placed  -605.6  -144.6  -605.6    -115.4    +13.6    pins one by one
-09:33  slice  placed  -63.7   -8.39   -42.5     -1.14     -16.9    plain make
-09:33  top    placed  -631.6  -163.8  -631.6    -109.8    +13.0    plain make
-09:38  slice  placed  -38.6   -4.69   -38.6     -2.48     -17.1    73% utilization
-09:38  top    placed  -733.7  -162.2  -733.7    -158.1    +9.2     71% utilization
-09:51  slice  placed  -38.6   -4.69   -38.6     -2.48     -17.1    same netlist as at 09:38
-09:51  top    placed  -684.0  -135.7  -653.4    -128.1    +10.9    72% utilization
-10:13  top    placed  -385.0  -100.8  -385.0    -97.7     +12.5    plain make, 22,867 flops
-13:38  slice  placed  -38.6   -4.69   -         -         -17.1    CI run of a6357da, clean clone
-13:38  top    placed  -851.7  -79.9   -         -         +16.6    CI run of a6357da; column links far from columns
-====== ====== ======= ======= ======= ========= ========= ======== ======================================
+====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
+RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area   Note
+====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
+09:06  slice  placed  -72.0   -18.9   -         -         -16.3    -        -      list completed by hand, medium effort
+09:09  slice  placed  -94.8   -35.5   -         -         -26.1    -        -      high effort from here on
+09:09  slice  placed  -61.1   -24.4   -         -         -26.2    -        -      same inputs again
+09:09  top    placed  -583.2  -78.8   -         -         +14.2    -        -      -
+09:21  slice  placed  -38.5   -7.69   -38.5     -0.70     -17.2    -        -      pins by the pin placer
+09:21  top    placed  -304.9  -26.8   -304.9    -25.4     +14.6    -        -      pins by the pin placer
+09:21  slice  placed  -36.6   -8.37   -36.6     -1.25     -8.4     -        -      pins one by one
+09:21  top    placed  -605.6  -144.6  -605.6    -115.4    +13.6    -        -      pins one by one
+09:33  slice  placed  -63.7   -8.39   -42.5     -1.14     -16.9    -        -      plain make
+09:33  top    placed  -631.6  -163.8  -631.6    -109.8    +13.0    -        -      plain make
+09:38  slice  placed  -38.6   -4.69   -38.6     -2.48     -17.1    -        73%    73% utilization
+09:38  top    placed  -733.7  -162.2  -733.7    -158.1    +9.2     -        71%    71% utilization
+09:51  slice  placed  -38.6   -4.69   -38.6     -2.48     -17.1    -        73%    same netlist as at 09:38
+09:51  top    placed  -684.0  -135.7  -653.4    -128.1    +10.9    -        72%    72% utilization
+10:13  top    placed  -385.0  -100.8  -385.0    -97.7     +12.5    -        -      plain make, 22,867 flops
+13:38  slice  placed  -38.6   -4.69   -         -         -17.1    -        -      CI run of a6357da, clean clone
+13:38  top    placed  -851.7  -79.9   -         -         +16.6    -        -      CI run of a6357da; column links far from columns
+10:13  top    placed  -372.8  -11.6   -         -         +13.3    -        -      copy of the tree; new outline, repair before legalizing
+10:13  top    placed  -87.1   -1.57   -         -         +10.2    -        -      copy; repair after legalizing
+10:13  top    placed  -450.2  -81.4   -         -         +9.9     -        -      copy; band region for all netlist cells
+10:13  slice  cts     +5.2    0       -         -         -66.2    -        -      copy; SRAM clocks 50 ps late, as the plan says
+10:13  slice  cts     +11.6   0       -         -         -28.1    -        -      copy; SRAM clocks 50 ps early, staging in step
+10:13  top    cts     -79.8   -1.51   -         -         +1.2     -        -      copy; registers 178 ps apart by the timer
+10:13  slice  groute  -5.2    -0.01   -         -         -44.8    0        -      copy; -23.2 ps before the repair at global route
+10:13  top    groute  -435.0  -367.3  -         -         +2.9     0        -      copy; -372.7 ps before its repair; egress west 0
+15:05  top    placed  -254.7  -4.57   -         -         +11.1    -        -      copy; links held to M4-M7, placer's buffers kept
+15:05  top    groute  -362.4  -33.6   -         -         +0.2     0        -      copy; egress west 0
+15:36  slice  placed  +41.5   0       -         -         -15.3    -        62.6%  RTL of 195a00c (column links); 62% outline
+15:36  top    placed  -71.9   -1.85   -         -         +16.1    -        72.3%  links held to M4-M7, placer keeps no buffers
+15:36  slice  cts     +11.1   0       -         -         -23.7    -        64%    make cts
+15:36  top    cts     -91.1   -0.17   -         -         +10.0    -        73%    make cts; registers 196 ps apart
+15:36  slice  groute  -7.4    -0.02   -         -         -13.5    0        -      make route; -56.7 ps before its repair
+15:36  top    groute  -493.2  -61.6   -         -         -13.9    5        -      make route; egress west 4; all over the slices
+16:00  top    placed  -516.1  -7.54   -         -         +16.4    -        72%    same RTL; links free, scan links timed
+16:00  top    cts     -133.5  -0.58   -         -         +5.2     -        73%    make cts
+16:00  top    groute  -495.6  -36.9   -         -         -10.0    3        -      make route; egress west 0
+16:16  slice  placed  +41.5   0       -         -         -15.3    -        62.6%  same RTL; the flow as in this tree
+16:16  top    placed  -366.6  -13.0   -         -         +12.4    -        72.5%  column 0's links east of their column
+16:16  slice  cts     +11.1   0       -         -         -23.7    -        64%    make cts
+16:16  top    cts     -28.8   -0.05   -         -         +10.0    -        72%    make cts; registers 201 ps apart
+16:16  slice  groute  -7.4    -0.02   -         -         -13.5    0        -      make route
+16:16  top    groute  -346.5  -15.9   -         -         -12.7    0        -      make route; egress west 0
+18:05  slice  placed  +52.8   0       -         -         -11.2    -        63%    RTL of 7429891 (slice paths cut)
+18:05  top    placed  -689.6  -180.0  -         -         +17.1    -        72%    link fences; repair taken back
+18:35  top    placed  -48.2   -0.11   -         -         +17.3    -        72%    screen off before legalizing
+18:39  top    placed  -45.6   -0.05   -         -         +14.2    -        72%    RTL of b2371a3 (third tag register)
+18:58  top    placed  +6.2    0       -         -         +13.9    -        72%    RTL of bccadb8 (e mod 3 as a tree)
+====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
-Overflow and router DRC counts have no entry yet: no run has reached global
-routing. Hold is read with ideal clocks and no hold repair. Each run that
-decided something has its record below; the records describe the runs of
-09:38 and 09:51 in full.
+At placement, hold is read with ideal clocks and no hold repair. Rows marked
+"copy" ran in a copy of the tree with the flow as it stood then, to judge one
+change at a time; their records give the change. Each run that decided
+something has its record below.
 
 Records
 -------
@@ -48,6 +85,13 @@ Records
 - Top floorplan and placement: the floorplan, the placement, the link paths
   that miss, and the scan chains.
 - Flow checks on bad input: the flow's stops, each seen to fail once.
+- Outlines at the start utilization: the slice and top outlines for 62%.
+- Timing repair at placement: repair on the legal placement, wire values,
+  the scan ports' setup, the column link fences, and the last two RTL
+  paths of the top.
+- Clock tree of both levels: insertion delay and skew, the SRAM clock pins.
+- Global route of both levels: overflow at both egress pin positions, the
+  busiest cut of the band, congestion maps, timing on the routes.
 
 Pictures
 --------
@@ -56,7 +100,10 @@ Pictures
 ``make slice`` and ``make top`` (``flow/picture.tcl``) from the placed
 layouts. The slice's shows cells and SRAMs; the top's shows the placement
 density of the band, the slices and the pin field, since its cells are too
-small to draw at that scale.
+small to draw at that scale. ``harq_slice_congestion.png``,
+``harq_top_congestion.png`` and ``harq_top_egress_west_congestion.png`` are
+written by ``make route`` (``flow/congestion_map.py``) from the global
+routes' guides (Global route of both levels).
 
 CI run of commit a6357da
 ------------------------

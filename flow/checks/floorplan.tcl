@@ -73,7 +73,8 @@ if {$level eq "harq_top"} {
 }
 
 # UTILIZATION
-# The start utilization counts macros and the synthesized cells, not taps or the cells that repair added.
+# The start utilization counts macros, taps and the synthesized cells with their scan flops, as sign-off counts
+# a layout, but not the cells that repair and the clock tree added.
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set start_area 0.0
 set total_area 0.0
@@ -81,7 +82,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set total_area [expr {$total_area + $area}]
-  if {[$master isBlock] || [$inst getSourceType] ni {DIST TIMING}} {
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$inst getSourceType] ni {DIST TIMING}} {
     set start_area [expr {$start_area + $area}]
   }
 }
@@ -89,9 +90,9 @@ set start_pct [expr {100.0 * $start_area / $core_area}]
 set total_pct [expr {100.0 * $total_area / $core_area}]
 if {$level eq "harq_slice"} {
   verdict utilization [expr {abs($start_pct - 62.0) <= 2.0}] \
-    [format "%.1f%% at the start (the specification's 62%%, within 2 points), %.1f%% with taps and repair" $start_pct $total_pct]
+    [format "%.1f%% at the start (the specification's 62%%, within 2 points), %.1f%% with repair" $start_pct $total_pct]
 } else {
-  puts [format "NOTE utilization: %.1f%% at the start, %.1f%% with taps and repair" $start_pct $total_pct]
+  puts [format "NOTE utilization: %.1f%% at the start, %.1f%% with repair" $start_pct $total_pct]
 }
 
 # MACROS
@@ -208,7 +209,7 @@ foreach inst [$block getInsts] {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   foreach macro $macros {
     lassign [box_um [$macro getBBox]] u0 v0 u1 v1
-    if {$x1 > $u0 - $halo && $x0 < $u1 + $halo && $y1 > $v0 - $halo && $y0 < $v1 + $halo} {
+    if {$x1 > $u0 - $halo + 0.001 && $x0 < $u1 + $halo - 0.001 && $y1 > $v0 - $halo + 0.001 && $y0 < $v1 + $halo - 0.001} {
       lappend intruders [$inst getName]
       break
     }

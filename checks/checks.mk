@@ -41,8 +41,8 @@ check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
 
 # Sign-off groups that need only the sources
 signoff-fast:
-	signoff run signoff/harq_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/harq_top.toml --only lock,design,bench,mutants
+	signoff run signoff/harq_slice.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/harq_top.toml --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed levels
 signoff-early: $(SLICE)/place.odb $(TOP)/place.odb

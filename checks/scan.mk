@@ -9,8 +9,8 @@ SLVT_LIMIT := 32
 
 # Each level shifts a hundred cycles or more beyond its longest chain, and
 # the bench wants at least 32 bits compared in each chain.
-SCAN_SLICE_CYCLES := 2500
-SCAN_TOP_CYCLES := 3400
+SCAN_SLICE_CYCLES := 2700
+SCAN_TOP_CYCLES := 3600
 
 # scan_defines(level, chains, cycles)
 scan_defines = +define+SCAN_LEVEL=$(1) +define+SCAN_CHAINS=$(2) +define+SCAN_CYCLES=$(3) +scan_lengths=$(SCAN_RUN)/$(1)_lengths.txt
@@ -55,12 +55,12 @@ check-scan: scan-snapshot
 	grep -q "^SCAN FAIL" $(SCAN_RUN)/swapped_links.log
 
 # Share of SLVT cells over eight slices and the top, and one slice DEF with
-# every inverter and buffer in SLVT
+# every logic cell in SLVT
 check-slvt: scan-snapshot
 	python3 checks/slvt_share.py --top harq_top=$(SCAN_RUN)/harq_top/place.def \
 	  --partition harq_slice=$(SCAN_RUN)/harq_slice/place.def --limit $(SLVT_LIMIT) | tee $(SCAN_RUN)/slvt_share.log
-	python3 tests/cases/slvt_inverters.py $(SCAN_RUN)/harq_slice/place.def $(SCAN_RUN)/slvt_inverters.def
+	python3 tests/cases/slvt_logic.py $(SCAN_RUN)/harq_slice/place.def $(SCAN_RUN)/slvt_logic.def
 	! python3 checks/slvt_share.py --top harq_top=$(SCAN_RUN)/harq_top/place.def \
-	  --partition harq_slice=$(SCAN_RUN)/slvt_inverters.def --limit $(SLVT_LIMIT) > $(SCAN_RUN)/slvt_inverters.log
-	grep -h "^block\|^FAIL" $(SCAN_RUN)/slvt_inverters.log
-	grep -q "^FAIL slvt_share" $(SCAN_RUN)/slvt_inverters.log
+	  --partition harq_slice=$(SCAN_RUN)/slvt_logic.def --limit $(SLVT_LIMIT) > $(SCAN_RUN)/slvt_logic.log
+	grep -h "^block\|^FAIL" $(SCAN_RUN)/slvt_logic.log
+	grep -q "^FAIL slvt_share" $(SCAN_RUN)/slvt_logic.log

@@ -55,6 +55,7 @@
    "+test=workload",
    "+test=stalls",
    "+test=edge",
+   "+test=rate",
    "+test=length",
    "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
    "+test=random +seed=1",

@@ -77,6 +77,7 @@
    "+test=config",
    "+test=reset",
    "+test=edge",
+   "+test=rate",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3"

@@ -154,7 +154,13 @@ module harq_slice_tb;
     .cb_header     (cb_header),
     .pf_credit     (pf_credit),
     .wb_valid      (wb_valid),
+    .wb_data       (wb_data),
+    .wb_last       (wb_last),
+    .wb_one        (wb_one),
     .eg_valid      (eg_valid),
+    .eg_data       (eg_data),
+    .eg_first      (eg_first),
+    .eg_last       (eg_last),
     .st_idle       (st_idle),
     .st_combining  (st_combining),
     .st_block_done (st_block_done),
@@ -433,6 +439,35 @@ module harq_slice_tb;
     wait_done("length");
   endtask
 
+  // With E at most Nd a word that one row fills whole is written without a read. In these blocks
+  // the rows of one pass fall in different banks, so the matcher keeps to its pass rate: one pass
+  // a beat, two under qm 6 and 8. The bound leaves 64 cycles for setup and drain.
+  task automatic test_rate();
+    int passes;
+    longint bound;
+    longint taken;
+
+    set_prior_timing(0, 0, 0, 0);
+    add_exact(0, 384, 25344, 8448, 0, 8448, 8, 0, 1, 0, 0, 0);
+    add_exact(0, 384, 25344, 8448, 0, 8448, 6, 0, 0, 0, 0, 0);
+    add_exact(0, 384, 25344, 8448, 0, 8448, 4, 0, 1, 0, 0, 0);
+    add_exact(0, 384, 25344, 8448, 0, 8448, 2, 0, 0, 0, 2, 1);
+    add_exact(0, 384, 25344, 8448, 0, 8448, 1, 0, 1, 0, 0, 0);
+    add_exact(0, 384, 25344, 8448, 0, 4096, 8, 0, 0, 0, 0, 0);
+    wait_done("rate");
+
+    foreach (blocks[n]) begin
+      passes = (blocks[n].qm >= 6) ? 2 : 1;
+      bound = longint'(passes * blocks[n].needed_beats + 64);
+      taken = blocks[n].combine_start_cycle - blocks[n].header_cycle;
+      $display("INFO block %0d, qm %0d: de-rate matching in %0d cycles, at most %0d", n, blocks[n].qm, taken,
+               bound);
+      if (taken > bound)
+        stop_failed($sformatf("%s took %0d cycles from header to combining, more than %0d", blocks[n].describe(),
+                              taken, bound));
+    end
+  endtask
+
   // Each reset is of the specification's minimum length, and the next header is offered in the
   // first cycle that st_idle allows.
   task automatic test_reset();
@@ -537,6 +572,7 @@ module harq_slice_tb;
       "length":   test_length();
       "reset":    test_reset();
       "random":   test_random();
+      "rate":     test_rate();
       default:    stop_failed($sformatf("unknown test %s", test));
     endcase
 

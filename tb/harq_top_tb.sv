@@ -726,6 +726,41 @@ module harq_top_tb;
     finish_test();
   endtask
 
+  // With E at most Nd a word that one row fills whole is written without a read, and in these
+  // blocks the rows of one pass fall in different banks, so a slice keeps to its pass rate of two
+  // passes a beat under qm 6 and 8. Each block goes to an idle slice, and the bound leaves 100
+  // cycles for the way in, setup, drain and the way out.
+  task automatic test_rate();
+    top_block rate_blocks[$];
+    longint taken;
+    longint bound;
+
+    setup_ue(0, SLICES);
+    wait_idle();
+    cycles(300);
+    for (int cb = 0; cb < SLICES; cb++)
+      rate_blocks.push_back(send_block(make_params(0, cb, 0, 1, 0, 8, 384, 25344, 8448, 0, 8448), 0, 0, 0));
+    wait_idle();
+    for (int cb = 0; cb < SLICES; cb++)
+      rate_blocks.push_back(send_block(make_params(0, cb, 0, 0, 0, 6, 384, 25344, 8448, 0, 8448), 1, 0, 0));
+    wait_idle();
+
+    bound = 2 * llr_beat_count(8448) + 100;
+    foreach (rate_blocks[n]) begin
+      top_packet_pkg::top_packet p;
+      foreach (scoreboard.packets[i])
+        if (scoreboard.packets[i].block == rate_blocks[n])
+          p = scoreboard.packets[i];
+      taken = rate_blocks[n].header_cycle - p.first_cycle;
+      $display("block %0d on slice %0d: header in at %0d and out at %0d, %0d cycles", rate_blocks[n].index,
+               rate_blocks[n].slice, p.first_cycle, rate_blocks[n].header_cycle, taken);
+      if (taken > bound)
+        fail($sformatf("block %0d took %0d cycles from ingress to its egress header, more than %0d",
+                       rate_blocks[n].index, taken, bound));
+    end
+    finish_test();
+  endtask
+
   task automatic test_random();
     int lengths[RANDOM_UES];
     int packets_left;
@@ -840,6 +875,7 @@ module harq_top_tb;
       "reset": test_reset();
       "edge": test_edge();
       "random": test_random();
+      "rate": test_rate();
       default: begin
         fail($sformatf("unknown test %s", test));
         end_run();

@@ -1,19 +1,25 @@
 module slice_status_monitor (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       armed,
-  input  logic       cb_valid,
-  input  logic       cb_ready,
-  input  logic       cb_header,
-  input  logic       pf_credit,
-  input  logic       wb_valid,
-  input  logic       eg_valid,
-  input  logic       st_idle,
-  input  logic       st_combining,
-  input  logic       st_block_done,
-  input  logic [2:0] st_phase,
-  input  logic [3:0] st_error,
-  output int         errors
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         armed,
+  input  logic         cb_valid,
+  input  logic         cb_ready,
+  input  logic         cb_header,
+  input  logic         pf_credit,
+  input  logic         wb_valid,
+  input  logic [67:0]  wb_data,
+  input  logic         wb_last,
+  input  logic         wb_one,
+  input  logic         eg_valid,
+  input  logic [127:0] eg_data,
+  input  logic         eg_first,
+  input  logic         eg_last,
+  input  logic         st_idle,
+  input  logic         st_combining,
+  input  logic         st_block_done,
+  input  logic [2:0]   st_phase,
+  input  logic [3:0]   st_error,
+  output int           errors
 );
 
   localparam int CLEAR_LIMIT = 300;     // cycles from the release of reset to st_idle
@@ -84,6 +90,12 @@ module slice_status_monitor (
                      cb_ready, pf_credit, wb_valid, eg_valid, st_idle, st_combining, st_block_done, st_error));
     if ($isunknown(st_phase) || st_phase > 1)
       fail($sformatf("st_phase %b at the end of reset", st_phase));
+    if ({wb_data, wb_last, wb_one} !== '0)
+      fail($sformatf("write-back payload not zero at the end of reset: wb_data %h wb_last %b wb_one %b", wb_data,
+                     wb_last, wb_one));
+    if ({eg_data, eg_first, eg_last} !== '0)
+      fail($sformatf("egress payload not zero at the end of reset: eg_data %h eg_first %b eg_last %b", eg_data,
+                     eg_first, eg_last));
   endfunction
 
   function void check_length_pulses();

@@ -9,20 +9,25 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 
 ![harq_top placed](runs/harq_top_place.png)
 
-**Status: not signed off.** The design is at its trial netlist: full-size RTL, both benches, the Murphi
-models, constraints by mode and a flow through placement at both levels. The clock tree, routing, sign-off and
-the ECO revision are open, and the RTL is not frozen. Figures come from commit a6357da (CI flow and sign-off
-source checks) unless the table says otherwise; `signoff/pending` lists every miss.
+**Status: not signed off.** The trial netlist stands: full-size RTL, both benches, the Murphi models,
+constraints by mode, and a flow through placement at both levels that meets setup at 1.35 GHz at SS. The
+clock tree and global route stages run outside CI; detailed routing, sign-off of the layout and the ECO
+revision are open, and the RTL is not frozen. Figures come from the flow run of 18:58 on commit bccadb8
+(`make ci-flow`, runs/README.rst) and the sign-off source checks of commit 28aab30, unless the table says
+otherwise; `signoff/pending` lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice WNS -38.6 ps, top WNS -851.7 ps at placement, no timing repair yet | CI flow |
-| Hold at FF | 8 ps uncertainty | not yet timed (no clock tree) | |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice WNS +52.8 ps, top WNS +6.2 ps at placement, ideal clocks | flow run of 18:58 |
+| Timing after the clock tree and global route | met | slice -3.6 ps, top -466.8 ps at global route (top clock registers 376 to 627 ps behind the pin; high-fanout nets slow on the routes) | `make route` on the 18:58 placement |
+| Hold at FF | 8 ps uncertainty | slice -11.2 ps at placement before hold repair; slice -20.3 ps, top -8.0 ps at global route after repair | flow run of 18:58 |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload |
-| Cells | about 320,000 as placed, 104 SRAMs | 47,932 a slice and about 76,500 at the top after synthesis; 104 SRAMs | synthesis |
-| SLVT share of the block | at most 32% | 16.3% | scan-check snapshot of the 10:19 and 10:24 placements |
-| Slice start utilization | 62% | 70.9% | CI flow |
-| Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,181 to 3,183, all shifting end to end | CI scan check |
+| Cells | about 320,000 as placed, 104 SRAMs | 47,678 a slice and 101,767 at the top as placed, 483,191 in all; 104 SRAMs | flow run of 18:58 |
+| SLVT share of the block | at most 32% | 6.0% | SLVT check on the 18:58 placement |
+| Slice start utilization | 62% | 62.0% (63% with repair) | flow run of 18:58 |
+| Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,430 to 3,432, all shifting end to end | scan check on the 18:58 placement |
+| Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
+| Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15, top 25 and 17 | sign-off mutants group |
 | Static IR drop | 1.0% slice, 2.0% top | not yet run | |
 | Routing layers | M1-M6 slice, M1-M7 top | set in the flow | |
 
@@ -34,7 +39,7 @@ source checks) unless the table says otherwise; `signoff/pending` lists every mi
 | `rtl/` | SystemVerilog RTL: `common/` wrappers and package, `slice/`, `top/`; file lists `harq_slice.f`, `harq_top.f` |
 | `macros/` | simulation models of the three SRAM macros |
 | `model/` | the SystemVerilog reference model |
-| `tb/` | the top and slice testbenches, `tb/pending` |
+| `tb/` | the top and slice testbenches |
 | `murphi/` | Murphi models of the soft-buffer ordering (`make model`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | one Tcl script per stage, in OpenROAD's commands |
@@ -54,10 +59,11 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design and bench checks at both levels, the flow at full size through placement, the early sign-off checks and the project's own checks |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks at both levels, the flow at full size through placement, the early sign-off checks and the project's own checks |
 | `make model` | the Murphi models and their fault variants (outside CI) |
 | `make flow` | synthesis, floorplan and placement of both levels |
+| `make cts`, `make route` | clock tree and global route of both levels, with congestion maps (outside CI) |
 | `make equiv` | equivalence of the placed netlists with the RTL (not yet in CI) |
 
 `make ci` does not yet run the full sign-off command; its own checks stand beside the sign-off groups that
-the source and the placed design allow (lock, design, bench, mutants, early).
+the source and the placed design allow (lock, design, bench, mutants, coverage, early).

@@ -19,6 +19,10 @@ SLICE_SDC ?= constraints/harq_slice.sdc
 TOP_SDC ?= constraints/harq_top.sdc
 SDC_DIRS ?= /opt/signoff
 
+# The machine's flow scripts and kit platforms, where its environment gives no other place
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS := L SL

@@ -22,7 +22,8 @@ SDC_DIRS ?= /opt/signoff
 # The machine's flow scripts and kit platforms, where its environment gives no other place
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-export FLOW_HOME PDK_ROOT
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PDK_ROOT PYTHON_EXE
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS := L SL
@@ -214,6 +215,79 @@ $(TOP)/grt_egress_west.def: $(TOP)/grt.odb flow/top_egress_west.tcl flow/pins.tc
 	@echo "== $@"
 	@$(flow_env) RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" \
 	  $(call layout,flow/top_egress_west.tcl,) > $(TOP)/grt_egress_west.log 2>&1
+
+# DETAILED ROUTE TO GDS
+# The slice from its global route to the final database, its GDS and the
+# timing views of the routed slice, outside CI for now.
+SLICE_ROUTE_INPUTS := $(SLICE_SDC) flow/harq_slice.tcl $(FAST_SRAM_LIBS) $(FLOW_COMMON)
+SLICE_ROUTE_SETTINGS := $(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS)
+slice_layout = $(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) \
+  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" FAST_LIB_FILES="$(SLICE_TREE_LIBS_FF)" \
+  $(call layout,$(1),$(2)) > $(SLICE)/$(3).log 2>&1
+
+$(SLICE)/route.stamp: $(SLICE)/grt.odb FORCE
+	$(call stamp,$(SLICE)/grt.odb $(SLICE_ROUTE_INPUTS) flow/detail_route.tcl,$(SLICE_ROUTE_SETTINGS))
+
+$(SLICE)/route.odb: $(SLICE)/route.stamp
+	@echo "== $@"
+	@$(call slice_layout,flow/detail_route.tcl,$(PNR_DETAIL_ROUTE_CHECKS),route)
+
+$(SLICE)/eco.stamp: $(SLICE)/route.odb FORCE
+	$(call stamp,$(SLICE)/route.odb $(SLICE_ROUTE_INPUTS) flow/eco.tcl,$(SLICE_ROUTE_SETTINGS))
+
+$(SLICE)/eco.odb: $(SLICE)/eco.stamp
+	@echo "== $@"
+	@$(call slice_layout,flow/eco.tcl,$(PNR_DETAIL_ROUTE_CHECKS),eco)
+
+$(SLICE)/fill.stamp: $(SLICE)/eco.odb FORCE
+	$(call stamp,$(SLICE)/eco.odb $(SLICE_ROUTE_INPUTS) flow/fill.tcl,$(SLICE_ROUTE_SETTINGS))
+
+$(SLICE)/fill.odb: $(SLICE)/fill.stamp
+	@echo "== $@"
+	@$(call slice_layout,flow/fill.tcl,$(PNR_DETAIL_ROUTE_CHECKS),fill)
+
+$(SLICE)/final.stamp: $(SLICE)/fill.odb FORCE
+	$(call stamp,$(SLICE)/fill.odb $(SLICE_ROUTE_INPUTS) flow/finish.tcl,$(SLICE_ROUTE_SETTINGS))
+
+$(SLICE)/final.odb: $(SLICE)/final.stamp
+	@echo "== $@"
+	@$(call slice_layout,flow/finish.tcl,$(PNR_DETAIL_ROUTE_CHECKS),final)
+
+# GDS
+# None of the platform's SRAMs has a layout: each stays an empty cell, which
+# sign-off takes for a black box.
+SLICE_GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/final.gds: $(SLICE)/final.odb flow/gds.py
+	@echo "== $@"
+	@$(PYTHON_EXE) flow/gds.py --def $(SLICE)/final.def --top harq_slice \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_GDS_FILES) \
+	  --allow-empty 'fake.*' --out $@ > $(SLICE)/gds.log 2>&1
+
+# VIEWS OF THE ROUTED SLICE
+SLICE_FINAL_VIEWS := $(SLICE)/abstract_final
+
+$(SLICE)/final_views.stamp: $(SLICE)/final.odb FORCE
+	$(call stamp,$(SLICE)/final.odb $(SLICE)/final_ss.spef $(SLICE_SDC) flow/final_views.tcl $(FLOW_COMMON),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_LIBS_TT))
+
+$(SLICE_FINAL_VIEWS)/harq_slice_%.lib: $(SLICE)/final_views.stamp
+	@echo "== $@"
+	@$(flow_env) RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) PORT_DRIVER= SCAN_SETUP=1 \
+	  VIEW_DIR=$(dir $@) VIEW_CORNER=$* LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(view_libs_$*)" \
+	  $(call layout,flow/final_views.tcl,) > $(SLICE)/abstract_final_$*.log 2>&1
+
+$(SLICE_FINAL_VIEWS)/harq_slice.lef: $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib
+
+runs/harq_slice_route.png: $(SLICE)/final.odb flow/picture.tcl
+	@echo "== $@"
+	@LEF_FILES="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 PICTURE_DENSITY=0 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(SLICE)/picture_route.log 2>&1
+
+.PHONY: slice-route slice-final
+.NOTPARALLEL: slice-route slice-final
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.gds $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib \
+  $(SLICE_FINAL_VIEWS)/harq_slice_tt.lib runs/harq_slice_route.png
 
 # PICTURES
 # Congestion maps, from the route guides and the tracks in the router's log

@@ -1,0 +1,160 @@
+source $::env(FLOW_DIR)/read_views.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL).tcl
+read_db $::env(RUN_DIR)/route.odb
+
+# The port delays count from the registers' mean clock arrival, which the
+# constraints find when they are read, so the parasitics come first.
+read_spef $::env(RUN_DIR)/route.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
+set reports $::env(RUN_DIR)/reports
+file mkdir $reports
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# NAMES
+# The scan stitch names its output buffers scan_out_buffer[N]. These brackets
+# mark no bus bit, and the final netlist and the extracted parasitics spell
+# them differently, so that sign-off loses the parasitics of their nets. They
+# take underscores instead.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(\w+)\[(\d+)\]$} [$inst getName] -> base index]} {
+    $inst rename ${base}_$index
+  }
+}
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RUN_DIR)/$name.spef
+  read_spef $::env(RUN_DIR)/$name.spef
+}
+
+# INPUT BUFFERS
+# Sign-off wants a buffer between each input port and its logic. Each input
+# whose net reaches a cell other than a buffer or inverter gets one, amid its
+# loads, so that the port's driver still drives the long wire from the pin.
+# On pf_data the buffer's delay also counts toward hold.
+set port_buffer BUFx2_ASAP7_75t_L
+define_process_corner -ext_model_index 0 X
+global_route -start_incremental
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -of_objects $port]
+  set logic 0
+  set xs {}
+  set ys {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      set logic 1
+    }
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$logic} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name input_buffer -net_name input_buffer
+  incr port_buffers
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -verbose 1
+puts "input buffers: $port_buffers"
+
+# Extraction drops the router's patches, so the layout is written before
+# each extraction.
+write_db $::env(RUN_DIR)/eco.odb
+extract eco_0
+
+# HOLD BY PIN
+# Hold repair over whole nets stops short on the inputs that reach the staging
+# SRAMs straight from pf_data and pf_valid: at SS these paths have little
+# setup slack left, and a buffer costs about twice its FF delay there. Each
+# round therefore puts one buffer in front of a single input pin of each path
+# that misses hold at FF, then routes and extracts again. The pin is the one
+# nearest the endpoint that can give up hold_buffer_cost of setup slack at SS
+# and from which the path runs on to its endpoint alone, so that no other
+# endpoint takes the delay, and no two buffers of a round meet on one path.
+set hold_buffer BUFx2_ASAP7_75t_L
+set hold_buffer_cost 45         ;# ps; a BUFx2 into an SRAM pin took up to 41 at SS
+set hold_rounds 4
+
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
+  puts [format "hold round %d: %d ends miss hold at FF, worst %.2f ps, setup WNS %.2f ps at SS" $round \
+    [llength $paths] [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+  if {[llength $paths] == 0} break
+
+  set chosen [dict create]
+  foreach path $paths {
+    foreach point [lreverse [get_property $path points]] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} break
+      if {[$iterm isOutputSignal]} {
+        if {[llength [[$iterm getNet] getITerms]] > 2} break
+        continue
+      }
+      if {[get_property [get_property $point pin] slack_max] >= $hold_buffer_cost} {
+        dict set chosen [$iterm getName /] $iterm
+        break
+      }
+    }
+  }
+  if {[dict size $chosen] == 0} break
+
+  global_route -start_incremental
+  dict for {name iterm} $chosen {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_eco -net_name hold_eco
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+  puts [format "hold round %d: %d buffers" $round [dict size $chosen]]
+  write_db $::env(RUN_DIR)/eco.odb
+  extract eco_$round
+}
+
+# SETUP BACK
+# Where the new wires left an end short of setup at SS, the LVT cells of its
+# path become their SLVT twins, which have the same footprint and pins, so
+# the wires stay as they are. The SLVT share grows by a few cells.
+set swapped 0
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]] > 0} {
+      replace_cell [$inst getName] [get_lib_cells */${base}_ASAP7_75t_SL]
+      incr swapped
+    }
+  }
+}
+puts [format "setup back: %d cells to SLVT, setup WNS %.2f ps at SS, hold WNS %.2f ps at FF" $swapped \
+  [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+if {$swapped > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+  write_db $::env(RUN_DIR)/eco.odb
+}
+check_placement -verbose
+
+# REPORTS
+report_checks -path_delay min -group_path_count 20000 -slack_max 0 -format summary > $reports/eco_hold_failing.rpt
+report_checks -path_delay max -group_path_count 20000 -slack_max 0 -format summary > $reports/eco_failing.rpt
+report_worst_slack -max > $reports/eco_slack.rpt
+report_tns >> $reports/eco_slack.rpt
+report_worst_slack -min >> $reports/eco_slack.rpt
+report_tns -min >> $reports/eco_slack.rpt

@@ -1,0 +1,234 @@
+Slice from global route to GDS
+==============================
+
+``make slice-final`` takes the slice from its global route to a routed,
+filled and extracted layout, its GDS, its LEF and Liberty views for the top
+and a picture of it. Each stage reads the database of the one before and
+writes its own:
+
+====================== ============================ ==================================================
+Stage                  Script                       Writes
+====================== ============================ ==================================================
+Detailed route         ``flow/detail_route.tcl``    ``route.odb``, ``route.def``, ``route.spef``
+Final fixes            ``flow/eco.tcl``             ``eco.odb``
+Fillers                ``flow/fill.tcl``            ``fill.odb``, ``fill.def``
+Final report           ``flow/finish.tcl``          ``final.odb``, ``final.def``, ``final.v``,
+                                                    ``final_ss.spef``, ``final_tt.spef``,
+                                                    ``final_ff.spef``
+GDS                    ``flow/gds.py``              ``final.gds``
+Views                  ``flow/final_views.tcl``     ``abstract_final/harq_slice.lef``,
+                                                    ``harq_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+====================== ============================ ==================================================
+
+- Detailed routing starts only when the last congestion table of the global
+  route shows no track over capacity. It routes M2 to M6, then checks
+  antennas (the platform's LEF has no antenna rules, so the check finds
+  nothing and no repair runs).
+- The final fixes work on the routed database: buffers on the input ports,
+  hold buffers by pin, and SLVT swaps where setup fell short, each followed
+  by an incremental route and a new extraction.
+- Fillers are ``FILLER`` and ``FILLERxp5`` of both threshold flavours, with
+  no decap cells, since these have M1 shapes that could meet routed pin wires.
+- The final report extracts with OpenRCX and the platform's rules
+  (``rcx_patterns.rules``). The platform has one set of rules, so the three
+  SPEF files hold the same extraction. Each is read with
+  ``read_spef -corner``, and setup and hold are reported at SS and FF. The
+  netlist leaves out the fillers.
+- The views are written one corner to a session, from ``final.odb`` and that
+  corner's SPEF, with ``PORT_DRIVER`` empty, as for the views of placement
+  and the clock tree.
+
+The run
+-------
+
+The run of 19:44: ``make BUILD=build/r3 slice-final`` from an empty build
+folder, on the RTL of the placement run of 18:05 and the flow as in this
+tree, 8 threads. It ran partly beside the last checks of a sign-off run, so
+its times are high by a little. It gave the same final DEF and GDS as an
+earlier run of the same flow (byte for byte).
+
+=================== ========= ============================================================
+Stage               Wall      Notes
+=================== ========= ============================================================
+Synthesis           44 s
+Floorplan           1 s
+Placement           43 s
+Clock tree          63 s
+Global route        75 s      no overflow at the end, 22.7% of the tracks used
+Detailed route      38 s      0 router violations
+Final fixes         34 s      408 input buffers, 23 hold buffers, 5 SLVT swaps
+Fillers             7 s       354,314 fillers
+Final report        9 s
+GDS                 12 s      187 cells
+Views, SS/FF/TT     3/12/9 s
+Picture             15 s
+All                 375 s
+=================== ========= ============================================================
+
+Timing through the stages, from each stage's own reports (hold at FF, setup
+at SS; no hold miss at SS from the detailed route on):
+
+=================== ============ ============ ============ ============ ===========
+Stage               Setup WNS    Setup TNS    Hold WNS     Hold TNS     Hold ends
+=================== ============ ============ ============ ============ ===========
+Global route        -3.58 ps     -0.006 ns    -20.34 ps    -            90
+Detailed route      +10.17 ps    0            -18.63 ps    -            114
+Final fixes         +2.72 ps     0            -16.84 ps    -1.54 ns     169
+Final report        +1.75 ps     0            -17.80 ps    -1.71 ns     175
+=================== ============ ============ ============ ============ ===========
+
+The first two rows count port delays from the reference register that the
+constraints chose before any extraction, as the earlier stages do. From the
+final fixes on, the constraints are read after the parasitics, as sign-off
+reads them (see below), which moves hold at FF by about 10 ps.
+
+Other figures of the final report: area 20,417 um2 of cells, 65%
+utilization with taps and SRAMs; 523,136 um of signal wire (M2 12%, M3 to M6
+20 to 22% each); no slew, capacitance or fanout violation; no unconstrained
+endpoint; no antenna violation; setup at FF +91.99 ps and hold at SS
++13.33 ps.
+
+.. image:: harq_slice_route.png
+
+SRAM pin access
+---------------
+
+The first detailed route stopped at 295 violations after eight rounds
+("the count no longer falls"), all on M4 at x = 180.16 to 180.22 um, on the
+pins of ``u_wb.u_even``, the mirrored write-back SRAM: 112 spacing, 90
+end-of-line, 45 corner spacing and 43 end-of-line keep-out markers, each
+between a signal net and VDD or VSS.
+
+.. code-block:: text
+
+   violation type: Corner Spacing
+   	srcs: net:_011426_ net:VDD
+   	bbox = (180.1600, 121.7040) - (180.1810, 121.7280) on Layer M4
+
+The SRAM pins are 24 nm wide on M4 and end 24 nm from the SRAM's own M4
+supply stripes. An M5 track runs through the pin column of ``u_wb.u_even``
+(x = 180.204 um), so the router dropped vias onto the pins, and a via's M4
+enclosure (46 nm) sticks out 3 nm past the pin toward the stripe. The
+facing SRAM ``u_wb.u_odd`` has its pins on the same tracks, so the router
+could not enter both pins of a pair on M4. The other SRAMs have no M5 track
+inside their pin columns. ``-spread_off_track`` left the same 295.
+
+``detail_route.tcl`` now puts an M5 obstruction over each SRAM's pin column
+(the pins' extent plus 40 nm), so that the router enters every pin on M4
+from the channel. The route then closed with no violation, and sign-off's
+routing check passed on it. The obstructions stay in the database, are not
+streamed to the GDS, and also hold for the final fixes' routes. Moving the
+write-back SRAMs by a track in the floorplan would also serve.
+
+Hold on the staging SRAM inputs
+-------------------------------
+
+Every hold miss is on a path from ``pf_data`` or ``pf_valid`` straight into
+a staging SRAM (``wd_in``, ``addr_in``, ``we_in``, ``ce_in``), at FF. The
+constraints give these inputs 450 ps of the cycle at most and 0 ps at least,
+counted from the registers' mean clock arrival, and the SRAM asks 55 ps of
+hold with its derate. At FF a path therefore needs about 63 ps plus the
+SRAM's clock offset, and at SS it may take about 160 ps less that offset.
+A buffer costs about twice its FF delay at SS, so many of these paths have
+no delay that meets both. An example from the detailed route:
+
+.. code-block:: text
+
+   fast:  0.00  121.42 v input external delay
+          2.93  124.35 v pf_data[104] (in)
+         18.14  142.49 v _048829_/Y (AO32x2_ASAP7_75t_SL)
+         29.53  172.02 v hold15833/Y (BUFx4_ASAP7_75t_L)
+                190.96   data required time      -18.63 slack (VIOLATED)
+   slow: 450.00  681.82 v input external delay
+         60.70  749.43 v _048829_/Y (AO32x2_ASAP7_75t_SL)
+         60.10  809.53 v hold15833/Y (BUFx4_ASAP7_75t_L)
+                845.88   data required time      +36.01 slack (MET)
+
+We tried, each on the same routed slice:
+
+=============================================== ============ ============ ===========
+Repair after the detailed route                 Setup WNS    Hold WNS     Hold ends
+=============================================== ============ ============ ===========
+None                                            +10.17 ps    -18.63 ps    114
+``repair_timing -hold`` on the routes           -3.62 ps     -16.60 ps    -
+The router's own repair on extracted wires      +0.01 ps     -16.52 ps    42
+``repair_timing -hold``, setup may break        -30.29 ps    -4.23 ps     -
+One buffer by pin a round (``eco.tcl``)         +3.59 ps     -8.02 ps     87
+The same, staging SRAM clocks 20 ps early       +3.11 ps     -25.38 ps    176
+=============================================== ============ ============ ===========
+
+These rows count from the reference register chosen before extraction. The
+last row rebuilt the tree with ``sram_clock_offsets`` of the staging SRAMs at
+-20 ps in a scratch copy, which made hold worse, so the offset stays at 0.
+The row before it is the first form of ``eco.tcl``: in each round it puts a buffer in
+front of one input pin of each missing path, the pin nearest the endpoint
+that has 30 ps of setup slack to give, then routes and extracts again.
+Later it also had to keep to pins from which the path runs to its endpoint
+alone: where two buffers of one round met on a path, setup fell to -9 ps.
+
+Sign-off then read hold at FF 11.7 ps worse than the flow on the same
+layout (-19.70 ps against -8.02 ps). Sign-off reads the constraints after
+its extraction, one corner to a session, so the input delays count from the
+register nearest the mean arrival of that corner. The flow read the
+constraints before any parasitics, and the reference register it chose
+stood 10.8 ps after the FF mean once the wires were extracted. With the
+parasitics read first, the flow reads -17.78 ps on that layout (176 ends,
+as sign-off), and the final fixes aim at that. The rest of the difference
+is the reference register of each corner alone.
+
+With the buffers that sign-off asks for on 408 input ports (next section)
+and the right reference, the final fixes now take hold from -24.90 ps to
+-16.84 ps and leave 169 ends, with setup at +2.72 ps. Hold of these inputs
+cannot be closed in the slice's layout alone. It needs either a minimum
+input delay on ``pf_data`` and ``pf_valid`` that the top guarantees (its
+broadcast wire is about 650 um long), or a register between the pins and
+the staging SRAMs, which the plan rules out for the first four groups. Both
+are changes of the constraints or of the design, outside this stage.
+
+Sign-off
+--------
+
+First run, on the layout of 18:46 (the detailed route and the first form of
+the final fixes; 57 minutes with ``-j 4``)::
+
+   SIGNOFF FAIL harq_slice (not signed off): 21 passed; failed: power, ir,
+   parasitics, slack, electrical, record; not applicable: lock, frozen,
+   antenna, rebuilt, levels, goals, faults
+
+- ``slack``: hold at FF -19.70 ps, 176 of 22,014 ends, 2.055 ns in all; at
+  TT -8.74 ps, 59 ends. Both modes alike. Setup +19.05 ps.
+- ``electrical``: ``port_buffers``, 408 input ports (294 ``cb_data``, 111
+  ``pf_data``, ``cb_last``, ``cb_valid``, ``wb_ready``) meet logic with no
+  buffer. The final fixes now put one on each, amid its loads. Placed at the
+  pin, the buffers drove the whole wire from the north edge and setup fell
+  to -58 ps.
+- ``parasitics``, ``power`` and ``ir``: the scan stitch names its output
+  buffers ``scan_out_buffer[0]`` to ``[3]``, brackets that mark no bus bit.
+  The netlist and the SPEF spell them differently ("instance
+  scan_out_buffer\[0\]:Y not found"), so 8 nets lost their parasitics and
+  the power run stopped. The final fixes now rename them
+  ``scan_out_buffer_0`` to ``_3``; the stitch itself should name them so.
+- ``record``: ``runs/signoff.csv`` has no row for the slice; it is written
+  by a run with ``--record``, which this run was not.
+- Passed, among others: lvs, drc (68 of 336 windows; 36,931 markers in
+  the 12 rules that stock blocks break too), routing, placement, grid,
+  macros, clocks, corners, equiv, gatesim, mutants. ``lock`` was not
+  applicable in this run only, for want of the locked limits beside the
+  working copy.
+
+What is left out
+----------------
+
+None of the platform's SRAMs has a layout: fakeram_256x128, fakeram7_256x34
+and fakeregfile_128x64 ship LEF, Liberty and a model, and no GDS. All 13
+SRAMs of the slice therefore stand in the GDS as empty cells (``gds.py``
+allows empty cells that match ``fake.*``). The GDS holds no SRAM shape,
+pin or supply stripe. Sign-off's DRC and LVS take them as black boxes with
+their LEF pins, so nothing inside an SRAM outline is checked, nor the
+spacing of the slice's wires to the SRAMs' own metal beyond what the LEF
+states, and the GDS cannot go to a mask shop as it is. Timing through the
+SRAMs rests on their typical-only views and is an estimate.
+
+The detailed route stage still reads the constraints before its extraction,
+so its hold figure is optimistic by about 10 ps at FF, as in the table
+above. Setup and hold at TT are not in the flow's reports.

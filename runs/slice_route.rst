@@ -82,8 +82,8 @@ constraints chose before any extraction, as the earlier stages do. From the
 final fixes on, the constraints are read after the parasitics, as sign-off
 reads them (see below), which moves hold at FF by about 10 ps.
 
-Other figures of the final report: area 20,417 um2 of cells, 65%
-utilization with taps and SRAMs; 523,136 um of signal wire (M2 12%, M3 to M6
+Other figures of the final report: 20,417 um2 of cells and SRAMs, 65%
+utilization with taps (sign-off counts 8,386 um2 of standard cells); 523,136 um of signal wire (M2 12%, M3 to M6
 20 to 22% each); no slew, capacitance or fanout violation; no unconstrained
 endpoint; no antenna violation; setup at FF +91.99 ps and hold at SS
 +13.33 ps.
@@ -215,6 +215,28 @@ the final fixes; 57 minutes with ``-j 4``)::
   macros, clocks, corners, equiv, gatesim, mutants. ``lock`` was not
   applicable in this run only, for want of the locked limits beside the
   working copy.
+
+Second run, on the layout of 19:44 (the flow as in this tree; 50 minutes
+with ``-j 4``)::
+
+   SIGNOFF FAIL harq_slice (not signed off): 25 passed; failed: ir, slack,
+   record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+- ``slack``: hold at FF -18.80 ps, 176 ends, 1.919 ns in all, every one a
+  ``pf_data`` or ``pf_valid`` input of a staging SRAM (worst ``pf_valid`` to
+  ``u_stage.g_sram[3]`` ``addr_in[4]``); at TT -7.94 ps, 55 ends. Both modes
+  alike. Setup +4.49 ps. The flow's own report read -17.80 ps and +1.75 ps.
+- ``ir``: static drop 1.01% on VDD (7.07 mV at ``sram_clock_delay15374``,
+  181.4, 153.1 um) and 1.10% on VSS (7.73 mV at ``sram_clock_delay15391``,
+  129.9, 154.4 um), against the slice's share of 1.0%, at 106.6 mW. Both
+  peaks lie by the north edge over the staging and write-back SRAMs, fed
+  only from the 29 M6 pin shapes of each net. The grid is the floorplan's,
+  and this stage does not change it.
+- ``record``: as in the first run.
+- ``electrical``, ``parasitics`` and ``power`` now pass, and so do lock,
+  lvs, drc (68 of 336 windows; 38,130 markers in the 12 stock rules),
+  routing, placement, grid, macros, clocks, corners, sdc, equiv, gatesim,
+  bench, coverage and mutants.
 
 What is left out
 ----------------

@@ -13,14 +13,15 @@ if {[info exists ::env(PNR_HOOK)]} {
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# SRAM CLOCK PINS
-# The SRAMs' clock pins leave the clock net before the tree is built, so that
-# the tree builder balances the registers alone, and join the register tree
-# after it at a chosen offset from the flops that feed them.
+# MACRO CLOCK PINS
+# The clock pins of the macros that the level's settings name (the SRAMs in
+# the slice, the slices at the top) leave the clock net before the tree is
+# built, so that the tree builder balances the registers alone, and join the
+# register tree after it at a chosen offset from the flops that feed them.
 set sram_pins {}
 foreach iterm [$clock_net getITerms] {
   set master [[$iterm getInst] getMaster]
-  if {[$master isBlock] && [$master getName] ne "harq_slice"} {
+  if {[$master isBlock] && [dict exists $macro_clock_offsets [$master getName]]} {
     lappend sram_pins $iterm
   }
 }
@@ -82,10 +83,11 @@ dict for {name entry} $tree_nets {
   dict set tree_arrivals $name [list [clock_arrival [get_pins $pin]] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Each SRAM clock pin hangs behind a buffer of its own, so that the SRAM's
-# load stays off the tree, on the tree net within sram_clock_reach of it whose
-# arrival lies nearest the SRAM's offset from the mean arrival of the flops
-# that feed it, less the buffer's delay.
+# Each macro clock pin hangs behind a buffer of its own, so that the macro's
+# load stays off the tree, on the tree net within macro_clock_reach of it
+# whose arrival lies nearest the macro's offset from the mean arrival of the
+# flops that feed it, less the buffer's delay and the wire's delay to the
+# net (macro_clock_wire_delay, ps per um).
 set sram_targets {}
 foreach iterm $sram_pins {
   set name [[$iterm getInst] getName]
@@ -97,7 +99,7 @@ foreach iterm $sram_pins {
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$mean + [dict get $sram_clock_offsets [[[$iterm getInst] getMaster] getName]]}]
+  set target [expr {$mean + [dict get $macro_clock_offsets [[[$iterm getInst] getMaster] getName]]}]
   lassign [$iterm getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
@@ -105,22 +107,36 @@ foreach iterm $sram_pins {
   set best_gap 1e9
   dict for {net entry} $tree_arrivals {
     lassign $entry arrival net_x net_y
-    if {abs($net_x - $x) + abs($net_y - $y) > $sram_clock_reach} continue
-    set gap [expr {abs($arrival + $sram_clock_buffer_delay - $target)}]
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance > $macro_clock_reach} continue
+    set gap [expr {abs($arrival + $macro_clock_buffer_delay + $macro_clock_wire_delay * $distance - $target)}]
     if {$gap < $best_gap} {
       set best $net
       set best_gap $gap
     }
   }
   $iterm connect [lindex [dict get $tree_nets $best] 0]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$iterm getName "/"]] \
-    -location [list $x $y] -buffer_name sram_clock_delay
+  if {$macro_clock_repeaters} {
+    lassign [dict get $tree_arrivals $best] arrival x y
+  }
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$iterm getName "/"]] \
+    -location [list $x $y] -buffer_name macro_clock_delay
   set buffer [[$iterm getNet] getFirstDriverInst]
   dict set sram_targets [$iterm getName "/"] [list $mean $target $buffer]
 }
 
+# Where the macros lie far from the tree (the slices at the top), each
+# buffer stands at its tree net's driver, and the long wire from it to the
+# macro gets repeaters. Placed at the slice's pin, the buffer left the long
+# wire on the tree net, which took 390 ps at global route (run of 20:30).
+if {$macro_clock_repeaters} {
+  estimate_parasitics -placement
+  repair_clock_nets
+}
+
 # Then, round by round, a pin more than 10 ps late moves its buffer up to the
-# parent net, and one more than 10 ps early gets one more buffer.
+# parent net, and one more than 10 ps early gets one more buffer. A buffer
+# behind repeaters stays where it hangs.
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set changed 0
@@ -128,15 +144,18 @@ for {set round 0} {$round < 8} {incr round} {
     lassign $entry mean target buffer
     set arrival [clock_arrival [get_pins $pin]]
     set input [$buffer findITerm A]
-    set parent [dict get $tree_parents [[$input getNet] getName]]
+    set parent ""
+    if {[dict exists $tree_parents [[$input getNet] getName]]} {
+      set parent [dict get $tree_parents [[$input getNet] getName]]
+    }
     if {$arrival > $target + 10 && $parent ne ""} {
       $input disconnect
       $input connect [lindex [dict get $tree_nets $parent] 0]
       incr changed
     } elseif {$arrival < $target - 10} {
       lassign [[$block findITerm $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock_delay
+      insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_delay
       incr changed
     }
   }
@@ -145,7 +164,7 @@ for {set round 0} {$round < 8} {incr round} {
 estimate_parasitics -placement
 dict for {pin times} $sram_targets {
   lassign $times mean target buffer
-  puts [format "sram clock: %-48s %+.1f ps from its flops' mean arrival of %.1f, on %s" $pin \
+  puts [format "macro clock: %-48s %+.1f ps from its flops' mean arrival of %.1f, on %s" $pin \
     [expr {[clock_arrival [get_pins $pin]] - $mean}] $mean [[[$buffer findITerm A] getNet] getName]]
 }
 
@@ -155,6 +174,9 @@ dict for {pin times} $sram_targets {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+if {[info exists max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+}
 estimate_parasitics -placement
 set reports $::env(RUN_DIR)/reports
 file mkdir $reports

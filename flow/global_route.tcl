@@ -4,6 +4,9 @@ read_db $::env(RUN_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+if {[info exists max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(PNR_HOOK)]} {
   source $::env(PNR_HOOK)

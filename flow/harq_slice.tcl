@@ -61,8 +61,10 @@ set setup_margin 10
 # with their flops, because pf_valid and pf_data reach them from the pins
 # with 450 ps of the cycle gone.
 set clock_max_skew 30
-set sram_clock_offsets {fakeram_256x128 -50 fakeregfile_128x64 -50 fakeram7_256x34 0}
-set sram_clock_reach 100
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_buffer_delay 40
+set macro_clock_offsets {fakeram_256x128 -50 fakeregfile_128x64 -50 fakeram7_256x34 0}
+set macro_clock_reach 100
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer_delay 40
+set macro_clock_wire_delay 0
+set macro_clock_repeaters 0
 set hold_margin 10

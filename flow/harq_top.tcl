@@ -63,9 +63,15 @@ set scan_excluded {*u_reset_sync.*}
 # PLACEMENT
 # The band's links run hundreds of um and will be routed on M5 to M7, at 12 to
 # 19 ohm per um against the platform's mean of 32, so the estimates take the
-# values of those layers.
+# values of those layers. With the mean values the placement missed by 658
+# ps and the global route came out no better (run of 19:45).
+# Synthesis leaves nets of up to 220 register pins to layout. Routed, such a
+# net over 50 um of band gave one pin 603 ps of wire delay, and nine such nets
+# carried the worst stage of a third of the 3,000 worst ends at global route
+# (run of 18:58), so repair splits every net above max_fanout.
 set place_density 0.60
 set signal_wire_layers {M5 M6 M7}
+set max_fanout 24
 set setup_margin 10
 
 # Each column's pin registers (the cb_ link and the copy of the read-data
@@ -80,7 +86,17 @@ set link_span {5.4 162.0}
 set link_rows 48
 
 # CLOCK TREE
-# The slices' views give the latency inside each slice, which the tree
-# balances against the band's flops.
+# The slices' clock pins join the band's register tree after it is built,
+# each 230 ps ahead of the registers that feed it: the latency inside the
+# slice (222 to 256 ps in its view, by input slew). Balanced by the tree
+# builder against the slices' views, the band's registers stood 376 to 627 ps
+# behind the pin, 20 levels deep, and at global route a link register was
+# clocked 220 ps after the slice's flops (run of 18:58).
 set clock_max_skew 30
 set hold_margin 10
+set macro_clock_offsets {harq_slice -230}
+set macro_clock_reach 1000
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer_delay 40
+set macro_clock_wire_delay 0.25
+set macro_clock_repeaters 1

@@ -41,6 +41,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 
 # TIMING REPAIR
+if {[info exists max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -68,6 +68,18 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 18:35  top    placed  -48.2   -0.11   -         -         +17.3    -        72%    screen off before legalizing
 18:39  top    placed  -45.6   -0.05   -         -         +14.2    -        72%    RTL of b2371a3 (third tag register)
 18:58  top    placed  +6.2    0       -         -         +13.9    -        72%    RTL of bccadb8 (e mod 3 as a tree)
+18:58  slice  cts     +12.3   0       -         -         -24.1    -        -      make route
+18:58  top    cts     -139.1  -6.30   -         -         +2.4     -        -      make route; 20 levels
+18:58  slice  groute  -3.6    -0.01   -         -         -20.3    0        -      make route
+18:58  top    groute  -466.8  -462.2  -         -         -8.0     0        -      make route; egress west 0
+19:45  top    placed  -657.7  -8.36   -         -         +12.8    -        72%    copy; mean wire values, max fanout 24
+19:45  top    groute  -589.3  -412.4  -         -         -109.8   0        -      copy; make route
+20:30  top    placed  -1.6    -0.00   -         -         +14.0    -        73%    M5-M7 values, max fanout 24
+20:30  top    cts     -57.1   -0.56   -         -         +5.6     -        -      slices hung, buffer at the slice pin
+20:30  top    groute  -253.2  -117.6  -         -         -142.7   0        -      make route
+20:45  top    placed  -1.6    -0.00   -         -         +14.0    -        73%    same placement again
+20:45  top    cts     -46.2   -0.85   -         -         +2.3     -        73%    buffer at the tree net, repeaters
+20:45  top    groute  -404.8  -38.0   -         -         -16.5    0        -      make route; egress west 0
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked

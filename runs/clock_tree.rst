@@ -86,3 +86,47 @@ After the tree the top ends with 11 unconstrained endpoints
 (``sbr_rdata[510]``, ``sbr_rdata[511]``, ``sbr_rid``, ``sbr_rlast``,
 ``sbw_bid``), input ports that drive nothing, which stop the stage under
 ``--no-guess``; ``make cts`` runs without it for now.
+
+Top: the slices on the band's tree
+----------------------------------
+
+On the placement of 18:58 the tree builder, balancing the band's registers
+against the slices' views, built a tree of 20 levels with the registers 376
+to 627 ps behind the pin (CTS-0901) and 193 ps apart by the timer. At global
+route a column link register was clocked 808 ps after the pin and the
+slice it feeds 334 ps plus its own 230 ps: the link missed by 288 ps, and the
+top by -466.8 ps with a TNS of -462 ns. A third of the 3,000 worst ends also
+had one stage over 150 ps behind a net of up to 220 register pins, which
+repair at placement now splits (``max_fanout`` 24).
+
+The flow now takes the slices' clock pins off the clock net before the tree,
+as it does the SRAMs' in the slice, and hangs each on the band's register
+tree afterwards, 230 ps ahead of the mean arrival of the registers that feed
+it (the slice's own latency, 222 to 256 ps in its view): behind a buffer at
+the driver of the chosen tree net, with repeaters on the long wire to the
+slice (``repair_clock_nets``). A first try with the buffer at the slice's pin
+left the long wire on the tree net, 390 ps at global route (run of 20:30).
+
+
+======================================= =================== ===================
+Top (make route)                        Slices in the tree  Slices hung after
+                                        builder's balance   it
+======================================= =================== ===================
+Tree levels                             20                  10
+Register arrivals (CTS-0901)            376 to 627 ps       386 to 397 ps
+Registers apart by the timer            193.4 ps            68.8 ps
+Slice clock pins before the mean        -                   69 to 229 ps
+Hold buffers                            21,303              14,612
+Setup WNS / TNS after the tree          -139.1 ps / -6.30   -46.2 ps / -0.85
+Setup WNS / TNS at global route         -466.8 ps / -462.2  -404.8 ps / -38.0
+Hold WNS at global route                -8.0 ps             -16.5 ps
+======================================= =================== ===================
+
+The first column is the run of 18:58 (no fanout limit), the second the run
+of 20:45 with the flow as committed. At global route 824 ends still miss.
+The column links' registers, behind their clock gates, arrive at about
+630 ps against 441 ps for the band's other registers, and the south row's
+slices come out 69 to 171 ps before the mean instead of 230, so the links to
+``u_slice3`` and ``u_slice5`` miss by up to 405 ps. Balancing the gated
+link branches and the south row's repeater chains is the next step.
+

@@ -38,8 +38,10 @@ First round
    * - The ECO moves egress about 520 um west; moved egress registers would stay on frozen east clock leaves.
      - high
      - Egress registered in egress_packer mid-band in both revisions; the ECO only re-buffers the pin nets.
-     - Timing of the egress ports at both pin positions on the top's global route, reported by the flow's
-       egress trial (``flow/top_egress_west.tcl``; not yet run with the reports, open).
+     - Timing of the egress ports at both pin positions on the top's global route (``flow/top_egress_west.tcl``,
+       run of 20:45): -26.7 ps at the east end; -2,171.7 ps at the west end on the base layout's drivers before
+       any repeater, which is what the ECO adds; hold met at both (+23.6 and +350.0 ps). Open until the ECO's
+       repeaters are placed and timed.
    * - Registers behind a closed coarse clock gate never see the synchronous reset.
      - high
      - Each gate's enable is the unit enable OR the unit's local reset; the minimum reset length counts the

@@ -11,15 +11,16 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 
 **Status: not signed off.** The trial netlist stands: full-size RTL, both benches, the Murphi models,
 constraints by mode, and a flow through placement at both levels that meets setup at 1.35 GHz at SS. The
-clock tree and global route stages run outside CI; detailed routing, sign-off of the layout and the ECO
-revision are open, and the RTL is not frozen. Figures come from the flow run of 18:58 on commit bccadb8
-(`make ci-flow`, runs/README.rst) and the sign-off source checks of commit 28aab30, unless the table says
-otherwise; `signoff/pending` lists every miss.
+clock tree and global route stages run outside CI. The slice reaches GDS (`make slice-final`) and a first
+sign-off run; the top's detailed routing, its sign-off and the ECO revision are open, and the RTL is not
+frozen. Each figure names its run in the table (runs/README.rst gives each run's settings); the bench
+figures come from the sign-off source checks of commit 28aab30. `signoff/pending` lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice WNS +52.8 ps, top WNS +6.2 ps at placement, ideal clocks | flow run of 18:58 |
-| Timing after the clock tree and global route | met | slice -3.6 ps, top -466.8 ps at global route (top clock registers 376 to 627 ps behind the pin; high-fanout nets slow on the routes) | `make route` on the 18:58 placement |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice WNS +52.8 ps, top WNS -1.6 ps (one end) at placement, ideal clocks | flow run of 20:45 |
+| Timing after the clock tree and global route | met | slice -3.6 ps; top -404.8 ps, TNS -38.0 ns at global route (links to the south row's slices) | `make route`, run of 20:45 |
+| Routed slice | sign-off | GDS written; sign-off passes all groups but hold (-18.8 ps at FF on the staging SRAM inputs), IR drop (1.01% and 1.10% against 1.0%) and record | `make slice-final` and the slice's sign-off run, runs/slice_route.rst |
 | Hold at FF | 8 ps uncertainty | slice -11.2 ps at placement before hold repair; slice -20.3 ps, top -8.0 ps at global route after repair | flow run of 18:58 |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload |
 | Cells | about 320,000 as placed, 104 SRAMs | 47,678 a slice and 101,767 at the top as placed, 483,191 in all; 104 SRAMs | flow run of 18:58 |
@@ -63,7 +64,8 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 | `make model` | the Murphi models and their fault variants (outside CI) |
 | `make flow` | synthesis, floorplan and placement of both levels |
 | `make cts`, `make route` | clock tree and global route of both levels, with congestion maps (outside CI) |
-| `make equiv` | equivalence of the placed netlists with the RTL (not yet in CI) |
+| `make slice-route`, `make slice-final` | the slice's detailed route, final fixes, fillers, extraction, GDS and routed views |
+| `make equiv` | equivalence of the placed netlists with the RTL; CI runs the slice's (`equiv-slice`, `equiv-bad`), the top's ends with no answer |
 
 `make ci` does not yet run the full sign-off command; its own checks stand beside the sign-off groups that
 the source and the placed design allow (lock, design, bench, mutants, coverage, early).

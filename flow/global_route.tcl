@@ -25,10 +25,15 @@ report_tns >> $reports/grt_slack_first.rpt
 report_worst_slack -min >> $reports/grt_slack_first.rpt
 
 # REPAIR ON THE ROUTES
+# Only the nets that repair and legalization touch are routed again. A full
+# second route, as before, gave every net a new path: the top's setup went
+# from -370.1 ps after the first route to -404.8 ps after its repair (run of
+# 20:45).
+global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
 check_placement -verbose
-global_route -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
 write_guides $::env(RUN_DIR)/grt.guide
 
 # REPORTS

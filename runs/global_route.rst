@@ -108,3 +108,23 @@ Detailed routing
 Not started. The router rates the tightest gcells of the slice at 123% of
 what detailed routing can fill (6.6% of the die over 100%), and those of the
 top at 185% (18.2%), and timing is not nearly met at the top.
+
+Incremental route after the repair
+----------------------------------
+
+Until the run of 20:45 the stage routed every net a second time after its
+repair, so each net got a new path that the repair had not seen: the top
+went from -370.1 ps after the first route to -404.8 ps after its repair.
+The repair now runs inside an incremental session, and only the nets that
+it and the legalization touch are routed again (run of 21:15, the clock
+trees of 20:45):
+
+======================================= =================== =====================
+Figure                                  harq_slice          harq_top
+======================================= =================== =====================
+Setup WNS / TNS, first route            -24.0 ps / -0.39 ns -417.5 ps / -295.6 ns
+Setup WNS / TNS after the repair        +1.3 ps / 0         -194.5 ps / -44.3 ns
+Hold WNS after the repair, SS and FF    -21.5 ps            +3.9 ps
+Overflow after the repair               0                   0
+======================================= =================== =====================
+

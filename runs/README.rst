@@ -76,12 +76,12 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 19:45  top    groute  -589.3  -412.4  -         -         -109.8   0        -      copy; make route
 20:30  top    placed  -1.6    -0.00   -         -         +14.0    -        73%    M5-M7 values, max fanout 24
 20:30  top    cts     -57.1   -0.56   -         -         +5.6     -        -      slices hung, buffer at the slice pin
-20:30  top    groute  -253.2  -117.6  -         -         -142.7   0        -      make route
+20:30  top    groute  -253.2  -117.6  -         -         -142.7   -        -      make route; overflow not read
 20:45  top    placed  -1.6    -0.00   -         -         +14.0    -        73%    same placement again
 20:45  top    cts     -46.2   -0.85   -         -         +2.3     -        73%    buffer at the tree net, repeaters
-20:45  top    groute  -404.8  -38.0   -         -         -16.5    0        -      make route; egress west 0
+20:45  top    groute  -404.8  -38.0   -         -         -16.5    2        -      make route; over the slices
 21:15  slice  groute  +1.3    0       -         -         -21.5    0        -      incremental route after the repair
-21:15  top    groute  -194.5  -44.3   -         -         +3.9     0        -      incremental route after the repair
+21:15  top    groute  -194.5  -44.3   -         -         +3.9     1        -      incremental route after the repair
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked

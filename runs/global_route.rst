@@ -125,6 +125,12 @@ Figure                                  harq_slice          harq_top
 Setup WNS / TNS, first route            -24.0 ps / -0.39 ns -417.5 ps / -295.6 ns
 Setup WNS / TNS after the repair        +1.3 ps / 0         -194.5 ps / -44.3 ns
 Hold WNS after the repair, SS and FF    -21.5 ps            +3.9 ps
-Overflow after the repair               0                   0
+Overflow after the repair               0                   1 (2 after the first)
 ======================================= =================== =====================
+
+The top's overflow in both runs of 20:45 and 21:15 is the hazard above: a
+gcell edge with no free track inside a north-row slice's outline (near
+x 544 um, y 192 um), where a repair net steps sideways. The router's
+detailed stage has to find its way there, and the top's detailed routing has
+not been run.
 

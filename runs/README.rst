@@ -144,3 +144,26 @@ The top's worst paths now start at the column link stages, for example
 centre instead of above their columns. The links need placement regions over
 their columns, and the placement stage needs timing repair; neither is in this
 run. TNS improved from -100.8 ns to -79.9 ns against the 10:13 RTL.
+
+CI run of commit 8948d2f
+------------------------
+
+A clean clone ran ``.ci/run`` with an empty environment in 25 minutes:
+10 of 10 steps passed (``ci: 10 passed, 0 failed``). The source checks passed
+at both levels (lock, design, bench, mutants and coverage; the top's mutant
+item stands in ``signoff/pending``), the slice's placed netlist was proved
+equal to its RTL and the bad-gate copy was refused, and the floorplan step
+read only listed misses:
+
+.. code-block:: text
+
+   miss floorplan_harq_top_band_logic: 110 logic cells below the band (listed)
+   miss floorplan_harq_top_chain_length: at most 834 flops of the top and 2598 of a slice in one chain (listed)
+   miss slack_harq_slice_hold: -11.2 ps (listed)
+   miss slack_harq_top_setup: -1.6 ps (listed)
+   misses: 4 listed, 0 not listed, 0 stale rows
+
+An earlier dry run with the environment emptied stopped at synthesis, which
+found no platform: the make file now names the machine's flow folder where
+the environment gives none.
+

@@ -289,6 +289,16 @@ slice-route: $(SLICE)/route.odb
 slice-final: $(SLICE)/final.gds $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib \
   $(SLICE_FINAL_VIEWS)/harq_slice_tt.lib runs/harq_slice_route.png
 
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command and the
+# project's checks. The top has no routed layout yet, so the target stops
+# there with a failure once the slice is done.
+.PHONY: signoff
+signoff: slice-final
+	signoff run signoff/harq_slice.toml --record -j 4
+	$(MAKE) --no-print-directory check-four-state check-floorplan check-scan check-slvt
+	@echo "signoff: harq_top has no detailed route, GDS or final netlist yet"; exit 1
+
 # PICTURES
 # Congestion maps, from the route guides and the tracks in the router's log
 runs/%_congestion.png: $(BUILD)/flow-%/grt.odb flow/congestion_map.py

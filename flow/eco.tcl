@@ -16,17 +16,6 @@ set reports $::env(RUN_DIR)/reports
 file mkdir $reports
 lassign [split $signal_layers -] bottom_layer top_layer
 
-# NAMES
-# The scan stitch names its output buffers scan_out_buffer[N]. These brackets
-# mark no bus bit, and the final netlist and the extracted parasitics spell
-# them differently, so that sign-off loses the parasitics of their nets. They
-# take underscores instead.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(\w+)\[(\d+)\]$} [$inst getName] -> base index]} {
-    $inst rename ${base}_$index
-  }
-}
-
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RUN_DIR)/$name.spef

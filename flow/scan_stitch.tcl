@@ -154,7 +154,7 @@ foreach start $starts {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$scan_out getNet]
   detach_drivers $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer\[$chain\]"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
   puts [format "scan: chain %d has %d flops of this level" $chain [llength $ordered]]

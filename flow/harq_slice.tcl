@@ -37,6 +37,12 @@ set clock_layers M4-M6
 set rail_width 0.018
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
+set strap_m5_offset 1.2
+# Rail ends beside an SRAM halo get a strap pair of their own this far inside
+# the rows, unless a regular pair lies within the reach.
+set rail_end_gap 1.08
+set rail_end_reach 1.0
+set rail_end_masters {fakeram7_256x34 fakeregfile_128x64}
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
 set macro_strap_pitch 2.16

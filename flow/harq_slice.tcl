@@ -42,6 +42,8 @@ set strap_m5_offset 1.2
 # the rows, unless a regular pair lies within the reach.
 set rail_end_gap 1.08
 set rail_end_reach 1.0
+# The banks keep none, because their straps would also run up through the
+# north channels, where the pf_ paths into the staging SRAMs are tight.
 set rail_end_masters {fakeram7_256x34 fakeregfile_128x64}
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4

@@ -206,8 +206,8 @@ the final fixes; 57 minutes with ``-j 4``)::
   buffers ``scan_out_buffer[0]`` to ``[3]``, brackets that mark no bus bit.
   The netlist and the SPEF spell them differently ("instance
   scan_out_buffer\[0\]:Y not found"), so 8 nets lost their parasitics and
-  the power run stopped. The final fixes now rename them
-  ``scan_out_buffer_0`` to ``_3``; the stitch itself should name them so.
+  the power run stopped. The stitch now names them ``scan_out_buffer_0``
+  to ``_3`` (see "Static IR drop at the SRAM rail ends" below).
 - ``record``: ``runs/signoff.csv`` has no row for the slice; it is written
   by a run with ``--record``, which this run was not.
 - Passed, among others: lvs, drc (68 of 336 windows; 36,931 markers in
@@ -237,6 +237,89 @@ with ``-j 4``)::
   lvs, drc (68 of 336 windows; 38,130 markers in the 12 stock rules),
   routing, placement, grid, macros, clocks, corners, sdc, equiv, gatesim,
   bench, coverage and mutants.
+
+Static IR drop at the SRAM rail ends
+------------------------------------
+
+The second sign-off run failed ``ir`` by a little, and its voltage map shows
+where. Along the top rows of each north channel the drop is about 2 mV at
+the last regular M5 pair and climbs to 7 mV or more at the end of the rail,
+where the SRAM's halo cuts it:
+
+.. code-block:: text
+
+   VSS, row at y = 154.44 um, channel between u_stage.g_sram[0] and [1]
+     x (um)      118  120  122  124  126  127  128  129  130
+     drop (mV)   1.6  1.3  1.8  2.1  2.6  4.3  5.9  7.1  7.7
+
+The regular pairs stand every 5.4 um from the core's west edge, so they
+fall where the pitch puts them in the 14.04 um channels between the staging
+and write-back SRAMs. The east end of the first channel had 4.4 um of rail
+past its last pair (x = 126.1 to 130.5 um) and the west end of the write-back
+channel 4.5 um (180.7 to 185.2 um). The SRAM clock buffers and the leaf
+buffers of the tree sit at those ends, by the SRAM clock pins, and drew
+their current through M1 and M2 alone.
+
+``slice_power.tcl`` now adds a strap pair 1.08 um inside each halo edge of a
+staging or write-back SRAM that faces rows, unless a regular pair already
+lies within 1 um. The pairs are ordinary M5 straps of the core grid, one per
+position (``-number_of_straps 1``), so they run the core's height and are
+cut by the SRAM keep-outs like the regular ones. Seven pairs are added, their
+VSS straps centred at x = 106.18, 118.66, 129.17, 150.58, 161.04, 181.87
+and 192.38 um. No pin or
+macro moves.
+
+Every change of the grid changes the routing estimate of the global
+placement, and from there on the whole layout differs. We built four grids,
+each with ``make BUILD=build/NAME slice-final`` on 8 threads, and checked
+the drop of some with OpenROAD's ``analyze_power_grid`` on the final DEF and
+TT parasitics, at a uniform activity of 0.2, before sign-off. That estimate
+gave 1.03% and 1.08% on the 19:44 layout, against sign-off's 1.01% and
+1.10%.
+
+================================ ============ ============ ============ ============
+Grid (build)                     VDD drop     VSS drop     Setup, SS    Hold, FF
+================================ ============ ============ ============ ============
+Regular pairs only (19:44)       1.01%        1.10%        +1.75 ps     -17.80 ps
+Every SRAM, 0.54 um (``ir1``)    0.41%        0.42%        -35.82 ps    -22.13 ps
+Every SRAM, 1.08 um (``v2``)     -            -            -32.65 ps    -26.40 ps
+North SRAMs, 0.54 um (``v3``)    0.86% (est.) 0.88% (est.) -9.93 ps     -33.01 ps
+North SRAMs, 1.08 um (``v4``)    0.66%        0.65%        -8.97 ps     -19.33 ps
+================================ ============ ============ ============ ============
+
+Drops are sign-off's where given, at 106.7 mW for ``v4`` and 106.95 mW for
+``ir1``; (est.) marks the estimate. Setup and hold are from each
+build's final report. Strapping the banks' ends too halved the drop again,
+but those straps also run up through the north channels, where nearly every
+failing setup path ends: ``pf_data`` or ``pf_valid`` into a staging SRAM,
+as in the hold misses above. Which grid times best is otherwise a matter of
+how the placement falls. This tree keeps the north SRAMs alone (``v4``).
+Its peaks are now 4.64 mV on VDD and 4.52 mV on VSS, at
+``clkbuf_leaf_62_clk`` (73.3, 55.9 um), at the end of a rail beside bank 2,
+which keeps no pair of its own. The sign-off run of ``ir1`` (``--only
+ir,power,grid,drc,lvs``, 29 minutes) passed grid, drc, lvs and power as
+well.
+
+Sign-off of ``v4`` (``--only ir,power,grid,drc,lvs,parasitics -j 4``, 31
+minutes, from 21:45)::
+
+   SIGNOFF FAIL harq_slice (not signed off): 5 passed; failed: ir; not run:
+   lock, design, bench, ... record
+
+- ``ir`` fails only on its pending row, which has nothing under it any more
+  and must be removed from ``signoff/pending``.
+- ``grid``, ``drc`` (68 of 336 windows; 39,065 markers in the 12 stock
+  rules), ``lvs``, ``power`` and ``parasitics`` pass.
+- The flow's final report reads setup at SS -8.97 ps on 6 ends, every one
+  ``pf_data`` or ``pf_valid`` into a staging SRAM, and hold at FF -19.33 ps
+  on 165 ends of the same kind. Timing was not part of this sign-off run.
+
+The scan stitch now names its output buffers ``scan_out_buffer_0`` to
+``_3`` itself, and the final fixes no longer rename them. With that change
+alone (build ``scan1``) the placed, clock tree, global and detailed route
+DEF are those of the 19:44 run apart from the four names, and the final DEF,
+the final netlist and the GDS are the same byte for byte. ``make ci-flow``
+passed with the ``v4`` grid and the new names at both levels.
 
 What is left out
 ----------------

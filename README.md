@@ -20,7 +20,7 @@ figures come from the sign-off source checks of commit 28aab30. `signoff/pending
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice WNS +52.8 ps, top WNS -1.6 ps (one end) at placement, ideal clocks | flow run of 20:45 |
 | Timing after the clock tree and global route | met | slice -3.6 ps; top -404.8 ps, TNS -38.0 ns at global route (links to the south row's slices) | `make route`, run of 20:45 |
-| Routed slice | sign-off | GDS written; the first sign-off run passed all groups but hold (-18.8 ps at FF on the staging SRAM inputs), IR drop and record; with strap pairs added the ir group reads 0.41% on VDD and 0.42% on VSS | `make slice-final` and the slice's sign-off runs, runs/slice_route.rst |
+| Routed slice | sign-off | GDS written; the first sign-off run passed all groups but hold (-18.8 ps at FF on the staging SRAM inputs), IR drop and record; with strap pairs added beside the staging and write-back SRAMs the ir group reads 0.66% on VDD and 0.65% on VSS, and the final report's setup falls to -9.0 ps on 6 pf_ ends | `make slice-final` and the slice's sign-off runs, runs/slice_route.rst |
 | Hold at FF | 8 ps uncertainty | slice -11.2 ps at placement before hold repair; slice -20.3 ps, top -8.0 ps at global route after repair | flow run of 18:58 |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload |
 | Cells | about 320,000 as placed, 104 SRAMs | 47,678 a slice and 101,767 at the top as placed, 483,191 in all; 104 SRAMs | flow run of 18:58 |
@@ -29,7 +29,7 @@ figures come from the sign-off source checks of commit 28aab30. `signoff/pending
 | Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,430 to 3,432, all shifting end to end | scan check on the 18:58 placement |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15, top 25 and 17 | sign-off mutants group |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.41% VDD, 0.42% VSS; top not yet run | slice sign-off ir group, runs/slice_route.rst |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.66% VDD, 0.65% VSS; top not yet run | slice sign-off ir group, runs/slice_route.rst |
 | Routing layers | M1-M6 slice, M1-M7 top | set in the flow | |
 
 ## Layout of the repository

@@ -337,3 +337,26 @@ SRAMs rests on their typical-only views and is an estimate.
 The detailed route stage still reads the constraints before its extraction,
 so its hold figure is optimistic by about 10 ps at FF, as in the table
 above. Setup and hold at TT are not in the flow's reports.
+
+Routed slice on the flow as committed
+-------------------------------------
+
+The run of 22:38 (``make BUILD=build/run-2240 slice-final``, 8 threads, 5 min
+50 s) built the slice with the strap pairs and the incremental route after
+the global route's repair: 0 router violations, GDS written. The flow's
+final report read -8.0 ps of setup at SS and -15.5 ps of hold at FF.
+Sign-off's slack group on it (``--only slack,electrical``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   fail setup/func/SS: -0.004832 ns, pf_data[96] to u_stage.g_sram[2].u_sram.u_macro/wd_in[28]; 5 of 22014 endpoints miss
+   fail hold/func/FF: -0.015867 ns, pf_valid to u_stage.g_sram[0].u_sram.u_macro/addr_in[5]; 103 of 22014 endpoints miss
+   fail hold/func/TT: -0.006473 ns, pf_valid to u_stage.g_sram[0].u_sram.u_macro/addr_in[5]; 5 of 22014 endpoints miss
+
+A minimum input delay of 40 ps on ``pf_valid`` and ``pf_data`` (the top's
+wire from its R register copies is far longer) was tried on the same flow:
+the detailed route then ended with 81 violations over
+``u_stage.g_sram[1]`` after 7 rounds, at 4 and at 8 threads, so that budget
+is not in the constraints.
+

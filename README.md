@@ -20,7 +20,7 @@ figures come from the sign-off source checks of commit 28aab30. `signoff/pending
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice WNS +52.8 ps, top WNS -1.6 ps (one end) at placement, ideal clocks | flow run of 20:45 |
 | Timing after the clock tree and global route | met | slice -3.6 ps; top -404.8 ps, TNS -38.0 ns at global route (links to the south row's slices) | `make route`, run of 20:45 |
-| Routed slice | sign-off | GDS written; the first sign-off run passed all groups but hold (-18.8 ps at FF on the staging SRAM inputs), IR drop and record; with strap pairs added beside the staging and write-back SRAMs the ir group reads 0.66% on VDD and 0.65% on VSS, and the final report's setup falls to -9.0 ps on 6 pf_ ends | `make slice-final` and the slice's sign-off runs, runs/slice_route.rst |
+| Routed slice | sign-off | GDS written, 0 router violations (run of 22:38). Sign-off's slack group: setup -4.8 ps at SS (5 ends), hold -15.9 ps at FF (103 ends), all on pf_valid and pf_data into the staging SRAMs; electrical passes. The first full run passed every other group but ir, since closed (0.66% and 0.65%), and record | `make slice-final`, runs/slice_route.rst |
 | Hold at FF | 8 ps uncertainty | slice -11.2 ps at placement before hold repair; slice -20.3 ps, top -8.0 ps at global route after repair | flow run of 18:58 |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload |
 | Cells | about 320,000 as placed, 104 SRAMs | 47,678 a slice and 101,767 at the top as placed, 483,191 in all; 104 SRAMs | flow run of 18:58 |

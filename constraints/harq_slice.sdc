@@ -62,6 +62,13 @@ if {$mode eq "shift"} {
     set link_budget 2000
 }
 
+# The first four groups of pf_data and pf_valid reach the staging SRAMs' inputs through one multiplexer, which is
+# all the delay that they have inside the slice, and the SRAMs ask 55 ps of hold at every corner. The top's
+# broadcast starts at a register of the band and so always brings the clock-to-output and the wire: the top
+# guarantees 30 ps at the pins in both modes (PF_MIN_BUDGET), which it meets by the hold arcs of the slice's timing
+# views and flat timing confirms. With 0 the routed slice missed hold at FF by 15.9 ps on 103 such inputs.
+set pf_min_budget [preset PF_MIN_BUDGET 30]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 
@@ -73,7 +80,7 @@ set_output_delay {*}$outside -min 0 [get_ports cb_ready]
 
 # PRIOR BEATS
 set_input_delay {*}$outside -max $link_budget [get_ports {pf_valid pf_data}]
-set_input_delay {*}$outside -min 0 [get_ports {pf_valid pf_data}]
+set_input_delay {*}$outside -min $pf_min_budget [get_ports {pf_valid pf_data}]
 set_output_delay {*}$outside -max $link_budget [get_ports pf_credit]
 set_output_delay {*}$outside -min 0 [get_ports pf_credit]
 

@@ -57,7 +57,7 @@ Levels and units
      - ``wb_buffer``
      - two 128x64 two-port SRAMs and the drain to the top
 
-``LANES`` is 16. The RTL supports only 16: the bank word, the eg_ word and the two groups a cycle of the
+``LANES`` is 16. The RTL supports only 16: the bank word, the ``eg_`` word and the two groups a cycle of the
 write-back are all tied to it, and a smaller value would leave partial words.
 
 The first synthesis at full size gave 47,932 cells a slice and about 65,000 at the top, 448,000 in all
@@ -242,7 +242,10 @@ Timing rules
   tree of both levels"). Clocked early, the write paths lose 50 ps, which they can spare, and the read paths
   gain it.
   The one exception is the staging write of a prior beat's first four groups, which comes from the top's R
-  pin register through the broadcast wire and one multiplexer.
+  pin register through the broadcast wire and one multiplexer. Its hold is the top's: the slice's
+  constraints take a minimum input delay of 30 ps on ``pf_valid`` and ``pf_data``, which the top meets
+  against the hold arcs of the slice's timing views, and flat timing checks across both levels. With a
+  minimum of 0 the routed slice missed hold at FF by 15.9 ps on 103 of these inputs.
 - Long band wires get a register about every 300 um.
 - LVT throughout, SLVT only where a path needs it, at most 32% of cells.
 

@@ -20,17 +20,69 @@ sdc = ["constraints/harq_slice.sdc"]
 
 # PORT BUDGETS
 # The top keeps 450 ps of each link to the band and the slice the rest. In shift the top keeps 2000 ps.
+# pf_valid and pf_data reach the staging SRAMs through one multiplexer, so the top guarantees them 30 ps
+# of minimum delay from its band registers (constraints, "PORT BUDGETS"); every other input keeps 0.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.030, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.030, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "cb_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "wb_ready"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "eg_ready"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "cb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "wb_ready"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "eg_ready"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "*"

@@ -289,6 +289,14 @@ slice-route: $(SLICE)/route.odb
 slice-final: $(SLICE)/final.gds $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib \
   $(SLICE_FINAL_VIEWS)/harq_slice_tt.lib runs/harq_slice_route.png
 
+# MODELLED BUMPS
+# The top's feed points for the static drop, in its sign-off configuration.
+# The target rewrites the block from the mesh settings and fails when the
+# committed text differed.
+.PHONY: bumps
+bumps:
+	python3 flow/bumps.py --settings flow/harq_top.tcl --grid flow/top_power.tcl --config signoff/harq_top.toml
+
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command and the
 # project's checks. The top has no routed layout yet, so the target stops

@@ -185,7 +185,9 @@ controller puts one of them on ``clk`` at a time, so no path is timed between th
 chains). Its output clears the port gate at once, then runs down a pipeline of two stages at the top and two
 more in each slice. The port gate gates every valid and ready output from a register, so outputs change
 only on clock edges and close before any register behind them is reset; it opens 16 edges after the
-synchronizer releases. Every other register has a synchronous reset.
+synchronizer releases. Every other register has a synchronous reset. A reset drops every transaction
+outstanding on the soft-buffer links, so the memory bridge's side of both links is reset with ``rst_n`` too
+(Pearlite-HARQ integration notes, section Reset of the memory bridge).
 
 The minimum reset length is 8 cycles: 2 for the synchronizer to capture ``rst_n`` safely, and enough that
 each pipeline stage holds reset over at least one edge at which its clock gates are open. Each coarse clock
@@ -229,6 +231,36 @@ over the SRAMs' M4 supply pins. The top has M7 straps that land on the slices' M
 fed at modelled bump sites on M9. The static IR budget of 3% is shared as 2.0% for the top and 1.0% inside a
 slice. SRAM power is taken as 2.4 mW per 256x128 and 0.9 mW per 256x34 or 128x64, added to a copy of the
 SRAM Liberty without its own power groups, made at build time.
+
+The top's static drop is taken from modelled flip-chip bumps on M9, as the layout has no bump layer. The M9
+straps run north to south in pairs, VSS to the west, with centres 2.6 um apart, one pair every 43.2 um. The
+M8 pairs run west to east at the same pitch. A bump lands on a strap of its own net only at a multiple of
+that pitch, so 43.2 um is the finest array that the mesh takes, and we use it. The slices alone draw 8 x
+106.7 mW (the slice's sign-off power run, run record "Slice from global route to GDS") over the block's
+0.377 mm2, about 2.3 W/mm2, and the drop between bumps grows with the area that each bump feeds, which an
+86.4 um pitch would make four times larger. Each site stands at the crossing of an M9 pair and an M8 pair,
+so a bump's current divides into both layers under its pad. VDD and VSS alternate along every row and column.
+A pad covers both straps of its pair and feeds only its own net's strap, at points along the 16 um under
+it. M9 is thin, so a single point a bump would read a larger drop than the pad gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch
+     - Array
+     - Bumps per net
+     - Pad
+     - Feed points per pad
+   * - 43.2 um in x and y
+     - 20 columns x 10 rows
+     - 100 VDD, 100 VSS
+     - 16 x 16 um
+     - 4, 4 um apart on the net's M9 strap
+
+``flow/bumps.py`` computes the sites from the mesh settings and writes their feed points into the top's
+sign-off configuration (``make bumps``). The strap positions agree with the top's floorplan of the run of
+23:52. The site coordinates are given in the Pearlite-HARQ integration notes, section Power and bump sites.
+The top's drop has not been run, because it needs the routed top.
 
 Timing rules
 ------------

@@ -55,9 +55,13 @@ SLICE_LEFS := $(CELL_LEFS) $(SRAM_LEFS)
 FAST_SRAM_LIBS := $(foreach m,$(SRAMS),$(BUILD)/libs/$(m)_fast.lib)
 SLICE_TREE_LIBS_FF := $(call cell_libs,FF) $(FAST_SRAM_LIBS)
 SLICE_VIEWS := $(SLICE)/abstract
-SLICE_TREE_VIEWS := $(SLICE)/abstract_cts
+SLICE_FINAL_VIEWS := $(SLICE)/abstract_final
 TOP_LIBS_SS := $(call cell_libs,SS) $(SLICE_VIEWS)/harq_slice_ss.lib
 TOP_LEFS := $(CELL_LEFS) $(SLICE_VIEWS)/harq_slice.lef
+# From its clock tree on, the top reads the routed slice's views. Views of the
+# slice's tree put its latency 40 ps over the routed slice's, which a top
+# balanced to them pays in hold.
+SLICE_TREE_VIEWS := $(SLICE_FINAL_VIEWS)
 TOP_TREE_LIBS_SS := $(call cell_libs,SS) $(SLICE_TREE_VIEWS)/harq_slice_ss.lib
 TOP_TREE_LIBS_FF := $(call cell_libs,FF) $(SLICE_TREE_VIEWS)/harq_slice_ff.lib
 
@@ -161,8 +165,7 @@ $(BUILD)/libs/%_fast.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(dir $@)
 	@sed '1s/^library($*)/library($*_fast)/' $< > $@
 
-# The top's tree reads the slices' views from behind their own tree.
-CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl flow/macro_clock.tcl
 
 $(SLICE)/cts.stamp: $(SLICE)/place.odb $(FAST_SRAM_LIBS) FORCE
 	$(call stamp,$(SLICE)/place.odb $(SLICE_SDC) $(CTS_SCRIPTS) flow/harq_slice.tcl $(FAST_SRAM_LIBS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS))
@@ -172,13 +175,6 @@ $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	@$(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) \
 	  LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" FAST_LIB_FILES="$(SLICE_TREE_LIBS_FF)" \
 	  $(call layout,flow/cts.tcl,$(PNR_CTS_CHECKS)) > $(SLICE)/cts.log 2>&1
-
-$(SLICE)/tree_views.stamp: $(SLICE)/cts.odb FORCE
-	$(call stamp,$(SLICE)/cts.odb $(SLICE_SDC) flow/abstract.tcl $(FLOW_COMMON),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_LIBS_TT))
-
-$(SLICE_TREE_VIEWS)/harq_slice_%.lib: $(SLICE)/tree_views.stamp
-	@echo "== $@"
-	@$(call write_view,cts,$*)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib FORCE
 	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(CTS_SCRIPTS) flow/harq_top.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_TREE_LIBS_SS) $(TOP_TREE_LIBS_FF) $(TOP_LEFS))
@@ -190,7 +186,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	  $(call layout,flow/cts.tcl,$(PNR_CTS_CHECKS)) > $(TOP)/cts.log 2>&1
 
 # GLOBAL ROUTE
-GRT_SCRIPTS := $(FLOW_COMMON) flow/global_route.tcl
+GRT_SCRIPTS := $(FLOW_COMMON) flow/global_route.tcl flow/macro_clock.tcl
 
 $(SLICE)/grt.stamp: $(SLICE)/cts.odb FORCE
 	$(call stamp,$(SLICE)/cts.odb $(SLICE_SDC) $(GRT_SCRIPTS) flow/harq_slice.tcl $(FAST_SRAM_LIBS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS))
@@ -217,41 +213,54 @@ $(TOP)/grt_egress_west.def: $(TOP)/grt.odb flow/top_egress_west.tcl flow/pins.tc
 	  $(call layout,flow/top_egress_west.tcl,) > $(TOP)/grt_egress_west.log 2>&1
 
 # DETAILED ROUTE TO GDS
-# The slice from its global route to the final database, its GDS and the
-# timing views of the routed slice, outside CI for now.
+# Each level from its global route to the final database, outside CI for
+# now. The top reads the routed slice's views.
 SLICE_ROUTE_INPUTS := $(SLICE_SDC) flow/harq_slice.tcl $(FAST_SRAM_LIBS) $(FLOW_COMMON)
 SLICE_ROUTE_SETTINGS := $(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS)
+TOP_ROUTE_INPUTS := $(TOP_SDC) flow/harq_top.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib $(FLOW_COMMON)
+TOP_ROUTE_SETTINGS := $(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_TREE_LIBS_SS) $(TOP_TREE_LIBS_FF) $(TOP_LEFS)
+
 slice_layout = $(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) \
   LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" FAST_LIB_FILES="$(SLICE_TREE_LIBS_FF)" \
   $(call layout,$(1),$(2)) > $(SLICE)/$(3).log 2>&1
+top_layout = $(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
+  $(call layout,$(1),$(2)) > $(TOP)/$(3).log 2>&1
 
-$(SLICE)/route.stamp: $(SLICE)/grt.odb FORCE
-	$(call stamp,$(SLICE)/grt.odb $(SLICE_ROUTE_INPUTS) flow/detail_route.tcl,$(SLICE_ROUTE_SETTINGS))
+# route_stages(level, run folder, inputs, settings): detailed route, final
+# fixes, fillers and the final database, each from the one before
+define route_stages
+$(2)/route.stamp: $(2)/grt.odb FORCE
+	$$(call stamp,$(2)/grt.odb $(3) flow/detail_route.tcl,$(4))
 
-$(SLICE)/route.odb: $(SLICE)/route.stamp
-	@echo "== $@"
-	@$(call slice_layout,flow/detail_route.tcl,$(PNR_DETAIL_ROUTE_CHECKS),route)
+$(2)/route.odb: $(2)/route.stamp
+	@echo "== $$@"
+	@$$(call $(1)_layout,flow/detail_route.tcl,$$(PNR_DETAIL_ROUTE_CHECKS),route)
 
-$(SLICE)/eco.stamp: $(SLICE)/route.odb FORCE
-	$(call stamp,$(SLICE)/route.odb $(SLICE_ROUTE_INPUTS) flow/eco.tcl,$(SLICE_ROUTE_SETTINGS))
+$(2)/eco.stamp: $(2)/route.odb FORCE
+	$$(call stamp,$(2)/route.odb $(3) flow/eco.tcl,$(4))
 
-$(SLICE)/eco.odb: $(SLICE)/eco.stamp
-	@echo "== $@"
-	@$(call slice_layout,flow/eco.tcl,$(PNR_DETAIL_ROUTE_CHECKS),eco)
+$(2)/eco.odb: $(2)/eco.stamp
+	@echo "== $$@"
+	@$$(call $(1)_layout,flow/eco.tcl,$$(PNR_DETAIL_ROUTE_CHECKS),eco)
 
-$(SLICE)/fill.stamp: $(SLICE)/eco.odb FORCE
-	$(call stamp,$(SLICE)/eco.odb $(SLICE_ROUTE_INPUTS) flow/fill.tcl,$(SLICE_ROUTE_SETTINGS))
+$(2)/fill.stamp: $(2)/eco.odb FORCE
+	$$(call stamp,$(2)/eco.odb $(3) flow/fill.tcl,$(4))
 
-$(SLICE)/fill.odb: $(SLICE)/fill.stamp
-	@echo "== $@"
-	@$(call slice_layout,flow/fill.tcl,$(PNR_DETAIL_ROUTE_CHECKS),fill)
+$(2)/fill.odb: $(2)/fill.stamp
+	@echo "== $$@"
+	@$$(call $(1)_layout,flow/fill.tcl,$$(PNR_DETAIL_ROUTE_CHECKS),fill)
 
-$(SLICE)/final.stamp: $(SLICE)/fill.odb FORCE
-	$(call stamp,$(SLICE)/fill.odb $(SLICE_ROUTE_INPUTS) flow/finish.tcl,$(SLICE_ROUTE_SETTINGS))
+$(2)/final.stamp: $(2)/fill.odb FORCE
+	$$(call stamp,$(2)/fill.odb $(3) flow/finish.tcl,$(4))
 
-$(SLICE)/final.odb: $(SLICE)/final.stamp
-	@echo "== $@"
-	@$(call slice_layout,flow/finish.tcl,$(PNR_DETAIL_ROUTE_CHECKS),final)
+$(2)/final.odb: $(2)/final.stamp
+	@echo "== $$@"
+	@$$(call $(1)_layout,flow/finish.tcl,$$(PNR_DETAIL_ROUTE_CHECKS),final)
+endef
+
+$(eval $(call route_stages,slice,$(SLICE),$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_SETTINGS)))
+$(eval $(call route_stages,top,$(TOP),$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS)))
 
 # GDS
 # None of the platform's SRAMs has a layout: each stays an empty cell, which
@@ -264,9 +273,14 @@ $(SLICE)/final.gds: $(SLICE)/final.odb flow/gds.py
 	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_GDS_FILES) \
 	  --allow-empty 'fake.*' --out $@ > $(SLICE)/gds.log 2>&1
 
-# VIEWS OF THE ROUTED SLICE
-SLICE_FINAL_VIEWS := $(SLICE)/abstract_final
+# The top takes each slice's layout from the slice's own GDS.
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/gds.py
+	@echo "== $@"
+	@$(PYTHON_EXE) flow/gds.py --def $(TOP)/final.def --top harq_top \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(SLICE_GDS_FILES) $(SLICE)/final.gds \
+	  --allow-empty 'fake.*' --out $@ > $(TOP)/gds.log 2>&1
 
+# VIEWS OF THE ROUTED SLICE
 $(SLICE)/final_views.stamp: $(SLICE)/final.odb FORCE
 	$(call stamp,$(SLICE)/final.odb $(SLICE)/final_ss.spef $(SLICE_SDC) flow/final_views.tcl $(FLOW_COMMON),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_LIBS_TT))
 
@@ -278,16 +292,23 @@ $(SLICE_FINAL_VIEWS)/harq_slice_%.lib: $(SLICE)/final_views.stamp
 
 $(SLICE_FINAL_VIEWS)/harq_slice.lef: $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib
 
+runs/harq_top_route.png: $(TOP)/final.odb flow/picture.tcl
+	@echo "== $@"
+	@LEF_FILES="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_DENSITY=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP)/picture_route.log 2>&1
+
 runs/harq_slice_route.png: $(SLICE)/final.odb flow/picture.tcl
 	@echo "== $@"
 	@LEF_FILES="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 PICTURE_DENSITY=0 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(SLICE)/picture_route.log 2>&1
 
-.PHONY: slice-route slice-final
-.NOTPARALLEL: slice-route slice-final
+.PHONY: slice-route slice-final top-route top-final
+.NOTPARALLEL: slice-route slice-final top-route top-final
 slice-route: $(SLICE)/route.odb
 slice-final: $(SLICE)/final.gds $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib \
   $(SLICE_FINAL_VIEWS)/harq_slice_tt.lib runs/harq_slice_route.png
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.gds runs/harq_top_route.png
 
 # MODELLED BUMPS
 # The top's feed points for the static drop, in its sign-off configuration.

@@ -32,74 +32,19 @@ foreach iterm $sram_pins {
 # CLOCK TREE
 clock_tree_synthesis -max_skew $clock_max_skew
 
-proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow $pin}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
-      return $late
-    }
-  }
-  return ""
-}
-
-# Nets of the register tree below its root that carry the clock upright and
-# ungated, each with a pin that it drives: buffers pass the clock on,
-# inverters turn it over.
-# Each net keeps the upright net above it, its parent.
-set tree_nets [dict create]
-set tree_parents [dict create]
-set queue [list $clock_net 0 ""]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue net inverted parent]
-  if {!$inverted && $net ne $clock_net} {
-    dict set tree_parents [$net getName] $parent
-    set parent [$net getName]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {!$inverted && $net ne $clock_net && ![dict exists $tree_nets [$net getName]]} {
-      dict set tree_nets [$net getName] [list $net [$iterm getName "/"]]
-    }
-    set cell [[[$iterm getInst] getMaster] getName]
-    set kind [expr {[regexp {^(CK)?INV} $cell] ? 1 : [regexp {^(CK)?BUF|^HB} $cell] ? 0 : -1}]
-    if {$kind < 0} continue
-    foreach out [[$iterm getInst] getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend queue [$out getNet] [expr {$inverted ^ $kind}] $parent
-      }
-    }
-  }
-}
+source $::env(FLOW_DIR)/macro_clock.tcl
+register_tree $clock_net
 estimate_parasitics -placement
-set tree_arrivals [dict create]
-dict for {name entry} $tree_nets {
-  lassign $entry net pin
-  lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-    }
-  }
-  dict set tree_arrivals $name [list [clock_arrival [get_pins $pin]] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
+set tree_arrivals [tree_arrivals]
 
 # Each macro clock pin hangs behind a buffer of its own, so that the macro's
 # load stays off the tree, on the tree net within macro_clock_reach of it
 # whose arrival lies nearest the macro's offset from the mean arrival of the
 # flops that feed it, less the buffer's delay and the wire's delay to the
 # net (macro_clock_wire_delay, ps per um).
-set sram_targets {}
 foreach iterm $sram_pins {
   set name [[$iterm getInst] getName]
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set arrivals {}
-  foreach start [get_fanin -to $inputs -startpoints_only] {
-    if {[string match */CLK [get_full_name $start]]} {
-      lappend arrivals [clock_arrival $start]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$mean + [dict get $macro_clock_offsets [[[$iterm getInst] getMaster] getName]]}]
+  set target [expr {[feeding_mean $name] + [dict get $macro_clock_offsets [[[$iterm getInst] getMaster] getName]]}]
   lassign [$iterm getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
@@ -121,8 +66,6 @@ foreach iterm $sram_pins {
   }
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$iterm getName "/"]] \
     -location [list $x $y] -buffer_name macro_clock_delay
-  set buffer [[$iterm getNet] getFirstDriverInst]
-  dict set sram_targets [$iterm getName "/"] [list $mean $target $buffer]
 }
 
 # Where the macros lie far from the tree (the slices at the top), each
@@ -134,39 +77,24 @@ if {$macro_clock_repeaters} {
   repair_clock_nets
 }
 
-# Then, round by round, a pin more than 10 ps late moves its buffer up to the
-# parent net, and one more than 10 ps early gets one more buffer. A buffer
-# behind repeaters stays where it hangs.
-for {set round 0} {$round < 8} {incr round} {
+# Then, round by round, each pin moves towards its target. Where pins on the
+# root still come late, the register tree waits for them.
+set macro_pins [macro_clock_pins]
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
-  set changed 0
-  dict for {pin entry} $sram_targets {
-    lassign $entry mean target buffer
-    set arrival [clock_arrival [get_pins $pin]]
-    set input [$buffer findITerm A]
-    set parent ""
-    if {[dict exists $tree_parents [[$input getNet] getName]]} {
-      set parent [dict get $tree_parents [[$input getNet] getName]]
-    }
-    if {$arrival > $target + 10 && $parent ne ""} {
-      $input disconnect
-      $input connect [lindex [dict get $tree_nets $parent] 0]
-      incr changed
-    } elseif {$arrival < $target - 10} {
-      lassign [[$block findITerm $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_delay
-      incr changed
-    }
+  lassign [trim_macro_clocks macro_pins] changed late_on_root
+  if {[info exists macro_clock_delay_cell] && $late_on_root > $macro_clock_tolerance} {
+    set added [delay_register_tree macro_pins $late_on_root $clock_net]
+    puts [format "register tree: %d delay buffers for macros %.1f ps late on the root" $added $late_on_root]
+    estimate_parasitics -placement
+    register_tree $clock_net
+    set macro_pins [macro_clock_pins]
+    incr changed
   }
   if {$changed == 0} break
 }
 estimate_parasitics -placement
-dict for {pin times} $sram_targets {
-  lassign $times mean target buffer
-  puts [format "macro clock: %-48s %+.1f ps from its flops' mean arrival of %.1f, on %s" $pin \
-    [expr {[clock_arrival [get_pins $pin]] - $mean}] $mean [[[$buffer findITerm A] getNet] getName]]
-}
+report_macro_clocks $macro_pins
 
 # REPAIR
 # Port delays count from the registers' mean clock arrival once the tree

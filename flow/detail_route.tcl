@@ -34,8 +34,9 @@ if {![grt::have_routes]} {
 # The SRAM pins on M4 are 24 nm wide and end 24 nm from the SRAM's own M4
 # supply stripes. A via from M5 onto such a pin sticks out over its edge toward
 # a stripe and breaks spacing, which the router cannot mend (295 violations on
-# the mirrored write-back SRAM). M5 is kept off each SRAM's pin column, so that
-# the router enters the pins on M4 from the channel.
+# the mirrored write-back SRAM). M5 is kept off the pin column of each macro
+# with its pins on M4, so that the router enters them on M4 from the channel.
+# The slices at the top have theirs on M5 and keep it.
 set pin_column_margin 0.04
 set block [ord::get_db_block]
 set margin [ord::microns_to_dbu $pin_column_margin]
@@ -45,10 +46,17 @@ foreach inst [$block getInsts] {
   set ys {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M4"} {
+          set pin_box [$iterm getBBox]
+          lappend xs [$pin_box xMin] [$pin_box xMax]
+          lappend ys [$pin_box yMin] [$pin_box yMax]
+        }
+      }
+    }
   }
+  if {[llength $xs] == 0} continue
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
     [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [tcl::mathfunc::min {*}$ys] \
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [tcl::mathfunc::max {*}$ys]

@@ -24,6 +24,35 @@ report_worst_slack -max > $reports/grt_slack_first.rpt
 report_tns >> $reports/grt_slack_first.rpt
 report_worst_slack -min >> $reports/grt_slack_first.rpt
 
+# MACRO CLOCKS ON THE ROUTES
+# On the routes the register tree comes out later than on the placement's
+# estimate, by up to 80 ps in the slice, while the macros' own short branches
+# barely move: the macro clock pins are trimmed to their targets again, and
+# only the nets that this touches are routed again.
+source $::env(FLOW_DIR)/macro_clock.tcl
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+register_tree $clock_net
+set macro_pins [macro_clock_pins]
+for {set round 0} {$round < 8} {incr round} {
+  global_route -start_incremental
+  lassign [trim_macro_clocks macro_pins] changed late_on_root
+  if {[info exists macro_clock_delay_cell] && $late_on_root > $macro_clock_tolerance} {
+    set added [delay_register_tree macro_pins $late_on_root $clock_net]
+    puts [format "register tree: %d delay buffers for macros %.1f ps late on the root" $added $late_on_root]
+    incr changed
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
+  estimate_parasitics -global_routing
+  if {$changed == 0} break
+  register_tree $clock_net
+  set macro_pins [macro_clock_pins]
+}
+report_macro_clocks $macro_pins
+report_worst_slack -max >> $reports/grt_slack_first.rpt
+report_tns >> $reports/grt_slack_first.rpt
+report_worst_slack -min >> $reports/grt_slack_first.rpt
+
 # REPAIR ON THE ROUTES
 # Only the nets that repair and legalization touch are routed again. A full
 # second route, as before, gave every net a new path: the top's setup went

@@ -100,3 +100,9 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer_delay 40
 set macro_clock_wire_delay 0.25
 set macro_clock_repeaters 1
+# The far slices' clock pins come late even on the root, 350 ps down their
+# repeated wires against the 165 ps that their offset allows (run of 00:02):
+# the register tree waits behind delay buffers at the port instead.
+set macro_clock_on_root 1
+set macro_clock_delay_cell BUFx12f_ASAP7_75t_L
+set macro_clock_delay_step 18

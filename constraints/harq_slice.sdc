@@ -65,9 +65,10 @@ if {$mode eq "shift"} {
 # The first four groups of pf_data and pf_valid reach the staging SRAMs' inputs through one multiplexer, which is
 # all the delay that they have inside the slice, and the SRAMs ask 55 ps of hold at every corner. The top's
 # broadcast starts at a register of the band and so always brings the clock-to-output and the wire: the top
-# guarantees 30 ps at the pins in both modes (PF_MIN_BUDGET), which it meets by the hold arcs of the slice's timing
-# views and flat timing confirms. With 0 the routed slice missed hold at FF by 15.9 ps on 103 such inputs.
-set pf_min_budget [preset PF_MIN_BUDGET 30]
+# guarantees 50 ps at the pins in both modes (PF_MIN_BUDGET), which it meets by the hold arcs of the slice's timing
+# views and flat timing confirms. At FF the staging SRAMs are clocked up to 39 ps after the registers' mean, so the
+# routed slice missed hold by 15.9 ps with 0 and by 9.9 ps with 30.
+set pf_min_budget [preset PF_MIN_BUDGET 50]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]

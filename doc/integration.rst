@@ -104,7 +104,7 @@ Slice links
 Inside the block, each link between the band and a slice gives the top 450 ps of the cycle and the slice
 the other 290 ps, in the slice's constraints (2,000 ps for the top in shift). The slice accepts a minimum
 delay of 0 at every input but ``pf_valid`` and ``pf_data``. Their first four groups go from the pins through
-one multiplexer into the staging SRAMs, which need 55 ps of hold, so the top guarantees at least 30 ps on
+one multiplexer into the staging SRAMs, which need 55 ps of hold, so the top guarantees at least 50 ps on
 both ports at every slice, in both modes. The broadcast starts at a register of the band, and its
 clock-to-output and wire give that delay. The top's timing checks it against the hold arcs of the slice's
 timing views.

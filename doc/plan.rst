@@ -275,9 +275,10 @@ Timing rules
   gain it.
   The one exception is the staging write of a prior beat's first four groups, which comes from the top's R
   pin register through the broadcast wire and one multiplexer. Its hold is the top's: the slice's
-  constraints take a minimum input delay of 30 ps on ``pf_valid`` and ``pf_data``, which the top meets
+  constraints take a minimum input delay of 50 ps on ``pf_valid`` and ``pf_data``, which the top meets
   against the hold arcs of the slice's timing views, and flat timing checks across both levels. With a
-  minimum of 0 the routed slice missed hold at FF by 15.9 ps on 103 of these inputs.
+  minimum of 0 the routed slice missed hold at FF by 15.9 ps on 103 of these inputs, and with 30 by 9.9 ps, since
+  at FF the staging SRAMs are clocked up to 39 ps after the mean of the registers.
 - Long band wires get a register about every 300 um.
 - LVT throughout, SLVT only where a path needs it, at most 32% of cells.
 

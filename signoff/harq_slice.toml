@@ -20,18 +20,18 @@ sdc = ["constraints/harq_slice.sdc"]
 
 # PORT BUDGETS
 # The top keeps 450 ps of each link to the band and the slice the rest. In shift the top keeps 2000 ps.
-# pf_valid and pf_data reach the staging SRAMs through one multiplexer, so the top guarantees them 30 ps
+# pf_valid and pf_data reach the staging SRAMs through one multiplexer, so the top guarantees them 50 ps
 # of minimum delay from its band registers (constraints, "PORT BUDGETS"); every other input keeps 0.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.030, 0.450]
+input_ns = [0.050, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.030, 2.0]
+input_ns = [0.050, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]

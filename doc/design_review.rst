@@ -153,3 +153,17 @@ Found during layout
        column's north slice (plan, "Floorplan").
      - Top placement of 18:58 meets setup (run record "Timing repair at placement").
 
+   * - With each column's R register copy fenced over its column, ``sbr_rdata`` runs up to 490 um from the
+       pins in the 300 ps that the port's budget leaves; on the global routes 581 of 731 failing ends were
+       these inputs, the worst at -190 ps (top global route of 00:20).
+     - high
+     - One pin register under the pins, and the column copies load from it one cycle later, with the slices'
+       ``pf_valid`` (plan, "Top structure"). A beat reaches the staging SRAMs in cycle 6; the 64 staging
+       credits, against 27 needed at 100 cycles of latency, absorb the cycle.
+     - Top bench, all runs, 109.1 LLRs a cycle as before; top global route of the next run.
+   * - The staging SRAMs are clocked up to 39 ps after the registers' mean at FF, so ``pf_data`` straight into
+       them missed hold by 9.9 ps with a 30 ps minimum input delay.
+     - medium
+     - The top guarantees 50 ps of minimum delay on ``pf_valid`` and ``pf_data`` (slice constraints, "PORT
+       BUDGETS"), which its timing meets against the slice views' hold arcs.
+     - Routed slice of 00:30 meets hold at FF (run record "Macro clocks on the routes"); flat timing.

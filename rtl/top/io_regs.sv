@@ -67,6 +67,8 @@ module io_regs
   output logic [511:0] core_r_data,
   output logic [1:0]   core_r_resp,
   output logic [SLICES/2-1:0][509:0] column_r_data,  // pf_data of each slice column
+  input  logic [SLICES-1:0]  forward_valid,            // the engine's pf_valid, with the pin register
+  output logic [SLICES-1:0]  column_pf_valid,          // pf_valid, with the column copies
   input  logic         core_aw_valid,
   output logic         core_aw_ready,
   input  logic [39:0]  core_aw_addr,
@@ -137,29 +139,52 @@ module io_regs
     end
   end
 
-  // One copy of the data register for each slice column, all under the pins,
-  // so that each copy drives only the two slices of its column. Bits 511:510
-  // carry no group and are not stored.
+  // The pin register stands under the pins. Each slice column has its own copy of it one cycle later,
+  // next to the column, which drives only that column's pf_data. Bits 511:510 carry no group and are
+  // not stored.
+  logic         pin_clk;
+  logic [509:0] pin_data;
+
+  clock_gate u_pin_gate (
+    .clk        (clk),
+    .enable     (r_capture || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= sbr_rdata[509:0];
+  end
+
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic         read_clk;
     logic [509:0] read_data;
+    logic [1:0]   valid;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (r_capture || !rst_n),
+      .enable     (core_r_valid || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      read_data <= sbr_rdata[509:0];
+      read_data <= pin_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        valid <= '0;
+      else
+        valid <= forward_valid[2*c +: 2];
     end
 
     assign column_r_data[c] = read_data;
+    assign column_pf_valid[2*c +: 2] = valid;
   end
 
   // The page-list beats use bits 487:14 only
-  assign core_r_data = {2'd0, column_r_data[1]};
+  assign core_r_data = {2'd0, pin_data};
 
   // WRITE ADDRESS
   skid_buffer #(

@@ -2,9 +2,8 @@
 EQUIV := eqcheck
 EQUIV_THREADS := 4
 
-# The budget steers the search: at 1800 s the top's job ended with no answer
-# after 14 minutes, twice, and at 3000 or 3600 s the same job was proved in
-# under two.
+# A job that finds no relation between the registers gives up by itself after
+# about 14 minutes; a proof of either level takes under 30 s at 600 s or 3600 s.
 EQUIV_WALL_S := 3600
 EQUIV_RSS_GB := 16
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
@@ -48,6 +47,21 @@ define equiv_snapshot
 	  $$(sed -e 's|//.*||' -e 's|#.*||' in/$(3) | tr ' ' '\n' | grep -v '^[+-]' | grep . | sed 's|^|in/|') > ref.log 2>&1 \
 	  || { tail -n 20 $(6)/ref.log; exit 1; }
 	@python3 tools/remove_ports.py $(6)/in/place.v $(6)/in/net.v --top $(1) $(foreach port,$(EQUIV_REMOVED_PORTS),--port $(port))
+	$(if $(5),$(call equiv_boxed_stages,$(6)))
+endef
+
+# equiv_boxed_stages(folder)
+# The stages name the black boxes without defining them, and eqcheck leaves
+# the whole ladder out for that ("harq_slice is defined nowhere"). Each stage
+# gets the boxes' port list of the reference, so that the ladder guides the
+# search. eqcheck believes nothing in its hints, so the claim is unchanged.
+define equiv_boxed_stages
+	@ls $(1)/in/stages/*.v > /dev/null && ! ls $(1)/in/stages/*.gz > /dev/null 2>&1 \
+	  || { echo "$(notdir $(1)): stages missing or packed"; exit 1; }
+	@for stage in $(1)/in/stages/*.v; do \
+	  echo >> $$stage; \
+	  sed '/generated-by/d' $(1)/in/ref.v.boxes >> $$stage; \
+	done
 endef
 
 # equiv_job(level, libraries, golden x, netlist in in/, job file)
@@ -71,7 +85,7 @@ define equiv_job
 	  echo "log_file: $(basename $(notdir $(5))).log"; } > $(5)
 endef
 
-# equiv_run(folder, job file, expected exit)
+# equiv_run(folder, job file, expected exits)
 # Exit 0 is a proof, 1 a difference and 2 no answer, which fails too.
 define equiv_run
 	@cd $(1) && /usr/bin/time -v -o $(basename $(2)).time $(EQUIV) --config $(notdir $(2)) > $(basename $(2)).out 2>&1; \
@@ -79,7 +93,7 @@ define equiv_run
 	  grep -E 'Verdict|Found difference for' $(basename $(2)).out | cut -c1-400; \
 	  echo "$(notdir $(1)) $(notdir $(2)): exit $$status, $$(grep -E 'Elapsed' $(basename $(2)).time | sed 's/.*: //') wall, \
 	    $$(grep -E 'Maximum resident' $(basename $(2)).time | sed 's/.*: //') kB resident, $(EQUIV_VERSION)" | tee $(basename $(2)).summary; \
-	  test $$status -eq $(3)
+	  case " $(3) " in *" $$status "*) ;; *) exit 1 ;; esac
 endef
 
 comma := ,
@@ -88,8 +102,8 @@ space := $(empty) $(empty)
 EQUIV_SLICE_DIR = $(realpath $(BUILD))/equiv-harq_slice
 EQUIV_TOP_DIR = $(realpath $(BUILD))/equiv-harq_top
 
-.PHONY: equiv equiv-slice equiv-top equiv-bad
-.NOTPARALLEL: equiv equiv-bad
+.PHONY: equiv equiv-slice equiv-top equiv-bad equiv-top-bad
+.NOTPARALLEL: equiv equiv-bad equiv-top-bad
 
 equiv-slice: $(EQUIV_SLICE_NEEDS)
 	@mkdir -p $(BUILD)
@@ -115,3 +129,20 @@ equiv-bad: $(EQUIV_SLICE_NEEDS)
 	python3 tests/cases/swap_gate_inputs.py $(EQUIV_BAD_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/bad.v
 	$(call equiv_job,harq_slice,$(EQUIV_SLICE_LIBS),$(EQUIV_SLICE_X),bad.v,$(EQUIV_BAD_DIR)/job.yaml)
 	$(call equiv_run,$(EQUIV_BAD_DIR),$(EQUIV_BAD_DIR)/job.yaml,1)
+
+# The same at the top, where the stages carry the slice's port list. The
+# top's outputs are all registered, so every AO21 gate feeds a register, and
+# with free registers such a change ends as no answer (exit 2), not as a
+# difference. The report must then list data pins that were seen to differ.
+EQUIV_TOP_BAD_DIR = $(realpath $(BUILD))/equiv-harq_top-bad
+
+equiv-top-bad: $(EQUIV_TOP_NEEDS)
+	@mkdir -p $(BUILD)
+	$(call equiv_snapshot,harq_top,$(EQUIV_TOP_RUN),$(TOP_FILELIST),$(EQUIV_TOP_LIBS),harq_slice,$(EQUIV_TOP_BAD_DIR))
+	python3 tests/cases/swap_gate_inputs.py $(EQUIV_TOP_BAD_DIR)/in/net.v $(EQUIV_TOP_BAD_DIR)/in/bad.v
+	$(call equiv_job,harq_top,$(EQUIV_TOP_LIBS),$(EQUIV_TOP_X),bad.v,$(EQUIV_TOP_BAD_DIR)/job.yaml)
+	$(call equiv_run,$(EQUIV_TOP_BAD_DIR),$(EQUIV_TOP_BAD_DIR)/job.yaml,1 2)
+	@python3 -c "import json, sys; report = json.load(open('$(EQUIV_TOP_BAD_DIR)/job.json')); \
+	  found = (report.get('diagnosis') or {}).get('failing_found', 0); \
+	  print(f'harq_top-bad: {found} data pins seen to differ'); \
+	  sys.exit(0 if report['exit_code'] == 1 or found > 0 else 1)"

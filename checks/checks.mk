@@ -80,7 +80,7 @@ model:
 
 # The test command. The layout steps run beside the simulation steps; every
 # step runs, and the last line counts them.
-CI_LAYOUT_STEPS := ci-flow equiv-slice equiv-bad signoff-early check-floorplan check-scan check-slvt
+CI_LAYOUT_STEPS := ci-flow equiv-slice equiv-top equiv-bad signoff-early check-floorplan check-scan check-slvt
 CI_SOURCE_STEPS := check-tools signoff-fast check-four-state
 ci:
 	@mkdir -p $(CHECKS)

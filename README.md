@@ -66,7 +66,7 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 | `make cts`, `make route` | clock tree and global route of both levels, with congestion maps (outside CI) |
 | `make slice-route`, `make slice-final` | the slice's detailed route, final fixes, fillers, extraction, GDS and routed views |
 | `make signoff` | the slice from its sources to GDS, its full sign-off run (recorded) and the project's checks; it then fails, since the top has no routed layout yet |
-| `make equiv` | equivalence of the placed netlists with the RTL; CI runs the slice's (`equiv-slice`, `equiv-bad`), the top's ends with no answer |
+| `make equiv` | equivalence of the placed netlists with the RTL at both levels; CI runs `equiv-slice`, `equiv-top` and the bad-gate case `equiv-bad` |
 
 `make ci` does not yet run the full sign-off command; its own checks stand beside the sign-off groups that
 the source and the placed design allow (lock, design, bench, mutants, coverage, early).

@@ -26,6 +26,7 @@ PNR_PLACE_CHECKS := placement power_grid clocked timed
 PNR_CTS_CHECKS := placement power_grid clocked timed
 PNR_ROUTE_CHECKS := placement power_grid clocked timed
 PNR_DETAIL_ROUTE_CHECKS := placement power_grid routed route_violations antennas clocked timed
+PNR_OPEN_ROUTE_CHECKS := placement power_grid routed antennas clocked timed
 
 # layout(script, checks): runs one stage script of flow/
 layout = PNR_HOOK=$(CURDIR)/$(PNR_HOOK) PNR_CHECKS="$(2)" $(PNR) $(PNR_RUN_FLAGS) -exit $(1)

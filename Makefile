@@ -227,6 +227,11 @@ top_layout = $(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
   LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
   $(call layout,$(1),$(2)) > $(TOP)/$(3).log 2>&1
 
+# The top's first detailed routes end with violations: its stages still write
+# their layouts, and sign-off's routing check counts the violations.
+slice_route_checks = $(PNR_DETAIL_ROUTE_CHECKS)
+top_route_checks = $(PNR_OPEN_ROUTE_CHECKS)
+
 # route_stages(level, run folder, inputs, settings): detailed route, final
 # fixes, fillers and the final database, each from the one before
 define route_stages
@@ -235,28 +240,28 @@ $(2)/route.stamp: $(2)/grt.odb FORCE
 
 $(2)/route.odb: $(2)/route.stamp
 	@echo "== $$@"
-	@$$(call $(1)_layout,flow/detail_route.tcl,$$(PNR_DETAIL_ROUTE_CHECKS),route)
+	@$$(call $(1)_layout,flow/detail_route.tcl,$$($(1)_route_checks),route)
 
 $(2)/eco.stamp: $(2)/route.odb FORCE
 	$$(call stamp,$(2)/route.odb $(3) flow/eco.tcl,$(4))
 
 $(2)/eco.odb: $(2)/eco.stamp
 	@echo "== $$@"
-	@$$(call $(1)_layout,flow/eco.tcl,$$(PNR_DETAIL_ROUTE_CHECKS),eco)
+	@$$(call $(1)_layout,flow/eco.tcl,$$($(1)_route_checks),eco)
 
 $(2)/fill.stamp: $(2)/eco.odb FORCE
 	$$(call stamp,$(2)/eco.odb $(3) flow/fill.tcl,$(4))
 
 $(2)/fill.odb: $(2)/fill.stamp
 	@echo "== $$@"
-	@$$(call $(1)_layout,flow/fill.tcl,$$(PNR_DETAIL_ROUTE_CHECKS),fill)
+	@$$(call $(1)_layout,flow/fill.tcl,$$($(1)_route_checks),fill)
 
 $(2)/final.stamp: $(2)/fill.odb FORCE
 	$$(call stamp,$(2)/fill.odb $(3) flow/finish.tcl,$(4))
 
 $(2)/final.odb: $(2)/final.stamp
 	@echo "== $$@"
-	@$$(call $(1)_layout,flow/finish.tcl,$$(PNR_DETAIL_ROUTE_CHECKS),final)
+	@$$(call $(1)_layout,flow/finish.tcl,$$($(1)_route_checks),final)
 endef
 
 $(eval $(call route_stages,slice,$(SLICE),$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_SETTINGS)))

@@ -99,10 +99,11 @@ if {$mode eq ""} {
 
 # rst_n is asynchronous and reaches only the first flop of the two-flop synchronizer, so it has no hold check.
 # Its path is bounded by one period instead, and the input delay keeps that flop a constrained endpoint in the
-# layout tools.
+# layout tools. The delay counts from the clock's source: counted from the registers' mean arrival, whose
+# latency the bound does not ignore, it failed by 125 ps once the register tree waited for the slices.
 if {$mode ne "shift"} {
-    set_input_delay {*}$outside -max $pin_budget [get_ports rst_n]
-    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+    set_input_delay -clock $clock -max $pin_budget [get_ports rst_n]
+    set_input_delay -clock $clock -min 0 [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
     set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 }

@@ -64,7 +64,13 @@ foreach inst [$block getInsts] {
 
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+# A level may bound the router's iterations, so that a congested first route
+# still ends with a layout and its count of violations.
+set route_limit {}
+if {[info exists route_iterations]} {
+  set route_limit [list -droute_end_iter $route_iterations]
+}
+detailed_route {*}$route_limit -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 
 # ANTENNAS
@@ -72,7 +78,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_
 # ASAP7. A violation found is repaired once and routed again.
 if {[check_antennas -report_file $reports/route_antennas.rpt] > 0} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+  detailed_route {*}$route_limit -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
   check_antennas -report_file $reports/route_antennas.rpt
 }

@@ -15,6 +15,12 @@ if {[info exists ::env(PNR_HOOK)]} {
 set reports $::env(RUN_DIR)/reports
 file mkdir $reports
 lassign [split $signal_layers -] bottom_layer top_layer
+# A level may bound the router's iterations, so that a congested first route
+# still ends with a layout and its count of violations.
+set route_limit {}
+if {[info exists route_iterations]} {
+  set route_limit [list -droute_end_iter $route_iterations]
+}
 
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -54,7 +60,7 @@ foreach port [get_ports -filter "direction == input"] {
 }
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route {*}$route_limit -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -verbose 1
 puts "input buffers: $port_buffers"
 
@@ -76,10 +82,19 @@ set hold_buffer BUFx2_ASAP7_75t_L
 set hold_buffer_cost 45         ;# ps; a BUFx2 into an SRAM pin took up to 41 at SS
 set hold_rounds 4
 
+# Sign-off read hold on the bank SRAM inputs 3.3 ps worse at FF than this
+# extraction (slice of 00:30), so ends within hold_eco_margin of a miss count
+# as misses, at both corners.
+set hold_eco_margin 5
+
 for {set round 1} {$round <= $hold_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
-  puts [format "hold round %d: %d ends miss hold at FF, worst %.2f ps, setup WNS %.2f ps at SS" $round \
-    [llength $paths] [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+  set paths {}
+  foreach corner {fast slow} {
+    lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max $hold_eco_margin \
+      -group_path_count 10000 -endpoint_path_count 1]
+  }
+  puts [format "hold round %d: %d ends within %.0f ps of a hold miss, worst %.2f ps at FF, setup WNS %.2f ps at SS" \
+    $round [llength $paths] $hold_eco_margin [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
   if {[llength $paths] == 0} break
 
   set chosen [dict create]
@@ -107,7 +122,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   }
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  detailed_route {*}$route_limit -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
   puts [format "hold round %d: %d buffers" $round [dict size $chosen]]
   write_db $::env(RUN_DIR)/eco.odb
@@ -134,7 +149,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
 puts [format "setup back: %d cells to SLVT, setup WNS %.2f ps at SS, hold WNS %.2f ps at FF" $swapped \
   [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 if {$swapped > 0} {
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  detailed_route {*}$route_limit -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
   write_db $::env(RUN_DIR)/eco.odb
 }

@@ -39,6 +39,10 @@ set free_span_density 25
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+# The band's foot is the top's most crowded place, and its first detailed
+# route went on for over 30 minutes with 20,000 violations left (run of
+# 00:20), so the router stops after a bounded number of iterations.
+set route_iterations 16
 
 # POWER
 set rail_width 0.018

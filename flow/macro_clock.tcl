@@ -13,6 +13,13 @@ if {![info exists macro_clock_on_root]} {
   set macro_clock_on_root 0
 }
 
+# Buffers that only delay a pin drive one pin each. BUFx12f there, up to eight
+# at a bank, raised the slice's VSS drop from 0.65% to 1.10% (sign-off run of
+# 00:30), so they are smaller.
+if {![info exists macro_clock_trim_buffer]} {
+  set macro_clock_trim_buffer BUFx4f_ASAP7_75t_L
+}
+
 proc clock_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow $pin}
   foreach line [split $text "\n"] {
@@ -146,7 +153,7 @@ proc macro_clock_pins {} {
 
 # One round: a pin more than macro_clock_tolerance late moves its hanging
 # buffer up to the parent net, and one more than that early gets one more
-# buffer at the pin. Returns the count of changes and the largest lateness of
+# delay buffer at the pin. Returns the count of changes and the largest lateness of
 # pins that hang on the root already.
 proc trim_macro_clocks {pins_name} {
   upvar $pins_name pins
@@ -168,7 +175,7 @@ proc trim_macro_clocks {pins_name} {
       }
     } elseif {$arrival < $target - $macro_clock_tolerance} {
       lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin] \
+      insert_buffer -buffer_cell $macro_clock_trim_buffer -load_pins [get_pins $pin] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_delay \
         -net_name macro_clock_delay
       incr changed

@@ -157,7 +157,7 @@ proc macro_clock_pins {} {
 # pins that hang on the root already.
 proc trim_macro_clocks {pins_name} {
   upvar $pins_name pins
-  global tree_nets tree_parents macro_clock_buffer macro_clock_tolerance
+  global tree_nets tree_parents macro_clock_trim_buffer macro_clock_tolerance
   set changed 0
   set late_on_root 0
   dict for {pin entry} $pins {

@@ -61,7 +61,22 @@ report_worst_slack -min >> $reports/grt_slack_first.rpt
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
+file delete -force $reports/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+
+# A repair buffer in the band right above one in a channel can leave a net
+# that steps sideways over a slice, where no horizontal track is free, and
+# the incremental route keeps it (3 gcell edges at the top, run of 01:40).
+# Detailed routing needs none, so all nets are then routed again.
+if {[file exists $reports/grt_congestion_repair.rpt]} {
+  set report [open $reports/grt_congestion_repair.rpt]
+  set congested [regexp {violation type} [read $report]]
+  close $report
+  if {$congested} {
+    puts "overflow after the repair's incremental route: every net is routed again"
+    global_route -allow_congestion -congestion_report_file $reports/grt_congestion_full.rpt -verbose
+  }
+}
 check_placement -verbose
 write_guides $::env(RUN_DIR)/grt.guide
 

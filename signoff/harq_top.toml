@@ -24,7 +24,7 @@ sdc = ["constraints/harq_top.sdc"]
 name = "harq_slice"
 lef = "$slice/abstract/harq_slice.lef"
 gds = "$slice/final.gds"
-lib = { slow = "$slice/abstract/harq_slice_ss.lib", typical = "$slice/abstract/harq_slice_tt.lib", fast = "$slice/abstract/harq_slice_ff.lib" }
+lib = { slow = "$slice/abstract_final/harq_slice_ss.lib", typical = "$slice/abstract_final/harq_slice_tt.lib", fast = "$slice/abstract_final/harq_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -23,7 +23,11 @@ foreach line [split [read $log] "\n"] {
   }
 }
 close $log
-if {$overflow eq "" || $overflow > 0} {
+set overflow_allowed 0
+if {[info exists route_overflow_allowed]} {
+  set overflow_allowed $route_overflow_allowed
+}
+if {$overflow eq "" || $overflow > $overflow_allowed} {
   error "the global route has overflow ($overflow), so detailed routing is not started"
 }
 if {![grt::have_routes]} {

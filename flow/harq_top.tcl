@@ -43,6 +43,11 @@ set clock_layers M4-M7
 # route went on for over 30 minutes with 20,000 violations left (run of
 # 00:20), so the router stops after a bounded number of iterations.
 set route_iterations 16
+# A few nets from the band to the row channel need a step sideways over a
+# north slice, where no horizontal track exists; neither the incremental nor a
+# full global route clears them (4 gcell edges, run of 01:50). The first
+# detailed route starts with at most this many, and sign-off counts what stays.
+set route_overflow_allowed 10
 
 # POWER
 set rail_width 0.018

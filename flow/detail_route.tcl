@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/read_views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL).tcl
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl
+}
 read_db $::env(RUN_DIR)/grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

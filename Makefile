@@ -217,7 +217,7 @@ $(TOP)/grt_egress_west.def: $(TOP)/grt.odb flow/top_egress_west.tcl flow/pins.tc
 # now. The top reads the routed slice's views.
 SLICE_ROUTE_INPUTS := $(SLICE_SDC) flow/harq_slice.tcl $(FAST_SRAM_LIBS) $(FLOW_COMMON)
 SLICE_ROUTE_SETTINGS := $(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS)
-TOP_ROUTE_INPUTS := $(TOP_SDC) flow/harq_top.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib $(FLOW_COMMON)
+TOP_ROUTE_INPUTS := $(TOP_SDC) flow/harq_top.tcl flow/harq_top_route.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib $(FLOW_COMMON)
 TOP_ROUTE_SETTINGS := $(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_TREE_LIBS_SS) $(TOP_TREE_LIBS_FF) $(TOP_LEFS)
 
 slice_layout = $(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) \
@@ -324,14 +324,16 @@ bumps:
 	python3 flow/bumps.py --settings flow/harq_top.tcl --grid flow/top_power.tcl --config signoff/harq_top.toml
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command and the
-# project's checks. The top has no routed layout yet, so the target stops
-# there with a failure once the slice is done.
+# Every level from its sources to GDS, then the sign-off command at each level,
+# slice first, and the project's checks. Every step runs; the target fails if
+# any failed.
 .PHONY: signoff
-signoff: slice-final
-	signoff run signoff/harq_slice.toml --record -j 4
-	$(MAKE) --no-print-directory check-four-state check-floorplan check-scan check-slvt
-	@echo "signoff: harq_top has no detailed route, GDS or final netlist yet"; exit 1
+signoff: slice-final top-final
+	@failed=0; \
+	signoff run signoff/harq_slice.toml --record -j 4 || failed=1; \
+	signoff run signoff/harq_top.toml --record -j 4 || failed=1; \
+	$(MAKE) --no-print-directory check-four-state check-floorplan check-scan check-slvt check-flat-timing || failed=1; \
+	exit $$failed
 
 # PICTURES
 # Congestion maps, from the route guides and the tracks in the router's log

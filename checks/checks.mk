@@ -3,7 +3,7 @@ CHECKS := $(BUILD)/checks
 MACRO_MODELS := macros/fakeram_256x128.v macros/fakeram7_256x34.v macros/fakeregfile_128x64.v
 CELL_MODELS := tb/cells/icg_model.sv
 
-.PHONY: check-tools check-four-state check-floorplan signoff-fast signoff-early model ci
+.PHONY: check-tools check-four-state check-floorplan signoff-fast signoff-early model ci ci-route
 
 check-tools:
 	@for tool in signoff openroad verilator python3 $(TOOLS_NEEDED); do \
@@ -78,9 +78,14 @@ model:
 	grep -q "error(s) found" $(MODEL_DIR)/without_BYPASS.log
 	@echo "model: all models pass and every variant fails"
 
+# The slice from its global route to GDS and its routed views. The top's
+# detailed route takes longer than CI allows and runs in make signoff.
+ci-route:
+	$(MAKE) FLOW_STRICT=1 slice-final
+
 # The test command. The layout steps run beside the simulation steps; every
 # step runs, and the last line counts them.
-CI_LAYOUT_STEPS := ci-flow equiv-slice equiv-top equiv-bad signoff-early check-floorplan check-scan check-slvt
+CI_LAYOUT_STEPS := ci-flow ci-route equiv-slice equiv-top equiv-bad signoff-early check-floorplan check-scan check-slvt
 CI_SOURCE_STEPS := check-tools signoff-fast check-four-state
 ci:
 	@mkdir -p $(CHECKS)

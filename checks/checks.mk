@@ -39,6 +39,57 @@ check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
 	  openroad -no_init -exit flow/checks/floorplan.tcl > $(CHECKS)/floorplan_bad.log 2>&1
 	grep -q "^FAIL pin_sides" $(CHECKS)/floorplan_bad.log
 
+# FLAT TIMING
+# Both levels from their final netlists and parasitics, the slice's files read at each of its eight instances,
+# one session a mode and corner. A session takes about 10 GB, so FLAT_JOBS of them run at once. One more
+# session, on the slice's parasitics with every capacitance ten times too large, must fail on setup inside
+# the slices. A % in a file name stands for the corner.
+FLAT_DIR := $(CHECKS)/flat_timing
+FLAT_JOBS ?= 2
+FLAT_THREADS ?= 2
+FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
+FLAT_SLICE_SPEF ?= $(SLICE)/final_%.spef
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final_%.spef
+FLAT_SLICE_REPORT ?= $(SLICE)/reports/final_slack.rpt
+FLAT_TOP_REPORT ?= $(TOP)/reports/final_slack.rpt
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+flat_libs_ss := $(SLICE_LIBS_SS)
+flat_libs_ff := $(SLICE_LIBS_FF)
+
+# Mode, corner, session name and slice parasitics; a failing session leaves its verdict in its log.
+flat_session = FLAT_CORNER=$(2) SIGNOFF_MODE=$(1) FLAT_REPORT_DIR=$(FLAT_DIR)/$(3) THREADS=$(FLAT_THREADS) \
+  FLAT_LIBS="$(flat_libs_$(2))" FLAT_SDC=$(TOP_SDC) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(4) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF="$(subst %,$(2),$(FLAT_TOP_SPEF))" \
+  /usr/bin/time -v -o $(FLAT_DIR)/$(3).log.time sta -no_init -no_splash -exit checks/flat_timing.tcl \
+  > $(FLAT_DIR)/$(3).log 2>&1 || true
+
+$(FLAT_DIR)/%.log: FORCE
+	@mkdir -p $(FLAT_DIR)
+	@echo "== flat timing $*"
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$*,$(subst %,$(word 2,$(subst _, ,$*)),$(FLAT_SLICE_SPEF)))
+
+$(FLAT_DIR)/heavy_caps.spef: FORCE
+	@mkdir -p $(FLAT_DIR)
+	python3 tests/cases/spef_heavy_caps.py $(subst %,ss,$(FLAT_SLICE_SPEF)) $@
+
+$(FLAT_DIR)/heavy_caps.log: $(FLAT_DIR)/heavy_caps.spef
+	@echo "== flat timing heavy_caps"
+	@$(call flat_session,func,ss,heavy_caps,$<)
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(foreach session,$(FLAT_SESSIONS) heavy_caps,$(FLAT_DIR)/$(session).log)
+	python3 checks/flat_summary.py $(foreach session,$(FLAT_SESSIONS) heavy_caps,--session $(session)=$(FLAT_DIR)/$(session).log) \
+	  --level harq_top=$(FLAT_TOP_REPORT) --level harq_slice=$(FLAT_SLICE_REPORT) \
+	  --output $(FLAT_DIR)/summary.txt
+	grep -q "^FLAT FAIL" $(FLAT_DIR)/heavy_caps.log
+	grep -q "^FLAT error setup slack .* inside u_slice" $(FLAT_DIR)/heavy_caps.log
+	for session in $(FLAT_SESSIONS); do grep -q "^FLAT PASS" $(FLAT_DIR)/$$session.log || exit 1; done
+
 # Sign-off groups that need only the sources
 signoff-fast:
 	signoff run signoff/harq_slice.toml --only lock,design,bench,mutants,coverage

@@ -213,17 +213,21 @@ $(TOP)/grt_egress_west.def: $(TOP)/grt.odb flow/top_egress_west.tcl flow/pins.tc
 	  $(call layout,flow/top_egress_west.tcl,) > $(TOP)/grt_egress_west.log 2>&1
 
 # DETAILED ROUTE TO GDS
+# Routing stages of a level whose layout may keep router violations read
+# this hook too.
+PNR_ROUTE_HOOK := tools/route_hook.tcl
+
 # Each level from its global route to the final database, outside CI for
 # now. The top reads the routed slice's views.
 SLICE_ROUTE_INPUTS := $(SLICE_SDC) flow/harq_slice.tcl $(FAST_SRAM_LIBS) $(FLOW_COMMON)
 SLICE_ROUTE_SETTINGS := $(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS)
-TOP_ROUTE_INPUTS := $(TOP_SDC) flow/harq_top.tcl flow/harq_top_route.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib $(FLOW_COMMON)
+TOP_ROUTE_INPUTS := $(TOP_SDC) flow/harq_top.tcl flow/harq_top_route.tcl $(PNR_ROUTE_HOOK) $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib $(FLOW_COMMON)
 TOP_ROUTE_SETTINGS := $(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_TREE_LIBS_SS) $(TOP_TREE_LIBS_FF) $(TOP_LEFS)
 
 slice_layout = $(flow_env) LEVEL=harq_slice RUN_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) \
   LEF_FILES="$(SLICE_LEFS)" LIB_FILES="$(SLICE_LIBS_SS)" FAST_LIB_FILES="$(SLICE_TREE_LIBS_FF)" \
   $(call layout,$(1),$(2)) > $(SLICE)/$(3).log 2>&1
-top_layout = $(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+top_layout = $(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) PNR_ROUTE_HOOK=$(CURDIR)/$(PNR_ROUTE_HOOK) \
   LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
   $(call layout,$(1),$(2)) > $(TOP)/$(3).log 2>&1
 

@@ -1,4 +1,8 @@
 source $::env(FLOW_DIR)/read_views.tcl
+set extract_fault_args {}
+if {[info exists ::env(PNR_ROUTE_HOOK)]} {
+  source $::env(PNR_ROUTE_HOOK)
+}
 source $::env(FLOW_DIR)/$::env(LEVEL).tcl
 if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl]} {
   source $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl
@@ -101,7 +105,7 @@ write_def $::env(RUN_DIR)/route.def
 
 # REPORTS
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics {*}$::extract_fault_args -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RUN_DIR)/route.spef
 read_spef $::env(RUN_DIR)/route.spef
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $reports/route_setup.rpt

@@ -1,4 +1,8 @@
 source $::env(FLOW_DIR)/read_views.tcl
+set extract_fault_args {}
+if {[info exists ::env(PNR_ROUTE_HOOK)]} {
+  source $::env(PNR_ROUTE_HOOK)
+}
 source $::env(FLOW_DIR)/$::env(LEVEL).tcl
 if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl]} {
   source $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl
@@ -26,7 +30,7 @@ if {[info exists route_iterations]} {
 }
 
 proc extract {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics {*}$::extract_fault_args -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RUN_DIR)/$name.spef
   read_spef $::env(RUN_DIR)/$name.spef
 }

@@ -1,4 +1,8 @@
 source $::env(FLOW_DIR)/read_views.tcl
+set extract_fault_args {}
+if {[info exists ::env(PNR_ROUTE_HOOK)]} {
+  source $::env(PNR_ROUTE_HOOK)
+}
 read_db $::env(RUN_DIR)/fill.odb
 
 # FINAL LAYOUT
@@ -21,7 +25,7 @@ write_verilog -remove_cells $spacers $::env(RUN_DIR)/final.v
 # The platform has one set of extraction rules, so the file of each corner
 # holds the same extraction.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics {*}$::extract_fault_args -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {ss tt ff} {
   write_spef $::env(RUN_DIR)/final_$corner.spef
 }

@@ -13,10 +13,13 @@ scan paths, which sign-off times in shift only, at 5 ns: those that start at
 paths, so WNS and TNS are the functional figures. Rows at the clock tree
 (``make cts``) have propagated clocks, and hold at SS and FF after hold
 repair; rows at global route (``make route``) are timed on the global
-routes' parasitics after the repair there. Overflow is the global router's
+routes' parasitics after the repair there. Rows at ``final`` are the flow's
+own report on the extracted layout. Overflow is the global router's
 final count of tracks over capacity. Area is the utilization of the core
-with repair (cells, taps and macros). No run has reached detailed routing,
-so there is no DRC count.
+with repair (cells, taps and macros). Router violations of the detailed
+routes are in the run records. Rows from 00:00 on ran on 24 December, on a
+new machine with an empty build folder; their hold column is at FF for the
+final rows.
 
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area   Note
@@ -82,6 +85,19 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 20:45  top    groute  -404.8  -38.0   -         -         -16.5    2        -      make route; over the slices
 21:15  slice  groute  +1.3    0       -         -         -21.5    0        -      incremental route after the repair
 21:15  top    groute  -194.5  -44.3   -         -         +3.9     1        -      incremental route after the repair
+00:00  slice  groute  -31.9   -1.34   -         -         +1.9     0        -      24 Dec, new machine; pf minimum 30 ps
+00:00  slice  final   -1.4    -0.00   -         -         +0.6     -        -      make slice-final; hold at FF
+00:00  top    placed  -78.3   -0.56   -         -         +13.7    -        73%    RTL of 9b1a3c8 on the new machine
+00:20  slice  groute  -4.7    -0.02   -         -         -11.0    0        -      macro clocks trimmed on the routes
+00:20  top    cts     -57.9   -0.11   -         -         +4.6     -        -      slices on the port, tree delayed 143 ps
+00:20  top    groute  -190.4  -47.2   -         -         -0.5     0        -      581 of 731 misses sbr_rdata to copies
+00:30  slice  final   +4.0    0       -         -         +0.1     -        -      pf minimum 50 ps; hold at FF
+01:05  top    placed  +51.3   0       -         -         -10.8    -        73%    RTL of 0d07437 (R pin register)
+01:05  top    cts     -77.7   -0.08   -         -         +10.0    -        -      make top-final
+01:05  top    groute  -138.9  -1.72   -         -         +6.7     0        -      71 ends; rst_n bound -125 ps
+01:40  slice  final   -0.0    -0.00   -         -         +5.2     -        -      hold margin 5 ps; sign-off +1.5 / +3.7
+01:55  top    cts     +11.8   0       -         -         +9.9     -        -      rst_n from the clock source
+01:55  top    groute  -223.1  -31.6   -         -         -13.1    4        -      full route again after the repair
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -106,6 +122,10 @@ Records
 - Clock tree of both levels: insertion delay and skew, the SRAM clock pins.
 - Global route of both levels: overflow at both egress pin positions, the
   busiest cut of the band, congestion maps, timing on the routes.
+- Macro clocks on the routes: the slice's SRAM clocks and the top's slice
+  clocks trimmed again on the global routes, and the ``pf_`` minimum delay.
+- Top from global route to GDS: the R pin register, the band's foot, the
+  top's first detailed route, its GDS and sign-off run.
 
 Pictures
 --------

@@ -11,7 +11,7 @@ buffers from a high tree net, barely moved.
 Cause
 -----
 
-On a fresh build of the slice (RTL of 7429891, pf_ minimum delay 30 ps) the
+On a fresh build of the slice (RTL of 7429891, ``pf_`` minimum delay 30 ps) the
 global route missed setup by 31.9 ps, all on ``pf_valid`` into the staging
 SRAMs' address, enable and write-enable pins. The path shows the cause: the
 port delay counts from a register clocked at 330 ps, the staging SRAM is
@@ -68,7 +68,7 @@ Slice runs
 ----------
 
 =============================== ================= ================= =================
-Slice (make slice-final)        pf_ minimum 30,   pf_ minimum 30,   pf_ minimum 50,
+Slice (make slice-final)        pf minimum 30,    pf minimum 30,    pf minimum 50,  
                                 no trim (23:59)   trim (00:20)      trim (00:30)
 =============================== ================= ================= =================
 Setup WNS at global route       -31.9 ps          -4.7 ps           -3.9 ps

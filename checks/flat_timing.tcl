@@ -172,6 +172,29 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1, so in shift every register
+# behind a clock gate would go untimed. The case analysis moves from the scan_en port to the SE pins of the
+# scan flops, which with the clock gates are the only loads of its buffer tree.
+if {$signoff_mode eq "shift"} {
+  set scan_enables [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "lib_pin_name == SE"]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  puts "FLAT case scan_en moved to [llength $scan_enables] scan flop enables"
+}
+
+set registers [all_registers -clock_pins -edge_triggered]
+set unclocked 0
+foreach pin $registers {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    incr unclocked
+  }
+}
+puts "FLAT clocks registers=[llength $registers] unclocked=$unclocked"
+if {$unclocked} {
+  fail "$unclocked registers get no rising clock edge"
+}
 stamp constraints
 
 foreach key [array names ::clock_arrival::chosen] {

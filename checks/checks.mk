@@ -58,7 +58,7 @@ FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 flat_libs_ss := $(SLICE_LIBS_SS)
 flat_libs_ff := $(SLICE_LIBS_FF)
 
-# Mode, corner, session name and slice parasitics; a failing session leaves its verdict in its log.
+# Arguments: mode, corner, session name, slice parasitics. A failing session leaves its verdict in its log.
 flat_session = FLAT_CORNER=$(2) SIGNOFF_MODE=$(1) FLAT_REPORT_DIR=$(FLAT_DIR)/$(3) THREADS=$(FLAT_THREADS) \
   FLAT_LIBS="$(flat_libs_$(2))" FLAT_SDC=$(TOP_SDC) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(4) \

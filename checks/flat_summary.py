@@ -5,7 +5,7 @@ from pathlib import Path
 WHOLE = re.compile(r"^FLAT (setup|hold) \S+ \S+ wns_ps=(\S+) tns_ns=(\S+) ends=(\d+)$")
 SLICE = re.compile(r"^FLAT slice (setup|hold) \S+ \S+ (\S+) (inside|into|out) wns_ps=(\S+) pins=\d+ failing=(\d+) worst=\S+$")
 RESULT = re.compile(r"^FLAT (PASS|FAIL)\b(.*)$")
-INPUT = re.compile(r"^FLAT (input (?:slice|top)_netlist=.*|reference .*)$")
+INPUT = re.compile(r"^FLAT (input (?:slice|top)_netlist=.*|reference .*|clocks .*|case .*)$")
 ANNOTATION = re.compile(r"^FLAT annotation .*loaded=(\d+)")
 WALL = re.compile(r"Elapsed \(wall clock\) time \(h:mm:ss or m:ss\): (?:(\d+):)?(\d+):([\d.]+)")
 PEAK = re.compile(r"Maximum resident set size \(kbytes\): (\d+)")
@@ -62,11 +62,12 @@ def main():
         if result[0] == "FAIL":
             lines.append(f"{'':10} {result[1].strip()}")
 
-    lines += ["", "EACH LEVEL ALONE (its own final report, constraints without a mode, slack in ps)"]
+    lines += ["", "EACH LEVEL ALONE (the level's own slack report, constraints without a mode, slack in ps)"]
     for item in args.level:
         name, report = item.split("=", 1)
         if Path(report).exists():
-            lines += [f"{name:10} {line}" for line in Path(report).read_text().splitlines() if line.strip()]
+            lines.append(f"{name:10} {report}")
+            lines += [f"{'':10} {line}" for line in Path(report).read_text().splitlines() if line.strip()]
         else:
             lines.append(f"{name:10} no report at {report}")
 

@@ -165,7 +165,8 @@ stamp parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
-# The top's constraints hold no SRAM; the slice's derate them by 10%, because their views are typical only.
+# The top's constraints have no SRAM derate, since the top holds no SRAM. The slice's derate them by 10%,
+# because their views are typical only.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
@@ -197,10 +198,40 @@ if {$unclocked} {
 }
 stamp constraints
 
+# REFERENCE REGISTER
+# The port delays count from the register nearest the mean clock arrival. Read flat, that mean takes in the
+# slices' registers, while the top's own timing sees only its own, so both means are printed.
+# Registers that the clock doesn't reach are left out.
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[string is double -strict $late] && [string is double -strict $early]
+        && abs($late) < 1e20 && abs($early) < 1e20} {
+      set sum [expr {$sum + ($late + $early) / 2}]
+      incr count
+    }
+  }
+  return [list [expr {$count ? $sum / $count : 0.0}] $count]
+}
+
 foreach key [array names ::clock_arrival::chosen] {
   lassign [split $key ,] clock pin
-  puts "FLAT reference clock=$clock pin=$pin"
+  set registers [all_registers -clock_pins -rise_clock $clock -edge_triggered]
+  set own {}
+  foreach register $registers {
+    if {![regexp {^([^/]+)/} [get_full_name $register] -> instance] || $instance ni $slices} {
+      lappend own $register
+    }
+  }
+  lassign [mean_arrival $registers] mean count
+  lassign [mean_arrival $own] top_mean top_count
+  puts [format "FLAT reference clock=%s pin=%s mean_ps=%.1f top_mean_ps=%.1f registers=%d top_registers=%d" \
+    $clock $pin $mean $top_mean $count $top_count]
 }
+stamp reference
 
 # WHOLE DESIGN
 foreach {check side} {setup max hold min} {

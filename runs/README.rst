@@ -126,6 +126,9 @@ Records
   clocks trimmed again on the global routes, and the ``pf_`` minimum delay.
 - Top from global route to GDS: the R pin register, the band's foot, the
   top's first detailed route, its GDS and sign-off run.
+- Flat timing across the hierarchy: both levels timed flat in both modes
+  at SS and FF, the paths into and out of each slice, hold inside the
+  slices against the slice alone, and the bad-input case.
 
 Pictures
 --------

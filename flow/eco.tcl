@@ -25,7 +25,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # A level may bound the router's iterations, so that a congested first route
 # still ends with a layout and its count of violations.
 set route_limit {}
-if {[info exists route_iterations]} {
+if {[info exists eco_route_iterations]} {
+  set route_limit [list -droute_end_iter $eco_route_iterations]
+} elseif {[info exists route_iterations]} {
   set route_limit [list -droute_end_iter $route_iterations]
 }
 
@@ -87,7 +89,9 @@ extract eco_0
 # endpoint takes the delay, and no two buffers of a round meet on one path.
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_buffer_cost 45         ;# ps; a BUFx2 into an SRAM pin took up to 41 at SS
-set hold_rounds 4
+if {![info exists hold_rounds]} {
+  set hold_rounds 4
+}
 
 # Sign-off read hold on the bank SRAM inputs 3.3 ps worse at FF than this
 # extraction (slice of 00:30), so ends within hold_eco_margin of a miss count

@@ -236,8 +236,9 @@ top_layout = $(flow_env) LEVEL=harq_top RUN_DIR=$(TOP) SDC_FILE=$(TOP_SDC) PNR_R
 slice_route_checks = $(PNR_DETAIL_ROUTE_CHECKS)
 top_route_checks = $(PNR_OPEN_ROUTE_CHECKS)
 
-# route_stages(level, run folder, inputs, settings): detailed route, final
-# fixes, fillers and the final database, each from the one before
+# route_stages(level, run folder, inputs, settings, inputs of the final
+# fixes alone): detailed route, final fixes, fillers and the final database,
+# each from the one before
 define route_stages
 $(2)/route.stamp: $(2)/grt.odb FORCE
 	$$(call stamp,$(2)/grt.odb $(3) flow/detail_route.tcl,$(4))
@@ -247,7 +248,7 @@ $(2)/route.odb: $(2)/route.stamp
 	@$$(call $(1)_layout,flow/detail_route.tcl,$$($(1)_route_checks),route)
 
 $(2)/eco.stamp: $(2)/route.odb FORCE
-	$$(call stamp,$(2)/route.odb $(3) flow/eco.tcl,$(4))
+	$$(call stamp,$(2)/route.odb $(3) flow/eco.tcl $(5),$(4))
 
 $(2)/eco.odb: $(2)/eco.stamp
 	@echo "== $$@"
@@ -269,7 +270,7 @@ $(2)/final.odb: $(2)/final.stamp
 endef
 
 $(eval $(call route_stages,slice,$(SLICE),$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_SETTINGS)))
-$(eval $(call route_stages,top,$(TOP),$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS)))
+$(eval $(call route_stages,top,$(TOP),$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS),flow/harq_top_eco.tcl))
 
 # GDS
 # None of the platform's SRAMs has a layout: each stays an empty cell, which

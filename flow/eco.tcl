@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/$::env(LEVEL).tcl
 if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl]} {
   source $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl
 }
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_eco.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)_eco.tcl
+}
 read_db $::env(RUN_DIR)/route.odb
 
 # The port delays count from the registers' mean clock arrival, which the

@@ -98,6 +98,8 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 01:40  slice  final   -0.0    -0.00   -         -         +5.2     -        -      hold margin 5 ps; sign-off +1.5 / +3.7
 01:55  top    cts     +11.8   0       -         -         +9.9     -        -      rst_n from the clock source
 01:55  top    groute  -223.1  -31.6   -         -         -13.1    4        -      full route again after the repair
+03:10  top    route   -193.0  -45.8   -         -         -15.1    4        -      router stopped itself at 6,517
+04:25  top    final   -193.4  -17.4   -         -         -7.4     -        73%    46 router violations, GDS written
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked

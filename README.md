@@ -7,30 +7,35 @@ four egress streams and writes a compressed copy back to DRAM over a 512-bit AXI
 ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies of the hardened partition
 `harq_slice`, with 104 SRAMs in all.
 
-![harq_top placed](runs/harq_top_place.png)
+![harq_top routed](runs/harq_top_route.png)
 
-**Status: not signed off.** The trial netlist stands: full-size RTL, both benches, the Murphi models,
-constraints by mode, and a flow through placement at both levels that meets setup at 1.35 GHz at SS. The
-clock tree and global route stages run outside CI. The slice reaches GDS (`make slice-final`) and a first
-sign-off run; the top's detailed routing, its sign-off and the ECO revision are open, and the RTL is not
-frozen. Each figure names its run in the table (runs/README.rst gives each run's settings); the bench
-figures come from the sign-off source checks of commit 28aab30. `signoff/pending` lists every miss.
+**Status: not signed off.** Both levels run from RTL to GDS (`make signoff`). The slice is signed off: its full
+sign-off run ends in SIGNOFF PASS (runs/slice_signoff.rst); the top's layout is a first pass that misses timing
+and keeps router violations, and its sign-off run fails on them. The RTL is frozen (below). Each figure
+names its run (runs/README.rst gives the runs table and the records); `signoff/pending` lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice WNS +52.8 ps, top WNS -1.6 ps (one end) at placement, ideal clocks | flow run of 20:45 |
-| Timing after the clock tree and global route | met | slice -3.6 ps; top -404.8 ps, TNS -38.0 ns at global route (links to the south row's slices) | `make route`, run of 20:45 |
-| Routed slice | sign-off | GDS written, 0 router violations (run of 22:38). Sign-off's slack group: setup -4.8 ps at SS (5 ends), hold -15.9 ps at FF (103 ends), all on pf_valid and pf_data into the staging SRAMs; electrical passes. The first full run passed every other group but ir, since closed (0.66% and 0.65%), and record | `make slice-final`, runs/slice_route.rst |
-| Hold at FF | 8 ps uncertainty | slice -11.2 ps at placement before hold repair; slice -20.3 ps, top -8.0 ps at global route after repair | flow run of 18:58 |
-| Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload |
-| Cells | about 320,000 as placed, 104 SRAMs | 47,678 a slice and 101,767 at the top as placed, 483,191 in all; 104 SRAMs | flow run of 18:58 |
-| SLVT share of the block | at most 32% | 6.0% | SLVT check on the 18:58 placement |
-| Slice start utilization | 62% | 62.0% (63% with repair) | flow run of 18:58 |
-| Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,430 to 3,432, all shifting end to end | scan check on the 18:58 placement |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: +51.3 ps at placement (ideal clocks), +11.8 ps after the clock tree, -223.1 ps at global route, -193.4 ps (TNS -17.4 ns) on the final layout | slice sign-off run of 02:39; top flow runs of 01:55 and 04:25 |
+| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top -7.4 ps at FF, -6.1 ps at SS on the final layout | same runs |
+| Routed layout | no router violation | slice 0; top 46 after the final fixes (6,517 when the router stopped itself) | `make slice-final`, `make top-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top TOP_IR_FIGURE | sign-off ir group |
+| Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437) |
+| Cells | about 320,000 as placed, 104 SRAMs | 57,166 a slice and 151,008 at the top on the final layouts, 608,336 in all; 104 SRAMs | final layouts of 01:40 and 04:25 |
+| SLVT share of the block | at most 32% | 6.0% | SLVT check on the placement of 18:58 (23 Dec) |
+| Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,446 to 3,448 flops (up to 850 of the top after 2,598 of a slice), all shifting end to end | scan check, CI run of 8d21dd2 |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
-| Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15, top 25 and 17 | sign-off mutants group |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.66% VDD, 0.65% VSS; top not yet run | slice sign-off ir group, runs/slice_route.rst |
-| Routing layers | M1-M6 slice, M1-M7 top | set in the flow | |
+| Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 25 and 17 (pending, survivors argued) | sign-off mutants group |
+| Equivalence | placed netlists equal to the RTL | both levels proved (slice 12 to 31 s, top 18 to 41 s) | `make equiv`, in CI |
+| Routing layers | M1-M6 slice, M1-M7 top | set in the flow and held at sign-off | |
+
+## RTL freeze
+
+The RTL is frozen at commit 0d07437. The block is 868.32 x 434.16 um (0.377 mm2), a band of 110.16 um over
+two rows of four slices; the slice is 203.04 x 155.52 um and starts at 62% utilization of its core
+(netlist with scan flops, taps and 13 SRAMs), as the plan derives them (plan, "Sizes and margins" and
+"Floorplan"). After the freeze an RTL change needs a reason from a report, a review or a failing test, and
+the review table gets a row for it.
 
 ## Layout of the repository
 
@@ -60,12 +65,14 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks at both levels, the flow at full size through placement, the early sign-off checks and the project's own checks |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks at both levels, the flow at full size through placement at both levels and through GDS for the slice, equivalence at both levels, the early sign-off checks and the project's own checks |
 | `make model` | the Murphi models and their fault variants (outside CI) |
 | `make flow` | synthesis, floorplan and placement of both levels |
 | `make cts`, `make route` | clock tree and global route of both levels, with congestion maps (outside CI) |
 | `make slice-route`, `make slice-final` | the slice's detailed route, final fixes, fillers, extraction, GDS and routed views |
-| `make signoff` | the slice from its sources to GDS, its full sign-off run (recorded) and the project's checks; it then fails, since the top has no routed layout yet |
+| `make top-route`, `make top-final` | the top's detailed route, final fixes, fillers, extraction and its GDS with the slices merged |
+| `make check-flat-timing` | flat timing of both levels' final netlists and parasitics, both modes, SS and FF |
+| `make signoff` | both levels from their sources to GDS, the sign-off command at each (recorded), and the project's checks with flat timing |
 | `make equiv` | equivalence of the placed netlists with the RTL at both levels; CI runs `equiv-slice`, `equiv-top` and the bad-gate case `equiv-bad` |
 
 `make ci` does not yet run the full sign-off command; its own checks stand beside the sign-off groups that

@@ -260,3 +260,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after the floorplan and stitches 32 chains, each through one slice chain, after placement"
+
+# FIXED AND UNREAD AXI FIELDS
+# Reads and writes are single 64-byte beats with one ID (interface specification, soft-buffer links), so
+# the address's low bits, the IDs, lengths, sizes, bursts, locks, caches, protections, the write strobes
+# and WLAST are constants, and RID, RLAST, BID and the two read data bits that carry no group are not read.
+[[allow]]
+what = "constant_output"
+names = ["sbr_araddr[0]", "sbr_araddr[1]", "sbr_araddr[2]", "sbr_araddr[3]", "sbr_araddr[4]", "sbr_araddr[5]",
+         "sbr_arid*", "sbr_arlen*", "sbr_arsize*", "sbr_arburst*", "sbr_arlock", "sbr_arcache*", "sbr_arprot*",
+         "sbw_awaddr[0]", "sbw_awaddr[1]", "sbw_awaddr[2]", "sbw_awaddr[3]", "sbw_awaddr[4]", "sbw_awaddr[5]",
+         "sbw_awid*", "sbw_awlen*", "sbw_awsize*", "sbw_awburst*", "sbw_awlock", "sbw_awcache*", "sbw_awprot*",
+         "sbw_wstrb*", "sbw_wlast"]
+reason = "single-beat AXI4 transfers in one ID: these fields are fixed by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["sbr_rdata[510]", "sbr_rdata[511]", "sbr_rid*", "sbr_rlast", "sbw_bid*"]
+reason = "one ID and single-beat reads, so RID, RLAST and BID carry nothing; read data bits 511:510 hold no group"

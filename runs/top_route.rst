@@ -113,4 +113,34 @@ The GDS (``flow/gds.py``) has 214 cells, each slice's taken from the slice's
 own GDS; the SRAMs stay empty cells, since the platform has no layout for
 them.
 
-TOP_SIGNOFF_SECTION
+Sign-off
+--------
+
+``signoff run signoff/harq_top.toml --record -j 6`` started at 04:47 on this
+layout. At the time of this record it had judged the source and netlist
+groups; the layout, timing, power and IR groups were still running:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 176 s
+   PASS  design       14 of 14 items passed, 189 s
+   FAIL  structure    4 of 6 items passed, 202 s
+   PASS  coverage     3 of 3 items passed, 269 s
+   PASS  bench        12 of 12 items passed, 279 s
+   PASS  equiv        6 of 6 items passed, 330 s
+   PASS  rtl          6 of 6 items passed, 564 s
+   FAIL  gatesim      0 of 18 items passed, 658 s
+
+- structure: 127 constant outputs and 11 unread inputs, the AXI fields that
+  single-beat transfers in one ID fix or leave unread. The configuration now
+  allows them with that reason; this run read the one before.
+- gatesim: every run of the top's synthesized netlist, whose slices are
+  their RTL, stops at its first edge on the slice's assertion
+  ``read_latency`` (``combiner.sv:514``). The slices' reset comes from
+  registers of the top's reset pipeline, which start at any value in these
+  runs, so the slices' assertions are armed before a reset has reached
+  them. The fix holds them off until the slice's reset has been seen, an
+  assertion-only change to the RTL that is not made yet.
+
+The top's misses stand in ``signoff/pending`` with the flow's own figures.

@@ -117,8 +117,8 @@ Sign-off
 --------
 
 ``signoff run signoff/harq_top.toml --record -j 6`` started at 04:47 on this
-layout. At the time of this record it had judged the source and netlist
-groups; the layout, timing, power and IR groups were still running:
+layout. After 41 minutes, when this record was written, it had judged these
+groups; placement, routing, timing, power, IR, DRC and LVS were still running:
 
 .. code-block:: text
 
@@ -131,10 +131,15 @@ groups; the layout, timing, power and IR groups were still running:
    PASS  equiv        6 of 6 items passed, 330 s
    PASS  rtl          6 of 6 items passed, 564 s
    FAIL  gatesim      0 of 18 items passed, 658 s
+   OPEN  mutants      1 of 2 items passed, 1754 s
+   PASS  grid         7 of 7 items passed, 2158 s
 
 - structure: 127 constant outputs and 11 unread inputs, the AXI fields that
   single-beat transfers in one ID fix or leave unread. The configuration now
   allows them with that reason; this run read the one before.
+- mutants: 25 of 30 again, the pending row's survivors.
+- grid: every supply pin on its net, both nets connected, the slices joined
+  to the M7 straps.
 - gatesim: every run of the top's synthesized netlist, whose slices are
   their RTL, stops at its first edge on the slice's assertion
   ``read_latency`` (``combiner.sv:514``). The slices' reset comes from

@@ -25,25 +25,99 @@ paths out of it at the loads outside on its output pins. A search with
 ``-through`` the slice pins took several minutes for each slice and side,
 which would have made a session run for hours.
 
-The run
--------
+OpenSTA passes no rising clock edge through a clock gate whose SE pin is
+held at 1. Our first ``shift`` sessions therefore left 6,489 of the 10,404
+registers of each slice without a clock, and passed. In ``shift`` the check
+now moves the case analysis from the ``scan_en`` port to the SE pins of the
+scan flops, which with the clock gates are the only loads of its buffer
+tree at both levels, and it fails on any register without a clock.
 
-We ran ``make check-flat-timing`` at 03:02, with the check and the
-constraints as in this tree, on copies of:
+The run on the final top
+------------------------
 
-- the routed slice of 01:38 (``make slice-final``): ``final.v``,
-  ``final_ss.spef`` and ``final_ff.spef``;
-- the top after its clock tree at 01:43 (``cts.v``).
+We ran the four sessions one at a time at 05:31, with the check and the
+constraints as in this tree, on copies of the routed slice of 03:09
+(``make slice-final``) and the final top of 04:42 (``make top-final``),
+each level's ``final.v``, ``final_ss.spef`` and ``final_ff.spef``. The
+platform has one set of extraction rules, so both corners read the same
+extraction at each level.
 
-The top had no routed layout, so it had no extracted parasitics. Its SPEF
-was estimated from the placement (``cts.def``) with OpenROAD's
-``estimate_parasitics -placement``, with the platform's ``setRC.tcl`` and
-the wire values of the top's flow (M5 for clocks, M5 to M7 for signals),
-the estimate that the top's own clock tree report rests on. The top's hold
-had not been repaired on routes either. Every figure below therefore
-stands for this stage of the top only, and none of them is a sign-off
-figure. The estimate was made in one OpenROAD session, after the kit's
-LEF, the slice's LEF and the SS Liberty were read:
+Each session on its own (slack in ps, TNS in ns, ends failing):
+
+========= ========= ========= ===== ========= ========= ===== ======= =======
+Session   Setup WNS Setup TNS Ends  Hold WNS  Hold TNS  Ends  Wall    Peak
+========= ========= ========= ===== ========= ========= ===== ======= =======
+func SS   -188.90   -71.588   2448  -3.68     -0.005    2     19.2 m  9.8 GB
+func FF   +64.20    0         0     -6.59     -0.085    28    18.4 m  9.8 GB
+shift SS  +1235.62  0         0     -3.68     -0.005    2     17.4 m  10.1 GB
+shift FF  +2106.07  0         0     -6.59     -0.085    28    16.8 m  10.0 GB
+========= ========= ========= ===== ========= ========= ===== ======= =======
+
+Every session failed. All 110,428 registers had a clock edge, and no loaded
+driver lacked parasitics. The 604 drivers without parasitics have no load
+(unused SRAM read data, adder carries and input ports). Alone, the top's
+final report, against the slice's timing views, reads setup -193.39 ps at
+SS and hold -6.08 ps at SS and -7.42 ps at FF. The slice's final report
+reads setup -0.04 ps at SS and hold +5.19 ps at FF.
+
+Hold at FF. Of the 28 failing ends, 26 are address and enable inputs of the
+staging SRAMs of ``u_slice7``, all behind column 3's copy of the prior-beat
+valid (``u_io_regs.g_column[3].valid[1]``), down to -6.59 ps. The slice's
+constraints ask the top for at least 50 ps on ``pf_data`` and ``pf_valid``.
+The top's own final report reads hold -7.42 ps at FF against the hold arcs
+of the slice's views, and flat timing confirms a miss of that size. The
+other two are prior-beat paths into ``u_slice0/u_stage.stage_wdata[91]``
+(-5.02 ps) and ``u_slice6/u_stage.beat_hold[60]`` (-0.05 ps), which also
+miss at SS (-0.84 and -3.68 ps).
+
+.. code-block:: text
+
+   FLAT hold func ff wns_ps=-6.59 tns_ns=-0.085 ends=28
+   FLAT slice hold func ff u_slice7 inside wns_ps=-6.59 pins=22080 failing=26 worst=u_slice7/u_stage.g_sram[2].u_sram.u_macro/addr_in[0]
+   Startpoint: u_io_regs.g_column[3].valid[1]$_SDFF_PP0_
+   Endpoint: u_slice7/u_stage.g_sram[2].u_sram.u_macro    -6.59   slack (VIOLATED)
+
+Setup at SS, func. The worst paths run out of the slices into the band
+(``u_slice7/u_ctrl.st_idle`` to ``u_cb_dispatcher.idle_seen[7]`` at
+-188.90 ps, ``pf_credit`` to ``u_softbuf_engine.credit_seen[7]`` at
+-145.65 ps, write-back data to the gather registers at -138.72 ps) and
+inside the band (``u_ingress_parser`` to the column 3 link at -169.75 ps),
+as in the top's own report (-193.39 ps). No functional path into a slice
+fails. The paths into slices that fail are 12 scan paths from ``scan_in``
+to the head of a slice chain (-118.05 ps at ``u_slice1``), since the top's
+constraints time the scan ports at the core clock in mode ``func`` and
+leave out only their setup in the flow's own reading without a mode.
+
+Hold inside the slices reads the same flat as alone. In each slice without
+a failing crossing, the worst own endpoint at FF is ``u_llr.g_bank[3]``
+``wd_in[107]`` at +6.00 ps, and a one-off session of the slice alone, with
+its own constraints and its ports cut off, reads +6.00 ps at the same pin.
+A one-off flat session of the run of 03:02 below wrote every endpoint of the
+slices. Over the 11,467 endpoints of each slice with less than 30 ps of
+hold alone, flat and alone differed by 0.02 ps at most, and by 0.56 ps in
+``u_slice5``. So we leave no margin in the slice for a flat loss of hold.
+
+The port delays count from the register nearest the mean clock arrival.
+Flat, that mean takes in the slices' registers. At SS it is 571.6 ps over
+all 110,428 registers against 528.8 ps over the 27,196 of the top, and at
+FF 351.2 against 329.8 ps. Paths from and to the top's ports therefore
+read about 43 ps (SS) and 21 ps (FF) later than in the top's own timing,
+which makes input paths worse and output paths better by that much.
+
+Earlier runs, and the bad input
+-------------------------------
+
+At 04:24 the check ran on the top after its detailed route of 03:59,
+before its final fixes, with ``route.spef`` as extracted there and a
+netlist written from ``route.def`` by OpenROAD's ``write_verilog``, since
+that stage writes none. It read setup -188.50 ps at SS on 1,898 ends and
+hold -15.11 ps at FF on 17 ends, 15 of them on the prior-beat broadcast
+into ``u_slice0``, where the top's own timing read -15.09 ps.
+
+At 03:02 it ran on the routed slice of 01:38 and the top after its clock
+tree at 01:43 (``cts.v``). That top had no extracted parasitics. Its SPEF
+was estimated from the placement with OpenROAD, the estimate that the
+top's own clock tree report rests on:
 
 .. code-block:: tcl
 
@@ -53,73 +127,11 @@ LEF, the slice's LEF and the SS Liberty were read:
    set_wire_rc -signal -layers {M5 M6 M7}
    estimate_parasitics -placement -spef_file top_cts_estimate.spef
 
-Results of the run, each session on its own (slack in ps, TNS in ns, ends
-failing). Setup is judged at SS and hold at FF as the figures of note, but
-each session judges both.
+It read setup -132.52 ps at SS (28 ends, 18 of them scan paths) and hold
+-0.17 ps at FF (one prior beat into ``u_slice0``), and ``shift`` at SS
+passed. The staging SRAM inputs then held at +4.08 ps at worst.
 
-========= ========= ========= ===== ========= ========= ===== ========= ======= =======
-Session   Setup WNS Setup TNS Ends  Hold WNS  Hold TNS  Ends  Verdict   Wall    Peak
-========= ========= ========= ===== ========= ========= ===== ========= ======= =======
-func SS   -132.52   -1.122    28    +20.14    0         0     FAIL      18.6 m  9.4 GB
-func FF   +122.46   0         0     -0.17     -0.000    1     FAIL      19.2 m  9.4 GB
-shift SS  +1522.87  0         0     +20.14    0         0     PASS      15.6 m  9.7 GB
-shift FF  +2340.67  0         0     -0.17     -0.000    1     FAIL      12.1 m  9.7 GB
-========= ========= ========= ===== ========= ========= ===== ========= ======= =======
-
-Alone, on constraints without a mode, the slice's final report reads setup
--0.04 ps at SS and hold +5.19 ps at FF, and the top's clock tree report
-reads setup +11.82 ps and hold +9.91 ps. Every
-session read all 110,428 registers with a clock edge and found no loaded
-driver without parasitics. The 612 drivers without parasitics have no load
-(unused SRAM read data, adder carries and input ports).
-
-Setup at SS, func. Of the 28 failing ends, 18 are scan paths. The top's
-constraints time the scan ports at the core clock in mode ``func``, and
-leave out only their setup in the flow's own reading without a mode. So
-``scan_in[4]`` to the first flop of the chain of ``u_slice1``
-(``u_ctrl.in_data[56]``, pin SI) misses by 132.5 ps, and the last flop of a
-slice chain to the top's part of that chain (``u_io_regs.pin_data[216]``,
-pin SI) by 40.0 ps. The other 10 are top paths inside the band at the clock
-tree stage, down to -13.7 ps at ``u_io_regs.u_pin_gate``, which the top's
-own report, on the flow's estimate, shows met. The worst path into each
-slice is a scan path too, so no functional path into a slice fails. The
-worst functional path out of a slice, from ``u_slice7/u_wb.wb_data[51]`` to
-``u_softbuf_engine.g_gather[7].u_gather.pipe_data[51]``, misses by 0.14 ps.
-
-.. code-block:: text
-
-   FLAT setup func ss wns_ps=-132.52 tns_ns=-1.122 ends=28
-   FLAT slice setup func ss u_slice1 into wns_ps=-132.52 pins=1045 failing=4 worst=u_slice1/hold19533/A
-   FLAT slice setup func ss u_slice1 out wns_ps=-39.99 pins=214 failing=5 worst=wire209800/A
-
-Hold at FF. The one failing end is a prior beat into ``u_slice0``: from the
-column's copy of the R pin register (``u_io_regs.g_column[0].read_data[433]``)
-to ``u_slice0/u_stage.beat_hold[161]``, at -0.17 ps, in both modes. The
-staging SRAM inputs that the same broadcast feeds (the slice's 50 ps
-minimum input delay on ``pf_data`` and ``pf_valid``) hold at +4.08 ps at
-worst (``u_slice0``, ``u_stage.g_sram[2]``, ``wd_in[10]``). That figure
-comes from a one-off session on the same inputs that wrote every endpoint
-of the slices, which is not part of the check.
-
-Hold inside the slices read the same flat as alone. At FF every slice's
-own worst endpoint is ``u_llr.g_bank[3]`` ``wd_in[107]`` at +6.00 ps
-(+5.92 ps in ``u_slice5``), and a one-off session of the slice alone, with
-its own constraints and its ports cut off, reads +6.00 ps at the same pin.
-Over the 11,467 endpoints of each slice with less than 30 ps of hold alone,
-flat and alone differ by 0.02 ps at most, and by 0.56 ps in ``u_slice5``.
-So we leave no margin in the slice for a flat loss of hold.
-
-The port delays count from the register nearest the mean clock arrival.
-Flat, that mean takes in the slices' registers: at SS it is 596.0 ps over
-all 110,428 registers against 574.9 ps over the 27,196 of the top, and at
-FF 380.8 against 367.2 ps. Paths from and to the top's ports therefore
-read about 21 ps (SS) and 14 ps (FF) later than in the top's own timing,
-which makes input paths worse and output paths better by that much.
-
-Bad input
----------
-
-The same run's fifth session read the slice's SPEF with every capacitance
+The fifth session of that run read the slice's SPEF with every capacitance
 ten times too large (``tests/cases/spef_heavy_caps.py``, 1,806,460 values),
 at SS in mode ``func``, and failed as it must:
 
@@ -132,21 +144,21 @@ at SS in mode ``func``, and failed as it must:
 Run times and memory
 --------------------
 
-Each session took 12 to 19 minutes, about two thirds of it in reading the
-constraints, which measure the clock arrival of every register. It held 9.4
-to 10.1 GB, 7.8 GB with the bad SPEF. Two at a time, the check took 46
-minutes while other runs shared the machine. Its first ``shift`` session at
-FF was killed by the kernel when the machine ran out of memory, which the
-check counted as a failure (no verdict line). We ran that session again
-alone (12 minutes), and the table gives that run. With other large runs on
-the machine, ``FLAT_JOBS=1`` is the safer setting.
+A session takes 12 to 19 minutes, about two thirds of it in reading the
+constraints, which measure the clock arrival of every register, and holds
+about 10 GB (7.8 GB with the bad SPEF). Two at a time, the run of 03:02
+took 46 minutes while other runs shared the machine. In that run and the
+next the kernel killed one ``shift`` session when the machine ran out of
+memory, which the check counted as a failure (no verdict line), and we ran
+those sessions again alone. The run on the final top ran one session at a
+time beside a sign-off run, 72 minutes in all. With other large runs on the
+machine, ``FLAT_JOBS=1`` is the safer setting.
 
 Not run
 -------
 
-- The routed top. Once ``make top-final`` writes ``final.v`` and
-  ``final_ss.spef``/``final_ff.spef`` of the top, the check reads them by
-  default.
 - The typical corner, and the ECO revision's port budgets.
+- The bad input against the final top. It ran against the top at its
+  clock tree only.
 - The check is not in CI. It takes about 40 minutes and up to 20 GB with
   two sessions at a time.

@@ -511,7 +511,22 @@ module combiner
   assign unit_enable = start | (state != SWEEP_IDLE) | pipe_busy | tail_busy | fifo_filled | eg_valid;
 
   // ASSERTIONS
-  read_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Armed once this unit's reset has been low for 7 edges in a row. Inside
+  // the top, the slice's reset comes through six registers (synchronizer,
+  // reset pipeline, the slice's two local stages) that start at any value, so
+  // power-up can fake at most 6; the specification's shortest reset gives 8.
+`ifndef SYNTHESIS
+  int unsigned reset_run = 0;
+  logic        checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_run <= (rst_n === 1'b0) ? reset_run + 1 : 0;
+    if (rst_n === 1'b0 && reset_run >= 6)
+      checks_armed <= 1'b1;
+  end
+
+  read_latency: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     lb_rdata_valid == delay_valid[DELAY]);
+`endif
 
 endmodule

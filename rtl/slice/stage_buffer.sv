@@ -387,28 +387,44 @@ module stage_buffer
   end
 
   // ASSERTIONS
+  // Armed once this unit's reset has been low for 7 edges in a row. Inside
+  // the top, the slice's reset comes through six registers (synchronizer,
+  // reset pipeline, the slice's two local stages) that start at any value, so
+  // power-up can fake at most 6; the specification's shortest reset gives 8.
+`ifndef SYNTHESIS
+  int unsigned reset_run = 0;
+  logic        checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_run <= (rst_n === 1'b0) ? reset_run + 1 : 0;
+    if (rst_n === 1'b0 && reset_run >= 6)
+      checks_armed <= 1'b1;
+  end
+
   // An accepted beat's rows are on the SRAM pins in its arrival cycle and the three after it,
   // unless another beat cuts in, which is flagged as error_close.
-  row_0_on_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  row_0_on_arrival: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(pf_valid & slot_free)
     | ((sram_we == 4'hf) & (sram_addr[0] == {write_slot, 2'd0})));
 
-  row_1_next: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  row_1_next: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !($past(pf_valid & slot_free) & !pf_valid)
     | ((sram_we == 4'hf) & (sram_addr[0][1:0] == 2'd1)));
 
-  row_2_next: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  row_2_next: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !($past(pf_valid & slot_free, 2) & !$past(pf_valid) & !pf_valid)
     | ((sram_we == 4'hf) & (sram_addr[0][1:0] == 2'd2)));
 
-  last_row_in_three: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  last_row_in_three: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !($past(pf_valid & slot_free, 3) & !$past(pf_valid, 2) & !$past(pf_valid) & !pf_valid)
     | ((sram_we[2:0] == 3'b111) & (sram_addr[0][1:0] == 2'd3)));
 
-  beats_four_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beats_four_apart: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !pf_valid | (write_phase == 2'd0));
 
-  beat_has_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_has_slot: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !pf_valid | slot_free);
+
+`endif
 
 endmodule

@@ -12,8 +12,12 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 EQUIV_SLICE_RUN ?= $(SLICE)
 EQUIV_TOP_RUN ?= $(TOP)
 EQUIV_SOURCE_ROOT ?= $(CURDIR)
-EQUIV_SLICE_NEEDS := $(if $(filter $(SLICE),$(EQUIV_SLICE_RUN)),$(SLICE)/place.odb)
-EQUIV_TOP_NEEDS := $(if $(filter $(TOP),$(EQUIV_TOP_RUN)),$(TOP)/place.odb)
+# The last netlist of each level's CI flow: the slice's final layout, the top's
+# detailed route
+EQUIV_SLICE_STAGE ?= final
+EQUIV_TOP_STAGE ?= route
+EQUIV_SLICE_NEEDS := $(if $(filter $(SLICE),$(EQUIV_SLICE_RUN)),$(SLICE)/$(EQUIV_SLICE_STAGE).v)
+EQUIV_TOP_NEEDS := $(if $(filter $(TOP),$(EQUIV_TOP_RUN)),$(TOP)/$(EQUIV_TOP_STAGE).v)
 
 EQUIV_SLICE_LIBS := $(call cell_libs,SS) $(SRAM_LIBS)
 EQUIV_TOP_LIBS := $(call cell_libs,SS)
@@ -26,27 +30,26 @@ EQUIV_TOP_X := free
 # Scan outputs, tied low in the RTL
 EQUIV_REMOVED_PORTS := scan_out
 
-# equiv_snapshot(level, flow folder, file list, libraries, black boxes, folder)
+# equiv_snapshot(level, flow folder, file list, libraries, black boxes, folder, stage)
 # The checker refuses a path through a link and inputs in its working folder,
 # so the folder is the real one and the inputs lie in in/ below it.
 define equiv_snapshot
 	@case "$(6)" in /*/equiv-*) ;; *) echo "$(1): no build folder"; exit 1 ;; esac
-	@test -f $(2)/place.v -a -f $(2)/synth/$(1).v -a -d $(2)/synth/stages || { echo "$(1): no placed netlist or synthesis stages in $(2)"; exit 1; }
-	@test $(2)/place.v -nt $(2)/synth/$(1).v || { echo "$(1): the placed netlist is older than synthesis"; exit 1; }
+	@test -f $(2)/$(7).v -a -f $(2)/synth/$(1).v -a -d $(2)/synth/stages || { echo "$(1): no $(7) netlist or synthesis stages in $(2)"; exit 1; }
 	@sources=$$(sed -e 's|//.*||' -e 's|#.*||' $(EQUIV_SOURCE_ROOT)/$(3) | tr ' ' '\n' | grep -v '^[+-]' | grep .); \
 	  for source in $(3) $$sources; do \
 	    test $(EQUIV_SOURCE_ROOT)/$$source -ot $(2)/synth/$(1).v || { echo "$(1): $$source is newer than synthesis"; exit 1; }; \
 	  done; \
 	  rm -rf $(6) && mkdir -p $(6)/in && \
 	  cd $(EQUIV_SOURCE_ROOT) && cp --parents $(3) $$sources $(6)/in/
-	@cp $(2)/place.v $(6)/in/place.v
+	@cp $(2)/$(7).v $(6)/in/layout.v
 	@cp -r $(2)/synth/stages $(6)/in/stages
 	@cd $(6) && $(SYNTH) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
 	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --ignore-assertions --threads $(EQUIV_THREADS) \
 	  --findings in/ref.findings -o in/ref.v \
 	  $$(sed -e 's|//.*||' -e 's|#.*||' in/$(3) | tr ' ' '\n' | grep -v '^[+-]' | grep . | sed 's|^|in/|') > ref.log 2>&1 \
 	  || { tail -n 20 $(6)/ref.log; exit 1; }
-	@python3 tools/remove_ports.py $(6)/in/place.v $(6)/in/net.v --top $(1) $(foreach port,$(EQUIV_REMOVED_PORTS),--port $(port))
+	@python3 tools/remove_ports.py $(6)/in/layout.v $(6)/in/net.v --top $(1) $(foreach port,$(EQUIV_REMOVED_PORTS),--port $(port))
 	$(if $(5),$(call equiv_boxed_stages,$(6)))
 endef
 
@@ -107,13 +110,13 @@ EQUIV_TOP_DIR = $(realpath $(BUILD))/equiv-harq_top
 
 equiv-slice: $(EQUIV_SLICE_NEEDS)
 	@mkdir -p $(BUILD)
-	$(call equiv_snapshot,harq_slice,$(EQUIV_SLICE_RUN),$(SLICE_FILELIST),$(EQUIV_SLICE_LIBS),,$(EQUIV_SLICE_DIR))
+	$(call equiv_snapshot,harq_slice,$(EQUIV_SLICE_RUN),$(SLICE_FILELIST),$(EQUIV_SLICE_LIBS),,$(EQUIV_SLICE_DIR),$(EQUIV_SLICE_STAGE))
 	$(call equiv_job,harq_slice,$(EQUIV_SLICE_LIBS),$(EQUIV_SLICE_X),net.v,$(EQUIV_SLICE_DIR)/job.yaml)
 	$(call equiv_run,$(EQUIV_SLICE_DIR),$(EQUIV_SLICE_DIR)/job.yaml,0)
 
 equiv-top: $(EQUIV_TOP_NEEDS)
 	@mkdir -p $(BUILD)
-	$(call equiv_snapshot,harq_top,$(EQUIV_TOP_RUN),$(TOP_FILELIST),$(EQUIV_TOP_LIBS),harq_slice,$(EQUIV_TOP_DIR))
+	$(call equiv_snapshot,harq_top,$(EQUIV_TOP_RUN),$(TOP_FILELIST),$(EQUIV_TOP_LIBS),harq_slice,$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGE))
 	$(call equiv_job,harq_top,$(EQUIV_TOP_LIBS),$(EQUIV_TOP_X),net.v,$(EQUIV_TOP_DIR)/job.yaml)
 	$(call equiv_run,$(EQUIV_TOP_DIR),$(EQUIV_TOP_DIR)/job.yaml,0)
 
@@ -125,7 +128,7 @@ EQUIV_BAD_DIR = $(realpath $(BUILD))/equiv-harq_slice-bad
 
 equiv-bad: $(EQUIV_SLICE_NEEDS)
 	@mkdir -p $(BUILD)
-	$(call equiv_snapshot,harq_slice,$(EQUIV_SLICE_RUN),$(SLICE_FILELIST),$(EQUIV_SLICE_LIBS),,$(EQUIV_BAD_DIR))
+	$(call equiv_snapshot,harq_slice,$(EQUIV_SLICE_RUN),$(SLICE_FILELIST),$(EQUIV_SLICE_LIBS),,$(EQUIV_BAD_DIR),$(EQUIV_SLICE_STAGE))
 	python3 tests/cases/swap_gate_inputs.py $(EQUIV_BAD_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/bad.v
 	$(call equiv_job,harq_slice,$(EQUIV_SLICE_LIBS),$(EQUIV_SLICE_X),bad.v,$(EQUIV_BAD_DIR)/job.yaml)
 	$(call equiv_run,$(EQUIV_BAD_DIR),$(EQUIV_BAD_DIR)/job.yaml,1)
@@ -138,7 +141,7 @@ EQUIV_TOP_BAD_DIR = $(realpath $(BUILD))/equiv-harq_top-bad
 
 equiv-top-bad: $(EQUIV_TOP_NEEDS)
 	@mkdir -p $(BUILD)
-	$(call equiv_snapshot,harq_top,$(EQUIV_TOP_RUN),$(TOP_FILELIST),$(EQUIV_TOP_LIBS),harq_slice,$(EQUIV_TOP_BAD_DIR))
+	$(call equiv_snapshot,harq_top,$(EQUIV_TOP_RUN),$(TOP_FILELIST),$(EQUIV_TOP_LIBS),harq_slice,$(EQUIV_TOP_BAD_DIR),$(EQUIV_TOP_STAGE))
 	python3 tests/cases/swap_gate_inputs.py $(EQUIV_TOP_BAD_DIR)/in/net.v $(EQUIV_TOP_BAD_DIR)/in/bad.v
 	$(call equiv_job,harq_top,$(EQUIV_TOP_LIBS),$(EQUIV_TOP_X),bad.v,$(EQUIV_TOP_BAD_DIR)/job.yaml)
 	$(call equiv_run,$(EQUIV_TOP_BAD_DIR),$(EQUIV_TOP_BAD_DIR)/job.yaml,1 2)

@@ -272,6 +272,14 @@ endef
 $(eval $(call route_stages,slice,$(SLICE),$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_SETTINGS)))
 $(eval $(call route_stages,top,$(TOP),$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS),flow/harq_top_eco.tcl))
 
+# The netlists that the equivalence proof reads: the slice's final one, written
+# with its final layout, and the top's after its detailed route
+$(SLICE)/final.v: $(SLICE)/final.odb ;
+
+$(TOP)/route.v: $(TOP)/route.odb flow/route_netlist.tcl
+	@echo "== $@"
+	@$(call top_layout,flow/route_netlist.tcl,,route_netlist)
+
 # GDS
 # None of the platform's SRAMs has a layout: each stays an empty cell, which
 # sign-off takes for a black box.

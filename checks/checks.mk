@@ -3,7 +3,7 @@ CHECKS := $(BUILD)/checks
 MACRO_MODELS := macros/fakeram_256x128.v macros/fakeram7_256x34.v macros/fakeregfile_128x64.v
 CELL_MODELS := tb/cells/icg_model.sv
 
-.PHONY: check-tools check-four-state check-floorplan signoff-fast signoff-early model ci ci-route
+.PHONY: check-tools check-four-state check-floorplan signoff-fast signoff-early model ci ci-route check-route
 
 check-tools:
 	@for tool in signoff openroad verilator python3 $(TOOLS_NEEDED); do \
@@ -129,12 +129,24 @@ model:
 	grep -q "error(s) found" $(MODEL_DIR)/without_BYPASS.log
 	@echo "model: all models pass and every variant fails"
 
-# The slice from its global route to GDS and its routed views. The top's
-# detailed route takes longer than CI allows and runs in make signoff. The
-# routing stages run without FLOW_STRICT: it stops the router at its note
-# on a loop of wire that it does not count as a violation.
+# The slice from its global route to GDS and its routed views, then the top
+# through its detailed route (about 50 minutes of the router), and the router's
+# violations and slack of both levels against signoff/pending. The routing
+# stages run without FLOW_STRICT: it stops the router at its note on a loop of
+# wire that it does not count as a violation.
 ci-route:
 	$(MAKE) slice-final
+	$(MAKE) top-route
+	$(MAKE) check-route
+
+# A made-up report with one violation that no row lists must fail.
+check-route: $(SLICE)/route.odb $(TOP)/route.odb
+	@mkdir -p $(CHECKS)
+	python3 checks/misses.py --pending signoff/pending \
+	  --slack harq_slice_route=$(SLICE)/reports/route_slack.rpt --slack harq_top_route=$(TOP)/reports/route_slack.rpt \
+	  --route harq_slice=$(SLICE)/reports/route_drc.rpt --route harq_top=$(TOP)/reports/route_drc.rpt
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (0.0, 0.0) - (1.0, 1.0) on Layer M2\n' > $(CHECKS)/route_drc_bad.rpt
+	! python3 checks/misses.py --pending signoff/pending --route harq_made_up=$(CHECKS)/route_drc_bad.rpt
 
 # The test command. The layout steps run beside the simulation steps; every
 # step runs, and the last line counts them.

@@ -32,6 +32,17 @@ def slack_misses(level, path):
     return misses
 
 
+def route_misses(level, path):
+    count = 0
+    with open(path) as report:
+        for line in report:
+            if line.startswith("violation type:"):
+                count += 1
+            elif line.strip() and not line.startswith(("\t", " ")):
+                raise ValueError(f"{path}: unread line: {line.strip()}")
+    return {f"routing_{level}": f"{count} router violations"} if count else {}
+
+
 def check_misses(level, path):
     misses = {}
     closing = None
@@ -52,6 +63,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--slack", action="append", default=[], metavar="LEVEL=REPORT")
     parser.add_argument("--check", action="append", default=[], metavar="LEVEL=LOG")
+    parser.add_argument("--route", action="append", default=[], metavar="LEVEL=DRC_REPORT")
     args = parser.parse_args()
 
     listed = read_pending(args.pending)
@@ -63,6 +75,9 @@ def main():
         for item in args.check:
             level, path = item.split("=", 1)
             found.update(check_misses(level, path))
+        for item in args.route:
+            level, path = item.split("=", 1)
+            found.update(route_misses(level, path))
     except (OSError, ValueError) as error:
         print(f"misses: {error}")
         return 1
@@ -74,6 +89,7 @@ def main():
         print(f"miss {key}: {figure} ({state})")
     own_prefixes = tuple(f"{kind}_{item.split('=', 1)[0]}_" for kind, items in
                          (("slack", args.slack), ("floorplan", args.check)) for item in items)
+    own_prefixes += tuple(f"routing_{item.split('=', 1)[0]}" for item in args.route)
     stale = sorted(key for key in listed if key.startswith(own_prefixes) and key not in found)
     for key in stale:
         print(f"stale row {key}: nothing fails under it; remove the row")

@@ -26,7 +26,7 @@ names its run (runs/README.rst gives the runs table and the records); `signoff/p
 | Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,446 to 3,448 flops (up to 850 of the top after 2,598 of a slice), all shifting end to end | scan check, CI run of 8d21dd2 |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 25 and 17 (pending, survivors argued) | sign-off mutants group |
-| Equivalence | placed netlists equal to the RTL | both levels proved (slice 12 to 31 s, top 18 to 41 s) | `make equiv`, in CI |
+| Equivalence | last netlists of the CI flow equal to the RTL | slice final netlist proved in 18 s, top routed netlist in 24 s | `make equiv` of 07:20 on the routed slice of 03:09 and the routed top of 03:59 |
 | Routing layers | M1-M6 slice, M1-M7 top | set in the flow and held at sign-off | |
 
 ## RTL freeze
@@ -65,7 +65,7 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks at both levels, the flow at full size through placement at both levels and through GDS for the slice, equivalence at both levels, the early sign-off checks and the project's own checks |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks at both levels, the flow at full size through GDS for the slice and through detailed routing for the top, router violations and slack after detailed routing against `signoff/pending`, equivalence of both levels' last netlists, the early sign-off checks and the project's own checks |
 | `make model` | the Murphi models and their fault variants (outside CI) |
 | `make flow` | synthesis, floorplan and placement of both levels |
 | `make cts`, `make route` | clock tree and global route of both levels, with congestion maps (outside CI) |
@@ -73,7 +73,7 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 | `make top-route`, `make top-final` | the top's detailed route, final fixes, fillers, extraction and its GDS with the slices merged |
 | `make check-flat-timing` | flat timing of both levels' final netlists and parasitics, both modes, SS and FF |
 | `make signoff` | both levels from their sources to GDS, the sign-off command at each (recorded), and the project's checks with flat timing |
-| `make equiv` | equivalence of the placed netlists with the RTL at both levels; CI runs `equiv-slice`, `equiv-top` and the bad-gate case `equiv-bad` |
+| `make equiv` | equivalence with the RTL of the slice's final netlist and the top's routed one; CI runs `equiv-slice`, `equiv-top` and the bad-gate case `equiv-bad` |
 
 `make ci` does not yet run the full sign-off command; its own checks stand beside the sign-off groups that
 the source and the placed design allow (lock, design, bench, mutants, coverage, early).

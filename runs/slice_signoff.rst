@@ -80,3 +80,53 @@ stated figure.
 Not run or not judged: antennas (the kit has no rules), levels (no hardened
 block inside), frozen and rebuilt (nothing listed), goals and faults (none
 listed).
+
+Again on the RTL with the assertions armed after reset
+-------------------------------------------------------
+
+The slice's assertions now wait until its reset has been low for 7 edges in a
+row (commit 94a64d5), because inside the top the slice's reset comes through
+registers that start at any value, and the top's gate simulation failed at
+its first edge. Synthesis gave the same netlist, so the layout is the one
+above. ``signoff run signoff/harq_slice.toml --record -j 6``, started at
+07:18 on 24 December beside the top's sign-off run, ended in 24 minutes with
+SIGNOFF PASS and the same figures (runs/signoff.csv unchanged): setup
++1.5 ps, hold +3.7 ps, power 107.1 mW, mutants 29 of 30.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  placement    4 of 4 items passed, 63 s
+   PASS  structure    6 of 6 items passed, 66 s
+   PASS  design       14 of 14 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  crossings    2 of 2 items passed, 254 s
+   PASS  lvs          7 of 7 items passed, 274 s
+   PASS  equiv        6 of 6 items passed, 397 s
+   PASS  rtl          6 of 6 items passed, 406 s
+   PASS  coverage     3 of 3 items passed, 453 s
+   PASS  parasitics   3 of 3 items passed, 590 s
+   PASS  electrical   13 of 13 items passed, 590 s
+   PASS  corners      11 of 11 items passed, 591 s
+   PASS  slack        36 of 36 items passed, 592 s
+   PASS  bench        12 of 12 items passed, 696 s
+   PASS  routing      5 of 5 items passed, 757 s
+   PASS  macros       15 of 15 items passed, 809 s
+   PASS  power        3 of 3 items passed, 948 s
+   PASS  gatesim      18 of 18 items passed, 1004 s
+   PASS  ir           2 of 2 items passed, 1150 s
+   PASS  drc          3 of 3 items passed, 1313 s
+   PASS  mutants      2 of 2 items passed, 1441 s
+   PASS  exceptions   3 of 3 items passed, 2021 s
+   PASS  constrained  19 of 19 items passed, 2021 s
+   PASS  clocks       10 of 10 items passed, 2021 s
+   PASS  sdc          20 of 20 items passed, 2022 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS harq_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

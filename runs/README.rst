@@ -100,6 +100,9 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 01:55  top    groute  -223.1  -31.6   -         -         -13.1    4        -      full route again after the repair
 03:10  top    route   -193.0  -45.8   -         -         -15.1    4        -      router stopped itself at 6,517
 04:25  top    final   -193.4  -17.4   -         -         -7.4     -        73%    46 router violations, GDS written
+07:25  top    placed  +48.0   0       -         -         -4.8     -        73%    link stages (branch exp), port stages free
+07:25  top    placed  -149.3  -0.50   -         -         -3.9     -        -      port stages fenced in the link strips
+07:25  top    groute  -319.3  -31.2   -         -         -6.3     4        -      port stages free; detailed route stopped
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked

@@ -186,7 +186,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	  $(call layout,flow/cts.tcl,$(PNR_CTS_CHECKS)) > $(TOP)/cts.log 2>&1
 
 # GLOBAL ROUTE
-GRT_SCRIPTS := $(FLOW_COMMON) flow/global_route.tcl flow/macro_clock.tcl
+GRT_SCRIPTS := $(FLOW_COMMON) flow/global_route.tcl flow/macro_clock.tcl flow/link_repeaters.tcl
 
 $(SLICE)/grt.stamp: $(SLICE)/cts.odb FORCE
 	$(call stamp,$(SLICE)/cts.odb $(SLICE_SDC) $(GRT_SCRIPTS) flow/harq_slice.tcl $(FAST_SRAM_LIBS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS))
@@ -198,7 +198,7 @@ $(SLICE)/grt.odb: $(SLICE)/grt.stamp
 	  $(call layout,flow/global_route.tcl,$(PNR_ROUTE_CHECKS)) > $(SLICE)/grt.log 2>&1
 
 $(TOP)/grt.stamp: $(TOP)/cts.odb FORCE
-	$(call stamp,$(TOP)/cts.odb $(TOP_SDC) $(GRT_SCRIPTS) flow/harq_top.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_TREE_LIBS_SS) $(TOP_TREE_LIBS_FF) $(TOP_LEFS))
+	$(call stamp,$(TOP)/cts.odb $(TOP_SDC) $(GRT_SCRIPTS) flow/harq_top.tcl flow/harq_top_route.tcl $(SLICE_TREE_VIEWS)/harq_slice_ss.lib $(SLICE_TREE_VIEWS)/harq_slice_ff.lib,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(TOP_TREE_LIBS_SS) $(TOP_TREE_LIBS_FF) $(TOP_LEFS))
 
 $(TOP)/grt.odb: $(TOP)/grt.stamp
 	@echo "== $@"

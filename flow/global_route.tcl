@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/read_views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL).tcl
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl
+}
 read_db $::env(RUN_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -63,6 +66,26 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 file delete -force $reports/grt_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+
+# LINK REPEATERS
+# A level that sets link_repeater_cell gets evenly spaced repeaters on its
+# long links in place of the repair's buffer runs, then one more repair.
+if {[info exists link_repeater_cell]} {
+  source $::env(FLOW_DIR)/link_repeaters.tcl
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  insert_link_repeaters
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -max >> $reports/grt_slack_first.rpt
+  report_tns >> $reports/grt_slack_first.rpt
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  detailed_placement
+  file delete -force $reports/grt_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+}
 
 # A repair buffer in the band right above one in a channel can leave a net
 # that steps sideways over a slice, where no horizontal track is free, and

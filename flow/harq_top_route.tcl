@@ -3,3 +3,14 @@
 # still falling by half an iteration, and extraction refused the layout (run
 # of 02:12).
 set route_iterations 40
+
+# LINK REPEATERS
+# One BUFx12f every 100 um on the long links after repair on the global
+# routes: on the global route of 04:25 this took setup from -223.1 to -95.3 ps
+# and TNS from 31.6 to 10.3 ns (558 links, 2,593 buffers out, 1,110 in),
+# against -151.6 ps with single-load runs alone and -148.7 ps at 150 um.
+# Keeping the new nets on M5 to M7 gave -100.8 ps, with more overflow.
+set link_repeater_cell BUFx12f_ASAP7_75t_SL
+set link_repeater_spacing 100
+set link_repeater_min_length 100
+set link_repeater_paths 5000

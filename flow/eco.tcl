@@ -146,8 +146,12 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
 # SETUP BACK
 # Where the new wires left an end short of setup at SS, the LVT cells of its
 # path become their SLVT twins, which have the same footprint and pins, so
-# the wires stay as they are. The SLVT share grows by a few cells.
+# the wires stay as they are. The SLVT share grows by a few cells. A level
+# that misses by far turns it off (setup_back 0): there it only adds leakage.
 set swapped 0
+if {[info exists setup_back] && !$setup_back} {
+  puts "setup back: off for this level"
+} else {
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
@@ -159,6 +163,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
       incr swapped
     }
   }
+}
 }
 puts [format "setup back: %d cells to SLVT, setup WNS %.2f ps at SS, hold WNS %.2f ps at FF" $swapped \
   [worst_slack -corner slow -max] [worst_slack -corner fast -min]]

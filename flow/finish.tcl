@@ -6,6 +6,17 @@ if {[info exists ::env(PNR_ROUTE_HOOK)]} {
 read_db $::env(RUN_DIR)/fill.odb
 
 # FINAL LAYOUT
+# The link fences have done their work by now, and OpenROAD's placement check
+# stops on them in a core whose rows stop under the slices (an index past its
+# row list), so the final layout carries none.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Extraction drops the router's patches, so the layout is written before it.
 write_db $::env(RUN_DIR)/final.odb
 write_def $::env(RUN_DIR)/final.def

@@ -67,38 +67,45 @@ detailed_placement
 file delete -force $reports/grt_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
 
+# A repair buffer in the band right above one in a channel can leave a net
+# that steps sideways over a slice, where no horizontal track is free, and
+# the incremental route keeps it (3 gcell edges at the top, run of 01:40).
+# Detailed routing needs none, so all nets are then routed again.
+proc route_again_if_congested {report_file full_file} {
+  if {![file exists $report_file]} {
+    return
+  }
+  set report [open $report_file]
+  set congested [regexp {violation type} [read $report]]
+  close $report
+  if {$congested} {
+    puts "overflow after the repair's incremental route: every net is routed again"
+    global_route -allow_congestion -congestion_report_file $full_file -verbose
+  }
+}
+route_again_if_congested $reports/grt_congestion_repair.rpt $reports/grt_congestion_full.rpt
+
 # LINK REPEATERS
 # A level that sets link_repeater_cell gets evenly spaced repeaters on its
-# long links in place of the repair's buffer runs, then one more repair.
+# long links in place of the repair's buffer runs, then one more repair. The
+# repeaters start from a route without overflow and are routed with all other
+# nets again: routed incrementally on a route that still overflowed, they
+# left 44,673 tracks of overflow (run of 08:55).
 if {[info exists link_repeater_cell]} {
   source $::env(FLOW_DIR)/link_repeaters.tcl
   estimate_parasitics -global_routing
-  global_route -start_incremental
   insert_link_repeaters
   detailed_placement
-  global_route -end_incremental -allow_congestion
+  global_route -allow_congestion -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max >> $reports/grt_slack_first.rpt
   report_tns >> $reports/grt_slack_first.rpt
   global_route -start_incremental
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
   detailed_placement
-  file delete -force $reports/grt_congestion_repair.rpt
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
-}
-
-# A repair buffer in the band right above one in a channel can leave a net
-# that steps sideways over a slice, where no horizontal track is free, and
-# the incremental route keeps it (3 gcell edges at the top, run of 01:40).
-# Detailed routing needs none, so all nets are then routed again.
-if {[file exists $reports/grt_congestion_repair.rpt]} {
-  set report [open $reports/grt_congestion_repair.rpt]
-  set congested [regexp {violation type} [read $report]]
-  close $report
-  if {$congested} {
-    puts "overflow after the repair's incremental route: every net is routed again"
-    global_route -allow_congestion -congestion_report_file $reports/grt_congestion_full.rpt -verbose
-  }
+  file delete -force $reports/grt_congestion_links.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_links.rpt -verbose
+  route_again_if_congested $reports/grt_congestion_links.rpt $reports/grt_congestion_links_full.rpt
 }
 check_placement -verbose
 write_guides $::env(RUN_DIR)/grt.guide

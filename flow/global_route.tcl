@@ -71,19 +71,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # that steps sideways over a slice, where no horizontal track is free, and
 # the incremental route keeps it (3 gcell edges at the top, run of 01:40).
 # Detailed routing needs none, so all nets are then routed again.
-proc route_again_if_congested {report_file full_file} {
+proc route_again_if_congested {report_file full_file allowed} {
   if {![file exists $report_file]} {
     return
   }
   set report [open $report_file]
-  set congested [regexp {violation type} [read $report]]
+  set congested [regexp -all {violation type} [read $report]]
   close $report
-  if {$congested} {
+  puts "incremental route: $congested congested gcell edges, $allowed allowed"
+  if {$congested > $allowed} {
     puts "overflow after the repair's incremental route: every net is routed again"
     global_route -allow_congestion -congestion_report_file $full_file -verbose
   }
 }
-route_again_if_congested $reports/grt_congestion_repair.rpt $reports/grt_congestion_full.rpt
+route_again_if_congested $reports/grt_congestion_repair.rpt $reports/grt_congestion_full.rpt 0
 
 # LINK REPEATERS
 # A level that sets link_repeater_cell gets evenly spaced repeaters on its
@@ -105,7 +106,11 @@ if {[info exists link_repeater_cell]} {
   detailed_placement
   file delete -force $reports/grt_congestion_links.rpt
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_links.rpt -verbose
-  route_again_if_congested $reports/grt_congestion_links.rpt $reports/grt_congestion_links_full.rpt
+  # A full route here gave every net a new path after the repair had sized
+  # for the old ones (-95 ps became -382 ps, run of 09:10), so a few edges
+  # of overflow that detailed routing accepts stay.
+  set allowed [expr {[info exists route_overflow_allowed] ? $route_overflow_allowed : 0}]
+  route_again_if_congested $reports/grt_congestion_links.rpt $reports/grt_congestion_links_full.rpt $allowed
 }
 check_placement -verbose
 write_guides $::env(RUN_DIR)/grt.guide

@@ -89,15 +89,17 @@ route_again_if_congested $reports/grt_congestion_repair.rpt $reports/grt_congest
 # LINK REPEATERS
 # A level that sets link_repeater_cell gets evenly spaced repeaters on its
 # long links in place of the repair's buffer runs, then one more repair. The
-# repeaters start from a route without overflow and are routed with all other
-# nets again: routed incrementally on a route that still overflowed, they
-# left 44,673 tracks of overflow (run of 08:55).
+# repeaters start from a route without overflow: on a route that still
+# overflowed, they left 44,673 tracks of overflow (run of 08:55). Routing
+# every net again after them took setup from -177 to -187 ps, and the repair
+# then went to -324 ps instead of -95 ps (run of 09:20).
 if {[info exists link_repeater_cell]} {
   source $::env(FLOW_DIR)/link_repeaters.tcl
   estimate_parasitics -global_routing
+  global_route -start_incremental
   insert_link_repeaters
   detailed_placement
-  global_route -allow_congestion -verbose
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   report_worst_slack -max >> $reports/grt_slack_first.rpt
   report_tns >> $reports/grt_slack_first.rpt

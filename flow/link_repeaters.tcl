@@ -6,7 +6,7 @@
 # single-load buffers between two other cells, or a buffer that branches,
 # whose ends lie over link_repeater_min_length apart, loses its buffers and
 # gets one repeater every link_repeater_spacing um on the line between its
-# ends, moved off the slices into the nearest rows. link_repeater_layers, if
+# ends, where that falls on rows (none over the slices). link_repeater_layers, if
 # set, gives the new nets a layer range.
 
 proc repeater_is_buffer {inst} {
@@ -37,17 +37,16 @@ proc repeater_row_bands {} {
   return $bands
 }
 
-# The nearest y inside a row band
+# The y itself if it lies inside a row band, else none: a repeater moved off
+# a slice lands on the band's first rows, where the links already crowd.
 proc repeater_row_y {y bands margin} {
-  set best {}
   foreach band $bands {
     lassign $band low high
-    set inside [expr {min(max($y, $low + $margin), $high - $margin)}]
-    if {$best eq {} || abs($inside - $y) < abs($best - $y)} {
-      set best $inside
+    if {$y >= $low + $margin && $y <= $high - $margin} {
+      return $y
     }
   }
-  return $best
+  return {}
 }
 
 # A buffer with a single load, which a run of repeaters may replace
@@ -139,6 +138,9 @@ proc insert_link_repeaters {} {
       set fraction [expr {double($i) / ($count + 1)}]
       set x [expr {$x0 + ($x1 - $x0) * $fraction}]
       set y [repeater_row_y [expr {$y0 + ($y1 - $y0) * $fraction}] $bands $margin]
+      if {$y eq {}} {
+        continue
+      }
       insert_buffer -buffer_cell $link_repeater_cell -load_pins [repeater_sta_pin $sink_iterm] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name link_repeater_${index}_$i -net_name link_repeater_${index}_$i

@@ -14,3 +14,8 @@ set link_repeater_cell BUFx12f_ASAP7_75t_SL
 set link_repeater_spacing 100
 set link_repeater_min_length 100
 set link_repeater_paths 5000
+# Repeaters moved off the north slices onto the band's first rows stopped the
+# detailed route at 81,553 violations, 57,257 of them between y = 330 and 340
+# um over the link strips (run of 09:32); left out, the global route read
+# -289.2 ps (run of 10:05). They go 20 um into the band, above the strips.
+set link_repeater_snap_offset 20

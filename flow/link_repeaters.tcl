@@ -6,7 +6,8 @@
 # single-load buffers between two other cells, or a buffer that branches,
 # whose ends lie over link_repeater_min_length apart, loses its buffers and
 # gets one repeater every link_repeater_spacing um on the line between its
-# ends, where that falls on rows (none over the slices). link_repeater_layers, if
+# ends, moved off the slices into the nearest rows, link_repeater_snap_offset
+# um inside a tall band. link_repeater_layers, if
 # set, gives the new nets a layer range.
 
 proc repeater_is_buffer {inst} {
@@ -37,16 +38,23 @@ proc repeater_row_bands {} {
   return $bands
 }
 
-# The y itself if it lies inside a row band, else none: a repeater moved off
-# a slice lands on the band's first rows, where the links already crowd.
-proc repeater_row_y {y bands margin} {
+# The y itself if it lies inside a row band, else a y in the nearest band,
+# offset from its edge: a repeater moved off a slice onto the band's first
+# rows lands among the link strips, where the links already crowd.
+proc repeater_row_y {y bands margin offset} {
+  set best {}
   foreach band $bands {
     lassign $band low high
     if {$y >= $low + $margin && $y <= $high - $margin} {
       return $y
     }
+    set depth [expr {($high - $low) > 4 * $offset ? $offset : $margin}]
+    set inside [expr {$y < $low ? $low + $depth : $high - $depth}]
+    if {$best eq {} || abs($inside - $y) < abs($best - $y)} {
+      set best $inside
+    }
   }
-  return {}
+  return $best
 }
 
 # A buffer with a single load, which a run of repeaters may replace
@@ -77,11 +85,15 @@ proc repeater_xy {iterm} {
 }
 
 proc insert_link_repeaters {} {
-  global link_repeater_cell link_repeater_spacing link_repeater_min_length link_repeater_paths link_repeater_layers
+  global link_repeater_cell link_repeater_spacing link_repeater_min_length link_repeater_paths link_repeater_layers link_repeater_snap_offset
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bands [repeater_row_bands]
   set margin [expr {round(0.3 * $dbu)}]
+  if {![info exists link_repeater_snap_offset]} {
+    set link_repeater_snap_offset 0
+  }
+  set offset [expr {round($link_repeater_snap_offset * $dbu)}]
   set done [dict create]
   set links {}
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count $link_repeater_paths \
@@ -137,10 +149,7 @@ proc insert_link_repeaters {} {
     for {set i $count} {$i >= 1} {incr i -1} {
       set fraction [expr {double($i) / ($count + 1)}]
       set x [expr {$x0 + ($x1 - $x0) * $fraction}]
-      set y [repeater_row_y [expr {$y0 + ($y1 - $y0) * $fraction}] $bands $margin]
-      if {$y eq {}} {
-        continue
-      }
+      set y [repeater_row_y [expr {$y0 + ($y1 - $y0) * $fraction}] $bands $margin $offset]
       insert_buffer -buffer_cell $link_repeater_cell -load_pins [repeater_sta_pin $sink_iterm] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name link_repeater_${index}_$i -net_name link_repeater_${index}_$i

@@ -11,7 +11,9 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 
 **Status: not signed off.** Both levels run from RTL to GDS (`make signoff`). The slice is signed off: its full
 sign-off run ends in SIGNOFF PASS (runs/slice_signoff.rst); the top's layout is a first pass that misses timing
-and keeps router violations; its first sign-off run fails (runs/top_route.rst). The RTL is frozen (below). Each figure
+and keeps router violations; its first full sign-off run ends in SIGNOFF FAIL with 21 groups passed and
+setup, hold, slew, IR drop, router shorts and DRC open (runs/top_signoff.rst). CI takes both levels through
+detailed routing and proves both levels' last netlists equal to the RTL. The RTL is frozen (below). Each figure
 names its run (runs/README.rst gives the runs table and the records); `signoff/pending` lists every miss.
 
 | Target | Specification | Measured | Run |
@@ -19,7 +21,7 @@ names its run (runs/README.rst gives the runs table and the records); `signoff/p
 | Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: +51.3 ps at placement (ideal clocks), +11.8 ps after the clock tree, -223.1 ps at global route, -193.4 ps (TNS -17.4 ns) on the final layout | slice sign-off run of 02:39; top flow runs of 01:55 and 04:25 |
 | Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top -7.4 ps at FF, -6.1 ps at SS on the final layout | same runs |
 | Routed layout | no router violation | slice 0; top 46 after the final fixes (6,517 when the router stopped itself) | `make slice-final`, `make top-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top not yet measured (its sign-off run had not reached the ir group at this commit) | sign-off ir group |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps (pending) | sign-off ir group; top run of 07:19 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437) |
 | Cells | about 320,000 as placed, 104 SRAMs | 57,166 a slice and 151,008 at the top on the final layouts, 608,336 in all; 104 SRAMs | final layouts of 01:40 and 04:25 |
 | SLVT share of the block | at most 32% | 6.0% | SLVT check on the placement of 18:58 (23 Dec) |

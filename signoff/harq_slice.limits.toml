@@ -24,3 +24,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 5.0                    # 200 MHz scan shift
 uncertainty_ns = [0.008, 0.022]
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 203.04 x 155.52 um at 62% start utilization
+max = 31577

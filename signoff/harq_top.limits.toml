@@ -58,3 +58,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_llrs_per_cycle"    # FIGURE llrs_per_cycle of the sustained workload
 min = 108
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 868.32 x 434.16 um, 2:1
+max = 376990

@@ -247,15 +247,15 @@ $(2)/route.odb: $(2)/route.stamp
 	@echo "== $$@"
 	@$$(call $(1)_layout,flow/detail_route.tcl,$$($(1)_route_checks),route)
 
-$(2)/eco.stamp: $(2)/route.odb FORCE
-	$$(call stamp,$(2)/route.odb $(3) flow/eco.tcl $(5),$(4))
+$(2)/fixes.stamp: $(2)/route.odb FORCE
+	$$(call stamp,$(2)/route.odb $(3) flow/final_fixes.tcl $(5),$(4))
 
-$(2)/eco.odb: $(2)/eco.stamp
+$(2)/fixes.odb: $(2)/fixes.stamp
 	@echo "== $$@"
-	@$$(call $(1)_layout,flow/eco.tcl,$$($(1)_route_checks),eco)
+	@$$(call $(1)_layout,flow/final_fixes.tcl,$$($(1)_route_checks),fixes)
 
-$(2)/fill.stamp: $(2)/eco.odb FORCE
-	$$(call stamp,$(2)/eco.odb $(3) flow/fill.tcl,$(4))
+$(2)/fill.stamp: $(2)/fixes.odb FORCE
+	$$(call stamp,$(2)/fixes.odb $(3) flow/fill.tcl,$(4))
 
 $(2)/fill.odb: $(2)/fill.stamp
 	@echo "== $$@"
@@ -270,7 +270,7 @@ $(2)/final.odb: $(2)/final.stamp
 endef
 
 $(eval $(call route_stages,slice,$(SLICE),$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_SETTINGS)))
-$(eval $(call route_stages,top,$(TOP),$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS),flow/harq_top_eco.tcl))
+$(eval $(call route_stages,top,$(TOP),$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS),flow/harq_top_fixes.tcl))
 
 # The netlists that the equivalence proof reads: the slice's final one, written
 # with its final layout, and the top's after its detailed route

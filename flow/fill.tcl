@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/read_views.tcl
-read_db $::env(RUN_DIR)/eco.odb
+read_db $::env(RUN_DIR)/fixes.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

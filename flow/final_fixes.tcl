@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/$::env(LEVEL).tcl
 if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl]} {
   source $::env(FLOW_DIR)/$::env(LEVEL)_route.tcl
 }
-if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_eco.tcl]} {
-  source $::env(FLOW_DIR)/$::env(LEVEL)_eco.tcl
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_fixes.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)_fixes.tcl
 }
 read_db $::env(RUN_DIR)/route.odb
 
@@ -28,8 +28,8 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # A level may bound the router's iterations, so that a congested first route
 # still ends with a layout and its count of violations.
 set route_limit {}
-if {[info exists eco_route_iterations]} {
-  set route_limit [list -droute_end_iter $eco_route_iterations]
+if {[info exists fix_route_iterations]} {
+  set route_limit [list -droute_end_iter $fix_route_iterations]
 } elseif {[info exists route_iterations]} {
   set route_limit [list -droute_end_iter $route_iterations]
 }
@@ -72,14 +72,14 @@ foreach port [get_ports -filter "direction == input"] {
 }
 detailed_placement
 global_route -end_incremental
-detailed_route {*}$route_limit -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route {*}$route_limit -output_drc $reports/fixes_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -verbose 1
 puts "input buffers: $port_buffers"
 
 # Extraction drops the router's patches, so the layout is written before
 # each extraction.
-write_db $::env(RUN_DIR)/eco.odb
-extract eco_0
+write_db $::env(RUN_DIR)/fixes.odb
+extract fixes_0
 
 # HOLD BY PIN
 # Hold repair over whole nets stops short on the inputs that reach the staging
@@ -97,18 +97,18 @@ if {![info exists hold_rounds]} {
 }
 
 # Sign-off read hold on the bank SRAM inputs 3.3 ps worse at FF than this
-# extraction (slice of 00:30), so ends within hold_eco_margin of a miss count
+# extraction (slice of 00:30), so ends within hold_fix_margin of a miss count
 # as misses, at both corners.
-set hold_eco_margin 5
+set hold_fix_margin 5
 
 for {set round 1} {$round <= $hold_rounds} {incr round} {
   set paths {}
   foreach corner {fast slow} {
-    lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max $hold_eco_margin \
+    lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max $hold_fix_margin \
       -group_path_count 10000 -endpoint_path_count 1]
   }
   puts [format "hold round %d: %d ends within %.0f ps of a hold miss, worst %.2f ps at FF, setup WNS %.2f ps at SS" \
-    $round [llength $paths] $hold_eco_margin [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+    $round [llength $paths] $hold_fix_margin [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
   if {[llength $paths] == 0} break
 
   set chosen [dict create]
@@ -132,15 +132,15 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   dict for {name iterm} $chosen {
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_eco -net_name hold_eco
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_fix -net_name hold_fix
   }
   detailed_placement
   global_route -end_incremental
-  detailed_route {*}$route_limit -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  detailed_route {*}$route_limit -output_drc $reports/fixes_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
   puts [format "hold round %d: %d buffers" $round [dict size $chosen]]
-  write_db $::env(RUN_DIR)/eco.odb
-  extract eco_$round
+  write_db $::env(RUN_DIR)/fixes.odb
+  extract fixes_$round
 }
 
 # SETUP BACK
@@ -168,16 +168,16 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
 puts [format "setup back: %d cells to SLVT, setup WNS %.2f ps at SS, hold WNS %.2f ps at FF" $swapped \
   [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 if {$swapped > 0} {
-  detailed_route {*}$route_limit -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  detailed_route {*}$route_limit -output_drc $reports/fixes_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
-  write_db $::env(RUN_DIR)/eco.odb
+  write_db $::env(RUN_DIR)/fixes.odb
 }
 check_placement -verbose
 
 # REPORTS
-report_checks -path_delay min -group_path_count 20000 -slack_max 0 -format summary > $reports/eco_hold_failing.rpt
-report_checks -path_delay max -group_path_count 20000 -slack_max 0 -format summary > $reports/eco_failing.rpt
-report_worst_slack -max > $reports/eco_slack.rpt
-report_tns >> $reports/eco_slack.rpt
-report_worst_slack -min >> $reports/eco_slack.rpt
-report_tns -min >> $reports/eco_slack.rpt
+report_checks -path_delay min -group_path_count 20000 -slack_max 0 -format summary > $reports/fixes_hold_failing.rpt
+report_checks -path_delay max -group_path_count 20000 -slack_max 0 -format summary > $reports/fixes_failing.rpt
+report_worst_slack -max > $reports/fixes_slack.rpt
+report_tns >> $reports/fixes_slack.rpt
+report_worst_slack -min >> $reports/fixes_slack.rpt
+report_tns -min >> $reports/fixes_slack.rpt

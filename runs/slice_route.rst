@@ -10,7 +10,7 @@ writes its own:
 Stage                  Script                       Writes
 ====================== ============================ ==================================================
 Detailed route         ``flow/detail_route.tcl``    ``route.odb``, ``route.def``, ``route.spef``
-Final fixes            ``flow/eco.tcl``             ``eco.odb``
+Final fixes            ``flow/final_fixes.tcl``     ``fixes.odb``
 Fillers                ``flow/fill.tcl``            ``fill.odb``, ``fill.def``
 Final report           ``flow/finish.tcl``          ``final.odb``, ``final.def``, ``final.v``,
                                                     ``final_ss.spef``, ``final_tt.spef``,
@@ -153,14 +153,14 @@ None                                            +10.17 ps    -18.63 ps    114
 ``repair_timing -hold`` on the routes           -3.62 ps     -16.60 ps    -
 The router's own repair on extracted wires      +0.01 ps     -16.52 ps    42
 ``repair_timing -hold``, setup may break        -30.29 ps    -4.23 ps     -
-One buffer by pin a round (``eco.tcl``)         +3.59 ps     -8.02 ps     87
+One buffer by pin a round (final fixes)         +3.59 ps     -8.02 ps     87
 The same, staging SRAM clocks 20 ps early       +3.11 ps     -25.38 ps    176
 =============================================== ============ ============ ===========
 
 These rows count from the reference register chosen before extraction. The
 last row rebuilt the tree with ``sram_clock_offsets`` of the staging SRAMs at
 -20 ps in a scratch copy, which made hold worse, so the offset stays at 0.
-The row before it is the first form of ``eco.tcl``: in each round it puts a buffer in
+The row before it is the first form of the final fixes: in each round it puts a buffer in
 front of one input pin of each missing path, the pin nearest the endpoint
 that has 30 ps of setup slack to give, then routes and extracts again.
 Later it also had to keep to pins from which the path runs to its endpoint

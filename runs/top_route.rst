@@ -94,7 +94,7 @@ Final fixes and the final layout
 --------------------------------
 
 The final fixes (run of 04:25, their routes bounded to 8 iterations and one
-hold round, ``flow/harq_top_eco.tcl``) put 232 buffers on the input ports
+hold round, ``flow/harq_top_fixes.tcl``) put 232 buffers on the input ports
 and 92 hold buffers, and the router left 46 violations. Their last step
 swapped 9,707 cells on the paths that miss setup to SLVT and gained 0.06 ps:
 on a miss of 193 ps that step only spends leakage, and it should not run on

@@ -68,6 +68,11 @@ set tap_distance 25
 # The two flops of the reset synchronizer (module reset_sync) stay plain.
 set scan_chains 32
 set scan_excluded {*u_reset_sync.*}
+# Walked from the band's foot upward, each chain ends under its scan_out pin.
+# Walked down, chain 29 ended on a reset register at the foot, 110 um from its
+# pin, and missed the output budget in func by 92.6 ps (top sign-off run of
+# 07:19).
+set scan_walk_up 1
 
 # PLACEMENT
 # The band's links run hundreds of um and will be routed on M5 to M7, at 12 to

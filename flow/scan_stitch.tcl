@@ -114,7 +114,13 @@ proc detach_drivers {net} {
 # taken in the order of their slices from west to east, so that each top
 # chain is one slice chain followed by the band's flops above it. SDFH has
 # only QN, so every chain inverts at each flop.
+# A level that sets scan_walk_up walks from the south up instead, so that its
+# chains end next to the scan_out pins on the north edge.
 set scan_band 1.08
+set band_order -decreasing
+if {[info exists scan_walk_up] && $scan_walk_up} {
+  set band_order -increasing
+}
 set flop_count [llength $flops]
 set stripe 0
 set taken 0
@@ -132,7 +138,7 @@ foreach start $starts {
   }
   set ordered {}
   set westward 0
-  foreach band [lsort -integer -decreasing [dict keys $bands]] {
+  foreach band [lsort -integer $band_order [dict keys $bands]] {
     if {$westward} {
       lappend ordered {*}[lsort -real -decreasing -index 0 [dict get $bands $band]]
     } else {

@@ -300,6 +300,11 @@ for at most 16 code blocks; a seventeenth waits.
   response has returned), then replies. Packets behind the flush wait too.
 - Within one code block, prior beats are read in beat order and written back in beat order.
 
+A prior beat that the block takes at the ``sbr_`` pins is written into its slice's staging SRAMs within five
+cycles of its pin. Counting the cycle in which ``sbr_rvalid`` and ``sbr_rready`` are both high as cycle 1,
+the beat stands at the slice's ``pf_`` port with ``pf_valid`` in cycle 2, and the slice writes its four rows
+at the ends of cycles 2, 3, 4 and 5, with nothing on the way that can make it wait.
+
 Egress packets
 --------------
 

@@ -145,21 +145,22 @@ used, so eight consecutive code blocks of one UE pay one page-list round trip. E
 page address. Reads go out in one ID, so R beats return in AR order. A tag FIFO of 256 entries gives each
 returning beat's target (page-list, or the slice whose staging it fills). The R pin register captures a beat
 only when ``sbr_rready`` was high, and the engine raises ``sbr_rready`` a cycle ahead only when the beat that
-would come can be forwarded at once. The beat then goes from the pin register to each column's copy of it
-in the next cycle, and on to the slices of that column with the valid of the one that owns it, so it is in
-the staging SRAMs by cycle 6. A beat for a slice
-that received one in the last 4 cycles (8 while it combines) is held at the pin by ``sbr_rready``.
+would come can be forwarded at once. Each column's copy of the data register takes the beat straight from
+the pins, and the engine's ``pf_valid`` registers load at the same edge, so in the next cycle the beat stands
+at the slices of every column with the valid of the one that owns it. Its slice writes it into the staging
+SRAMs in cycles 2 to 5 of its pin. A beat for a slice that received one in the last 4 cycles (8 while it
+combines) is held at the pin by ``sbr_rready``.
 
 Write-back beats are gathered per slice, 15 groups a beat, and issued as one AW and one W. A FIFO of 256
 entries keeps the in-flight entry of each outstanding write, and the last B of a block clears its entry.
 
 Each slice column (slices ``2c`` and ``2c+1``) has its own link stage for the code-block beats, a
 two-entry skid buffer with a registered ready placed next to the column, so a slice's ``cb_ready`` is used
-only there, and its own copy of the R pin register, loaded from the pin register one cycle later, which drives
-only that column's ``pf_data`` and ``pf_valid``. The copies were first loaded from the pins themselves: with
-the copies over their columns, 581 inputs from ``sbr_rdata`` missed setup by up to 190 ps at the global route
-of the run of 00:20, up to 490 um from the pins in the 300 ps that the port's budget leaves. The parser's output register is the dispatcher's head beat. A code block that is not written
-back clears its in-flight entry when its last beat leaves the egress pins.
+only there, and its own copy of the R data register, loaded from the pins, which drives only that column's
+``pf_data``. The page addresses of a page-list beat are kept in a register of their own under the pins. The
+wire from the pins to the farthest copy is budgeted under "Timing rules". The parser's output register is
+the dispatcher's head beat. A code block that is not written back clears its in-flight entry when its last
+beat leaves the egress pins.
 
 Internal interfaces of the top are registered at the sending side. ``io_regs`` gives the engine the R beat
 as a one-cycle pulse (``core_r_valid``) with no back-pressure, and the B response the same way.
@@ -277,12 +278,19 @@ Timing rules
   tree of both levels"). Clocked early, the write paths lose 50 ps, which they can spare, and the read paths
   gain it.
   The one exception is the staging write of a prior beat's first four groups, which comes from the column's
-  copy of the R pin register through the wire down to the slice and one multiplexer. Its hold is the top's: the slice's
+  copy of the R data register through the wire down to the slice and one multiplexer. Its hold is the top's: the slice's
   constraints take a minimum input delay of 50 ps on ``pf_valid`` and ``pf_data``, which the top meets
   against the hold arcs of the slice's timing views, and flat timing checks across both levels. With a
   minimum of 0 the routed slice missed hold at FF by 15.9 ps on 103 of these inputs, and with 30 by 9.9 ps, since
   at FF the staging SRAMs are clocked up to 39 ps after the mean of the registers.
 - Long band wires get a register about every 300 um.
+- The one long wire without a register is the R data from the ``sbr_rdata`` pins to the farthest column
+  copy, about 100 um down to the band's foot and up to 500 um along it, so that a beat reaches its staging
+  SRAMs within five cycles of its pin. At the revision's input delay of 385 ps it has 740.7 - 385 - 22 =
+  333.7 ps, and about 300 ps after the flop's setup and 5% OCV. Repeaters at the best wire's pitch take 20
+  to 33 ps per 100 um, 120 to 200 ps for 600 um. The base's 300 ps input delay leaves 85 ps more. The
+  copies' clock gates take their enable from the ``sbr_rready`` register, not from the pins, so the gates'
+  earlier clock does not shorten this budget.
 - LVT throughout, SLVT only where a path needs it, at most 32% of cells.
 
 Protocol models

@@ -96,7 +96,6 @@ module harq_top
   logic [511:0] core_r_data;
   logic [1:0]   core_r_resp;
   logic [COLUMNS-1:0][509:0] column_r_data;  // pf_data of each column
-  logic [SLICES-1:0]         forward_valid;  // pf_valid as the engine loads it
   logic [SLICES-1:0]         pf_valid;
   logic         core_aw_valid;
   logic         core_aw_ready;
@@ -165,8 +164,6 @@ module harq_top
     .core_r_data      (core_r_data),
     .core_r_resp      (core_r_resp),
     .column_r_data    (column_r_data),
-    .forward_valid    (forward_valid),
-    .column_pf_valid  (pf_valid),
     .core_aw_valid    (core_aw_valid),
     .core_aw_ready    (core_aw_ready),
     .core_aw_addr     (core_aw_addr),
@@ -362,9 +359,8 @@ module harq_top
   );
 
   // SOFT-BUFFER ENGINE
-  // The engine loads its pf_valid at the edge that the pin register captures,
-  // so those registers also see sbr_rvalid at the pin. The column copies carry
-  // both on to the slices one cycle later.
+  // The engine loads the slices' pf_valid at the edge that the column copies
+  // capture, so those registers also see sbr_rvalid at the pin.
   softbuf_engine u_softbuf_engine (
     .clk              (clk),
     .rst_n            (top_rst_n),
@@ -400,7 +396,7 @@ module harq_top
     .core_w_data      (core_w_data),
     .core_b_valid     (core_b_valid),
     .core_b_resp      (core_b_resp),
-    .pf_valid         (forward_valid),
+    .pf_valid         (pf_valid),
     .pf_credit        (pf_credit),
     .st_combining     (st_combining),
     .st_phase         (st_phase),

@@ -67,8 +67,6 @@ module io_regs
   output logic [511:0] core_r_data,
   output logic [1:0]   core_r_resp,
   output logic [SLICES/2-1:0][509:0] column_r_data,  // pf_data of each slice column
-  input  logic [SLICES-1:0]  forward_valid,            // the engine's pf_valid, with the pin register
-  output logic [SLICES-1:0]  column_pf_valid,          // pf_valid, with the column copies
   input  logic         core_aw_valid,
   output logic         core_aw_ready,
   input  logic [39:0]  core_aw_addr,
@@ -139,52 +137,53 @@ module io_regs
     end
   end
 
-  // The pin register stands under the pins. Each slice column has its own copy of it one cycle later,
-  // next to the column, which drives only that column's pf_data. Bits 511:510 carry no group and are
-  // not stored.
-  logic         pin_clk;
-  logic [509:0] pin_data;
-
-  clock_gate u_pin_gate (
-    .clk        (clk),
-    .enable     (r_capture || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
-    pin_data <= sbr_rdata[509:0];
-  end
-
+  // Each slice column has its own copy of the data register, placed by the column and loaded straight
+  // from the pins, so that a beat reaches the farthest staging SRAM within five cycles of its pin. The
+  // copies load in every cycle that sbr_rready is high, so that only a register drives their gates over
+  // that distance; the slices read pf_data only with pf_valid, which the engine loads at the same edge.
+  // Bits 511:510 carry no group and are not stored.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic         read_clk;
     logic [509:0] read_data;
-    logic [1:0]   valid;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (core_r_valid || !rst_n),
+      .enable     (sbr_rready || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      read_data <= pin_data;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        valid <= '0;
-      else
-        valid <= forward_valid[2*c +: 2];
+      read_data <= sbr_rdata[509:0];
     end
 
     assign column_r_data[c] = read_data;
-    assign column_pf_valid[2*c +: 2] = valid;
   end
 
-  // The page-list beats use bits 487:14 only
-  assign core_r_data = {2'd0, pin_data};
+  // PAGE-LIST DATA
+  // A page-list beat holds eight entries, each with its page address in bits 39:14; only those are kept.
+  logic             list_clk;
+  logic [7:0][25:0] list_pages;
+
+  clock_gate u_list_gate (
+    .clk        (clk),
+    .enable     (r_capture || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    for (int entry = 0; entry < 8; entry++) begin
+      list_pages[entry] <= sbr_rdata[64 * entry + 14 +: 26];
+    end
+  end
+
+  always_comb begin
+    core_r_data = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      core_r_data[64 * entry + 14 +: 26] = list_pages[entry];
+    end
+  end
 
   // WRITE ADDRESS
   skid_buffer #(

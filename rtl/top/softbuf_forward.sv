@@ -29,9 +29,9 @@ module softbuf_forward
   localparam int TAG_DEPTH = MAX_READS;
 
   // The pin is seen only by the pf_valid registers, which load at the edge
-  // that the pin register captures. Everything else follows core_r_valid, the
-  // captured valid of the pin register, so the state of this cycle knows the
-  // captures up to the last edge but one, and core_r_valid adds the last one.
+  // that the data registers capture. Everything else follows core_r_valid, the
+  // captured valid, so the state of this cycle knows the captures up to the
+  // last edge but one, and core_r_valid adds the last one.
   logic captured;
   logic ready_seen;                        // sbr_rready in this cycle
 
@@ -145,7 +145,7 @@ module softbuf_forward
       pf_valid <= {SLICES{r_pin_valid && ready_seen}} & now_target;
   end
 
-  // The page-list beat is read from the pin register in the cycle after its capture
+  // The page-list beat is read from its register in the cycle after its capture
   assign list_beat_valid = captured && last_list;
 
   // UPDATE
@@ -226,7 +226,7 @@ module softbuf_forward
       assert (outstanding <= 9'(TAG_DEPTH))
         else $error("more than %0d reads outstanding", TAG_DEPTH);
       assert (core_r_valid == capture_seen)
-        else $error("R beat from the pin register without a capture of the engine");
+        else $error("R beat captured without a capture of the engine");
       assert (!(captured && outstanding == 9'd0))
         else $error("R beat captured with no read outstanding");
       assert (tag_count < 9'd3 || third_tag == tags[read_pointer + 8'd2])

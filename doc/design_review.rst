@@ -167,3 +167,68 @@ Found during layout
      - The top guarantees 50 ps of minimum delay on ``pf_valid`` and ``pf_data`` (slice constraints, "PORT
        BUDGETS"), which its timing meets against the slice views' hold arcs.
      - Routed slice of 00:30 meets hold at FF (run record "Macro clocks on the routes"); flat timing.
+
+Revision 2
+----------
+
+The revision of the plan after the first full pass was reviewed in the same way, with the first pass's
+measured figures, as first written with a band across the middle of the block and the north row mirrored.
+The last rows are the RTL changes that the revision made after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A band across the middle leaves the two slice rows 110 to 123 um apart, against the specification's
+       channels of at most 12 um between slices.
+     - high
+     - The band stays on the north edge over two rows of four slices with 10.8 um channels, and the revision
+       works inside that floorplan.
+     - The floorplan check's channel, row and orientation items on every placed top in CI; they pass on the
+       placement of the RTL of 0d07437 (CI run of 8d21dd2). Its one rejected bad input moves a slice pin to
+       the west edge; no bad input tests the channel item yet.
+   * - The band's edge that takes the slice pins and the descending nets still carries about 79% of the first
+       pass's wires, and the link registers sit where the pins escape, so the congestion that stopped the
+       router (6,517 violations at y = 320 to 340 um) moves with it.
+     - high
+     - The foot is budgeted by column and by layer from the global route (near-slice escapes on M3 and M5,
+       far-row nets on M7, horizontal buses on M4 and M6, each under about 70% of its tracks). Each column's
+       registers are placed by script over the pins they drive, over as many rows as their via stacks need,
+       with the horizontal buses above them.
+     - Global route congestion by column and layer against the first pass's violation map, then a detailed
+       route with the router's count and where it lies. Not run yet on a revised placement.
+   * - The static drop is about five times the top's 2.0% share (9.79% on VDD and 10.82% on VSS in the first
+       full sign-off run), and changing the M7 straps alone gains at most about a tenth of it.
+     - high
+     - The drop is read by join (bump to M9, M9 to M8, M8 to M7, M7 to the slices' M6 pins) on the first
+       pass's database before the grid changes, the 2.0% is shared among the joins, and the M8 and M9 widths
+       and the modelled bump sites may change.
+     - The sign-off ir group at the top, with a table by join in its run record. Not run yet on a revised grid.
+   * - The read data to the column copies was budgeted at 740.7 - 300 ps, leaving out uncertainty, setup and
+       OCV, and the ECO raises the input delay to 385 ps with the clock tree and flops frozen.
+     - high
+     - The pins feed the column copies directly (the first RTL change below). The wire is budgeted at 385 ps
+       with uncertainty, setup and OCV, about 300 ps for up to 600 um (plan, "Timing rules"), and its
+       repeaters are placed by script at the best wire's pitch.
+     - The RTL writes a beat in cycles 2 to 5 of its pin by structure (top bench, commit f8a4cbf). Not run
+       yet: the benches' cycle-count assertion from the pin to the last staging write, which the bench does
+       not have yet, and setup of ``sbr_rdata`` to the column copies at SS in both revisions, which needs a
+       layout of this RTL.
+   * - The band's clock insertion (about 340 ps with the slices' offset) was added to every output path, which
+       then failed egress and ``sbw_`` by 125 to 165 ps.
+     - none
+     - Not a fault: the constraints count port budgets from the registers' mean clock arrival (constraints,
+       "PORT BUDGETS"), as sign-off does, so the insertion delay is not part of a port path.
+     - Sign-off port budget items. In the base revision's first full sign-off run (07:19) every egress and
+       ``sbw_`` output met its budget at SS, TT and FF, and ``scan_out[29]`` missed by 92.6 ps (pending). Not
+       run yet for the ECO revision.
+   * - M7 over the north-west slice was not reserved for the ECO's egress route in the mirrored floorplan.
+     - minor
+     - Moot with the first row: the ECO's egress route stays in the band, whose part under the free span is
+       held at 25% density during global placement.
+     - Top global route with the egress nets at both pin positions (run record "Global route of both
+       levels"). Not run yet on a revised placement.

@@ -110,8 +110,8 @@ module cb_dispatcher
   // The table only loses entries between the lookup and the decision, so a
   // registered result can only hold a packet one lookup longer than needed.
   logic        block_held;
-  logic        ue_held;
-  logic        table_empty;
+  logic        head_block;              // the head is a code-block header
+  logic        cfg_go;                  // the head is a configuration packet that may go
   logic        table_free;
   logic [3:0]  free_entry;
   logic [15:0] block_plist_len;
@@ -130,8 +130,8 @@ module cb_dispatcher
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_held <= 1'b1;
-      ue_held <= 1'b1;
-      table_empty <= 1'b0;
+      head_block <= 1'b0;
+      cfg_go <= 1'b0;
       table_free <= 1'b0;
       free_entry <= 4'd0;
       block_plist_len <= 16'd0;
@@ -139,8 +139,8 @@ module cb_dispatcher
       block_groups_rounded <= 12'd0;
     end else if (state == S_LOOKUP) begin
       block_held <= |block_match;
-      ue_held <= |ue_match;
-      table_empty <= !(|entry_valid);
+      head_block <= is_block;
+      cfg_go <= !is_block && cfg_allowed;
       table_free <= !(&entry_valid);
       free_entry <= first_free;
       block_plist_len <= cfg_plist_len;
@@ -217,11 +217,13 @@ module cb_dispatcher
   assign is_cfg_write = pk_kind == TYPE_CFG_WRITE;
   assign is_flush = pk_kind == TYPE_FLUSH;
 
+  // The kind and the table are read at the lookup, so that pk_ready comes from
+  // registers; the table only loses entries before the decision.
   assign block_go = !block_held && table_free && assign_ready && pick_found;
-  assign cfg_allowed = !(is_cfg_write && ue_held) && !(is_flush && !table_empty);
-  assign allocate = (state == S_DECIDE) && is_block && block_go;
+  assign cfg_allowed = !(is_cfg_write && (|ue_match)) && !(is_flush && (|entry_valid));
+  assign allocate = (state == S_DECIDE) && head_block && block_go;
 
-  assign cfg_valid = (state == S_DECIDE) && !is_block && cfg_allowed;
+  assign cfg_valid = (state == S_DECIDE) && cfg_go;
   assign cfg_taken = cfg_valid && cfg_ready;
   assign cfg_ue = head_ue;
   assign cfg_kind = pk_kind;

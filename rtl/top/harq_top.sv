@@ -187,6 +187,7 @@ module harq_top
   ingress_parser u_ingress_parser (
     .clk          (clk),
     .rst_n        (top_rst_n),
+    .scan_en      (scan_en),
     .core_in_valid(core_in_valid),
     .core_in_ready(core_in_ready),
     .core_in_data (core_in_data),

@@ -4,6 +4,7 @@ module ingress_parser
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         core_in_valid,
   output logic         core_in_ready,
   input  logic [511:0] core_in_data,
@@ -139,22 +140,66 @@ module ingress_parser
   end
 
   // OUTPUT BUFFER
-  skid_buffer #(
-    .WIDTH        (518),
-    .PAYLOAD_RESET(1'b0)
-  ) u_output (
-    .clk,
-    .rst_n,
-    .active   (rst_n),
-    .in_valid (core_in_valid && pass),
-    .in_ready (core_in_ready),
-    .in_data  ({at_start ? header.kind : TYPE_CODE_BLOCK,
-                core_in_last || (at_start && !code_block),
-                at_start,
-                core_in_data}),
-    .out_valid(pk_valid),
-    .out_ready(pk_ready),
-    .out_data ({pk_kind, pk_last, pk_header, pk_data})
+  // A two-entry skid buffer with a registered ready, whose payload registers are clock gated:
+  // pk_ready is decided late in the cycle by the dispatcher and the column links, and this way it
+  // reaches one gate instead of the load enables of 518 registers.
+  logic         out_push;
+  logic         out_advance;
+  logic         skid_valid;
+  logic         skid_valid_next;
+  logic [517:0] in_payload;
+  logic [517:0] skid_payload;
+  logic [517:0] out_payload;
+  logic         skid_clk;
+  logic         out_clk;
+
+  assign in_payload = {at_start ? header.kind : TYPE_CODE_BLOCK,
+                       core_in_last || (at_start && !code_block),
+                       at_start,
+                       core_in_data};
+  assign out_push = core_in_valid && pass && core_in_ready;
+  assign out_advance = !pk_valid || pk_ready;
+  assign skid_valid_next = !out_advance && (skid_valid || out_push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pk_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      core_in_ready <= 1'b0;
+    end else begin
+      if (out_advance) begin
+        pk_valid <= skid_valid || out_push;
+      end
+      skid_valid <= skid_valid_next;
+      core_in_ready <= !skid_valid_next;
+    end
+  end
+
+  // SKID ENTRY
+  // Loaded in every cycle that it is empty, so only registers drive its gate.
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (!skid_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
   );
+
+  always_ff @(posedge skid_clk) begin
+    skid_payload <= in_payload;
+  end
+
+  // OUTPUT ENTRY
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (out_advance || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_payload <= skid_valid ? skid_payload : in_payload;
+  end
+
+  assign {pk_kind, pk_last, pk_header, pk_data} = out_payload;
 
 endmodule

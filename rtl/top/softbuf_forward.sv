@@ -41,6 +41,7 @@ module softbuf_forward
   logic [8:0] outstanding;                 // reads issued and not yet captured
   logic       list_pending;
   logic [8:0] list_gap;                    // beats before the page-list beat
+  logic       list_due;                    // the page-list beat is the next capture
 
   assign read_room = !outstanding[8];
 
@@ -61,12 +62,25 @@ module softbuf_forward
   logic [2:0]                third_read;
   logic                      pop;
 
+  // The push comes late in the cycle from the prefetch scheduler, so it does
+  // not pass through the array read: a push that lands third is held in
+  // pushed_tag, and third_pushed selects it over the array's register.
+  logic       third_pushed;
+  logic [2:0] pushed_tag;
+  logic [2:0] third_array;               // the third tag as read from the array
+
   always_ff @(posedge clk) begin
     if (tag_push)
       tags[write_pointer] <= tag_slice;
   end
 
-  // The third tag after this cycle, from the array or from this cycle's push
+  always_ff @(posedge clk) begin
+    pushed_tag <= tag_slice;
+  end
+
+  assign third_tag = third_pushed ? pushed_tag : third_array;
+
+  // The third tag after this cycle, unless this cycle's push lands there
   assign third_read = pop ? tags[read_pointer + 8'd3] : tags[read_pointer + 8'd2];
 
   // Tags as they stand after this cycle's push
@@ -85,7 +99,9 @@ module softbuf_forward
   logic       now_present;
   logic       after_present;
 
-  assign last_list = list_pending && list_gap == 9'd0;
+  // Held in a register, so that pop, which selects among the array reads, comes
+  // one gate after the registers
+  assign last_list = list_due;
   assign now_list = list_pending && list_gap == {8'd0, captured};
   assign after_list = list_pending && list_gap == {7'd0, captured, !captured};
   assign pop = captured && !last_list;
@@ -156,11 +172,13 @@ module softbuf_forward
       tag_count <= 9'd0;
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
+      third_pushed <= 1'b0;
       head_tag <= 3'd0;
       next_tag <= 3'd0;
-      third_tag <= 3'd0;
+      third_array <= 3'd0;
       list_pending <= 1'b0;
       list_gap <= 9'd0;
+      list_due <= 1'b0;
       quiet <= {SLICES{3'd7}};
     end else begin
       ready_seen <= core_r_ready_next && port_open;
@@ -170,14 +188,17 @@ module softbuf_forward
       read_pointer <= read_pointer + {7'd0, pop};
       head_tag <= pop ? next_fill : head_fill;
       next_tag <= pop ? third_fill : next_fill;
-      third_tag <= (tag_push && tag_count - {8'd0, pop} == 9'd2) ? tag_slice : third_read;
+      third_array <= third_read;
+      third_pushed <= tag_push && (tag_count - {8'd0, pop} == 9'd2);
       if (list_push) begin
         list_pending <= 1'b1;
         list_gap <= outstanding - {8'd0, captured};
+        list_due <= outstanding - {8'd0, captured} == 9'd0;
       end else begin
         if (captured && last_list)
           list_pending <= 1'b0;
         list_gap <= list_gap - {8'd0, captured};
+        list_due <= list_pending && !(captured && last_list) && list_gap - {8'd0, captured} == 9'd0;
       end
       for (int s = 0; s < SLICES; s++) begin
         if (pf_valid[s])
@@ -231,6 +252,8 @@ module softbuf_forward
         else $error("R beat captured with no read outstanding");
       assert (tag_count < 9'd3 || third_tag == tags[read_pointer + 8'd2])
         else $error("third tag register differs from the tag FIFO");
+      assert (list_due == (list_pending && list_gap == 9'd0))
+        else $error("page-list flag differs from its count");
     end
   end
 

@@ -47,8 +47,9 @@ module softbuf_forward
 
   // TAG FIFO
   // Slice tags only; the one page-list read in flight is known by its place in the order.
-  // The first three tags are kept in registers; the array is read for the
-  // register of the third only, a cycle ahead.
+  // The first two tags are kept in registers. The third is chosen after the
+  // edge from two array entries read a cycle ahead, so that pop never reaches
+  // the array read.
   logic [TAG_DEPTH-1:0][2:0] tags;
   logic [7:0]                write_pointer;
   logic [7:0]                read_pointer;
@@ -59,29 +60,40 @@ module softbuf_forward
   logic [2:0]                head_fill;
   logic [2:0]                next_fill;
   logic [2:0]                third_fill;
-  logic [2:0]                third_read;
   logic                      pop;
 
-  // The push comes late in the cycle from the prefetch scheduler, so it does
-  // not pass through the array read: a push that lands third is held in
-  // pushed_tag, and third_pushed selects it over the array's register.
-  logic       third_pushed;
+  // The push comes late in the cycle from the prefetch scheduler, so it goes
+  // only into single registers: the array is written one cycle later from
+  // pushed_tag, and a push that lands third or fourth is taken from there.
+  // The entry that waits for its write is the newest, so where it stands is
+  // known from the count at the push.
+  logic       write_valid;
+  logic [7:0] write_address;
   logic [2:0] pushed_tag;
-  logic [2:0] third_array;               // the third tag as read from the array
+  logic       third_pushed;              // the last push stands third
+  logic       fourth_pushed;             // the last push stands fourth
+  logic       popped;                    // pop at the last edge
+  logic [2:0] third_before;              // entry at the read pointer plus 2 before the last edge
+  logic [2:0] fourth_before;             // entry at the read pointer plus 3 before the last edge
 
   always_ff @(posedge clk) begin
-    if (tag_push)
-      tags[write_pointer] <= tag_slice;
-  end
-
-  always_ff @(posedge clk) begin
+    write_address <= write_pointer;
     pushed_tag <= tag_slice;
   end
 
-  assign third_tag = third_pushed ? pushed_tag : third_array;
+  always_ff @(posedge clk) begin
+    if (write_valid)
+      tags[write_address] <= pushed_tag;
+  end
 
-  // The third tag after this cycle, unless this cycle's push lands there
-  assign third_read = pop ? tags[read_pointer + 8'd3] : tags[read_pointer + 8'd2];
+  always_comb begin
+    if (third_pushed)
+      third_tag = pushed_tag;
+    else if (popped)
+      third_tag = fourth_before;
+    else
+      third_tag = third_before;
+  end
 
   // Tags as they stand after this cycle's push
   assign head_fill = (tag_push && tag_count == 9'd0) ? tag_slice : head_tag;
@@ -172,10 +184,14 @@ module softbuf_forward
       tag_count <= 9'd0;
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
+      write_valid <= 1'b0;
       third_pushed <= 1'b0;
+      fourth_pushed <= 1'b0;
       head_tag <= 3'd0;
       next_tag <= 3'd0;
-      third_array <= 3'd0;
+      popped <= 1'b0;
+      third_before <= 3'd0;
+      fourth_before <= 3'd0;
       list_pending <= 1'b0;
       list_gap <= 9'd0;
       list_due <= 1'b0;
@@ -188,8 +204,12 @@ module softbuf_forward
       read_pointer <= read_pointer + {7'd0, pop};
       head_tag <= pop ? next_fill : head_fill;
       next_tag <= pop ? third_fill : next_fill;
-      third_array <= third_read;
+      popped <= pop;
+      third_before <= third_pushed ? pushed_tag : tags[read_pointer + 8'd2];
+      fourth_before <= fourth_pushed ? pushed_tag : tags[read_pointer + 8'd3];
+      write_valid <= tag_push;
       third_pushed <= tag_push && (tag_count - {8'd0, pop} == 9'd2);
+      fourth_pushed <= tag_push && (tag_count - {8'd0, pop} == 9'd3);
       if (list_push) begin
         list_pending <= 1'b1;
         list_gap <= outstanding - {8'd0, captured};
@@ -250,7 +270,7 @@ module softbuf_forward
         else $error("R beat captured without a capture of the engine");
       assert (!(captured && outstanding == 9'd0))
         else $error("R beat captured with no read outstanding");
-      assert (tag_count < 9'd3 || third_tag == tags[read_pointer + 8'd2])
+      assert (tag_count < 9'd3 || third_tag == (third_pushed ? pushed_tag : tags[read_pointer + 8'd2]))
         else $error("third tag register differs from the tag FIFO");
       assert (list_due == (list_pending && list_gap == 9'd0))
         else $error("page-list flag differs from its count");

@@ -20,6 +20,35 @@ check-four-state:
 	$(call simulate,tests/cases/four_state_bad_top.sv checks/four_state_top_tb.sv,four_state_top_tb,$(CHECKS)/four_state_bad.log)
 	grep -q "^FOUR-STATE FAIL" $(CHECKS)/four_state_bad.log
 
+# READ DATA CYCLES
+# Every run of the top bench, around which every prior beat's last staging SRAM write must come by
+# cycle 5 of its pin. A miss passes only while signoff/pending lists read_data_latency; a limit of four
+# cycles must fail.
+READ_LATENCY_DIR := $(CHECKS)/read_latency
+READ_LATENCY_SOURCES := -f rtl/harq_top.f $(MACRO_MODELS) $(CELL_MODELS) -f tb/harq_top.f tb/top_read_latency_tb.sv
+READ_LATENCY_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/harq_top.json"))["bench"]["plusargs"]))')
+
+.PHONY: check-read-latency
+check-read-latency:
+	@mkdir -p $(READ_LATENCY_DIR)
+	@for run in $(READ_LATENCY_RUNS); do \
+	  log=$(READ_LATENCY_DIR)/run_$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	  $(call simulate,$(READ_LATENCY_SOURCES) $$(echo $$run | tr ',' ' '),top_read_latency_tb,$$log) || true; \
+	  echo "$$run: $$(grep -h '^FIGURE read_data_cycles\|^READ-LATENCY\|^BENCH' $$log | tr '\n' ' ')"; \
+	done
+	$(call simulate,$(READ_LATENCY_SOURCES) +test=workload +read_cycles=4,top_read_latency_tb,$(READ_LATENCY_DIR)/limit_4.log) || true
+	grep -q "^READ-LATENCY FAIL" $(READ_LATENCY_DIR)/limit_4.log
+	@missed=0; for run in $(READ_LATENCY_RUNS); do \
+	  log=$(READ_LATENCY_DIR)/run_$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	  grep -q "^READ-LATENCY \(PASS\|FAIL\)" $$log || { echo "$$log: no verdict"; exit 1; }; \
+	  if grep -q "^READ-LATENCY PASS" $$log; then grep -q "^BENCH PASS" $$log || { echo "$$log: bench failed"; exit 1; }; \
+	  else missed=1; fi; \
+	done; \
+	worst=$$(cat $(READ_LATENCY_DIR)/run_*.log | sed -n 's/^FIGURE read_data_cycles //p' | sort -n | tail -1); \
+	if [ $$missed -eq 0 ]; then echo "read data: last staging write by cycle $$worst"; \
+	elif grep -q "^read_data_latency " signoff/pending; then echo "read data: cycle $$worst, listed in signoff/pending"; \
+	else echo "read data: cycle $$worst, not listed in signoff/pending"; exit 1; fi
+
 # Floorplan and scan targets of both placed levels, and one bad slice DEF.
 # A failed item or a negative placed slack must stand in signoff/pending.
 check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
@@ -151,7 +180,7 @@ check-route: $(SLICE)/route.odb $(TOP)/route.odb
 # The test command. The layout steps run beside the simulation steps; every
 # step runs, and the last line counts them.
 CI_LAYOUT_STEPS := ci-flow ci-route equiv-slice equiv-top equiv-bad signoff-early check-floorplan check-scan check-slvt
-CI_SOURCE_STEPS := check-tools signoff-fast check-four-state
+CI_SOURCE_STEPS := check-tools signoff-fast check-four-state check-read-latency
 ci:
 	@mkdir -p $(CHECKS)
 	@( passed=0; failed=0; \

@@ -122,6 +122,13 @@ reads or 256 writes outstanding, so the memory bridge must accept that many to r
 nonzero ``rresp`` or ``bresp`` is counted in ``bus_errors`` and otherwise ignored: the data is used as
 received.
 
+A prior beat reaches its slice in a fixed number of cycles, because the staging depth and the prior-read
+credits are sized on that round trip. Cycle 1 is the rising edge at which the beat is taken at
+``sbr_rdata`` (``sbr_rvalid`` and ``sbr_rready`` both high). Its 15 groups are written into the staging
+SRAMs of the slice that the read was issued for in cycles 2 to 5, so the last of them is written at the
+latest at the fifth rising edge counted that way. No write of a prior beat waits for a read, another beat
+or another slice. Page-list beats are not staged.
+
 Ingress packets
 ---------------
 

@@ -306,6 +306,11 @@ for at most 16 code blocks; a seventeenth waits.
 - A flush waits until every code block that came before it has cleared its in-flight entry (its last B
   response has returned), then replies. Packets behind the flush wait too.
 - Within one code block, prior beats are read in beat order and written back in beat order.
+- The slices share the write channels beat by beat. When several slices have a write-back beat waiting,
+  the slice whose last beat was issued longest ago goes first. Slices that have issued no beat since reset
+  rank ahead of the others and among themselves by number, so after reset slice 0 goes first and slice 7
+  last. For example, when slice 0 has written since reset and beats of all eight slices wait, the AW
+  addresses leave for slices 1 to 7 in that order and then for slice 0.
 
 Egress packets
 --------------

@@ -672,7 +672,50 @@ module harq_top_tb;
     finish_test();
   endtask
 
+  // WRITE-BACK ORDER AFTER RESET
+  // The write channels stay closed while one block runs alone, so that its beats fill whatever the block
+  // holds between its arbiter and the pins. Seven more blocks then finish with a beat waiting on every
+  // slice. Once the channels open, the seven slices that have not yet written must go in the order of
+  // their numbers, ahead of the first slice.
+  task automatic write_order_after_reset();
+    top_block order_blocks[$];
+    int expected[$];
+    int seen[$];
+    int lone;
+    longint deadline;
+
+    write_hold = 1;
+    setup_ue(3, SLICES);
+    order_blocks.push_back(send_block(make_params(3, 0, 1, 1, 0, 2, 20, 1000, 200, 0, 600), 0, 0, 0));
+    while (!order_blocks[0].egress_done)
+      @(posedge clk);
+    for (int cb = 1; cb < SLICES; cb++)
+      order_blocks.push_back(send_block(make_params(3, cb, 1, 1, 0, 2, 20, 1000, 200, 0, 600), 0, 0, 0));
+    deadline = cycle + 4000;
+    foreach (order_blocks[n])
+      while (!order_blocks[n].egress_done && cycle < deadline)
+        @(posedge clk);
+    cycles(50);
+    if (scoreboard.write_slices.size() != 0)
+      fail("write-back beats left while the write channels were closed");
+    write_hold = 0;
+    wait_idle();
+
+    lone = order_blocks[0].slice;
+    for (int s = 0; s < SLICES; s++)
+      if (s != lone)
+        expected.push_back(s);
+    foreach (scoreboard.write_slices[i])
+      if (seen.size() > 0 || scoreboard.write_slices[i] != lone)
+        seen.push_back(scoreboard.write_slices[i]);
+    seen = seen[0:SLICES-2];
+    $display("write-back order after reset: slice %0d alone, then %p", lone, seen);
+    if (seen != expected)
+      fail($sformatf("write-back grants after reset %p, expected %p", seen, expected));
+  endtask
+
   task automatic test_edge();
+    write_order_after_reset();
     setup_ue(0, 16);
     setup_ue(1, 16);
     setup_ue(2, 8);

@@ -29,6 +29,7 @@ package top_bench_pkg;
   int pause_length = 0;
   int bus_error_percent = 0;
   int ingress_gap_percent = 0;
+  bit write_hold = 0;                  // AW and W ready held low
   int egress_ready_percent[STREAMS] = '{100, 100, 100, 100};
   longint stall_until[STREAMS] = '{0, 0, 0, 0};
 

@@ -227,8 +227,8 @@ module top_dram_model (
 
       // READY
       sbr_arready <= $urandom_range(99) < ar_ready_percent;
-      sbw_awready <= $urandom_range(99) < aw_ready_percent;
-      sbw_wready <= $urandom_range(99) < w_ready_percent;
+      sbw_awready <= $urandom_range(99) < aw_ready_percent && !write_hold;
+      sbw_wready <= $urandom_range(99) < w_ready_percent && !write_hold;
     end
   end
 

@@ -21,6 +21,7 @@ package top_scoreboard_pkg;
     longint region_end[$];
     longint bus_error_cycles[$];
     longint block_done_cycles[$];
+    int write_slices[$];                 // slice of each write-back beat, in AW order
     longint reply_floor[5] = '{0, 0, 0, 0, 0};
     int packet_count = 0;
 
@@ -52,6 +53,7 @@ package top_scoreboard_pkg;
       region_end.delete();
       bus_error_cycles.delete();
       block_done_cycles.delete();
+      write_slices.delete();
       foreach (slice_block[s]) begin
         slice_block[s] = null;
         slice_unknown[s] = 0;
@@ -223,6 +225,7 @@ package top_scoreboard_pkg;
           fail($sformatf("block %0d page beat %0d: bits 511:510 are %b", head.index, beat, data[511:510]));
       end
       head.writes_done++;
+      write_slices.push_back(head.slice);
       return head;
     endfunction
 

@@ -22,8 +22,8 @@ check-four-state:
 
 # READ DATA CYCLES
 # Every run of the top bench, around which every prior beat's last staging SRAM write must come by
-# cycle 5 of its pin. A miss passes only while signoff/pending lists read_data_latency; a limit of four
-# cycles must fail.
+# cycle 5 of its pin. A miss passes only while signoff/pending lists read_data_latency, and that row must
+# go once nothing misses. A limit of four cycles must fail.
 READ_LATENCY_DIR := $(CHECKS)/read_latency
 READ_LATENCY_SOURCES := -f rtl/harq_top.f $(MACRO_MODELS) $(CELL_MODELS) -f tb/harq_top.f tb/top_read_latency_tb.sv
 READ_LATENCY_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/harq_top.json"))["bench"]["plusargs"]))')
@@ -41,11 +41,14 @@ check-read-latency:
 	@missed=0; for run in $(READ_LATENCY_RUNS); do \
 	  log=$(READ_LATENCY_DIR)/run_$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	  grep -q "^READ-LATENCY \(PASS\|FAIL\)" $$log || { echo "$$log: no verdict"; exit 1; }; \
+	  if grep "^ERROR" $$log | grep -qv "read data beat taken"; then echo "$$log: bench failed"; exit 1; fi; \
 	  if grep -q "^READ-LATENCY PASS" $$log; then grep -q "^BENCH PASS" $$log || { echo "$$log: bench failed"; exit 1; }; \
 	  else missed=1; fi; \
 	done; \
 	worst=$$(cat $(READ_LATENCY_DIR)/run_*.log | sed -n 's/^FIGURE read_data_cycles //p' | sort -n | tail -1); \
-	if [ $$missed -eq 0 ]; then echo "read data: last staging write by cycle $$worst"; \
+	if [ $$missed -eq 0 ] && grep -q "^read_data_latency " signoff/pending; then \
+	  echo "read data: last staging write by cycle $$worst; stale row read_data_latency in signoff/pending"; exit 1; \
+	elif [ $$missed -eq 0 ]; then echo "read data: last staging write by cycle $$worst"; \
 	elif grep -q "^read_data_latency " signoff/pending; then echo "read data: cycle $$worst, listed in signoff/pending"; \
 	else echo "read data: cycle $$worst, not listed in signoff/pending"; exit 1; fi
 

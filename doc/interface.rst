@@ -122,6 +122,13 @@ reads or 256 writes outstanding, so the memory bridge must accept that many to r
 nonzero ``rresp`` or ``bresp`` is counted in ``bus_errors`` and otherwise ignored: the data is used as
 received.
 
+A prior beat reaches its slice in a fixed number of cycles, because the staging depth and the prior-read
+credits are sized on that round trip. Cycle 1 is the rising edge at which the beat is taken at
+``sbr_rdata`` (``sbr_rvalid`` and ``sbr_rready`` both high). Its 15 groups are written into the staging
+SRAMs of the slice that the read was issued for in cycles 2 to 5, so the last of them is written at the
+latest at the fifth rising edge counted that way. No write of a prior beat waits for a read, another beat
+or another slice. Page-list beats are not staged.
+
 Ingress packets
 ---------------
 
@@ -299,11 +306,11 @@ for at most 16 code blocks; a seventeenth waits.
 - A flush waits until every code block that came before it has cleared its in-flight entry (its last B
   response has returned), then replies. Packets behind the flush wait too.
 - Within one code block, prior beats are read in beat order and written back in beat order.
-
-A prior beat that the block takes at the ``sbr_`` pins is written into its slice's staging SRAMs within five
-cycles of its pin. Counting the cycle in which ``sbr_rvalid`` and ``sbr_rready`` are both high as cycle 1,
-the beat stands at the slice's ``pf_`` port with ``pf_valid`` in cycle 2, and the slice writes its four rows
-at the ends of cycles 2, 3, 4 and 5, with nothing on the way that can make it wait.
+- The slices share the write channels beat by beat. When several slices have a write-back beat waiting,
+  the slice whose last beat was issued longest ago goes first. Slices that have issued no beat since reset
+  rank ahead of the others and among themselves by number, so after reset slice 0 goes first and slice 7
+  last. For example, when slice 0 has written since reset and beats of all eight slices wait, the AW
+  addresses leave for slices 1 to 7 in that order and then for slice 0.
 
 Egress packets
 --------------

@@ -214,9 +214,9 @@ The last rows are the RTL changes that the revision made after the freeze.
      - The pins feed the column copies directly (the first RTL change below). The wire is budgeted at 385 ps
        with uncertainty, setup and OCV, about 300 ps for up to 600 um (plan, "Timing rules"), and its
        repeaters are placed by script at the best wire's pitch.
-     - The RTL writes a beat in cycles 2 to 5 of its pin by structure (top bench, commit f8a4cbf). Not run
-       yet: the benches' cycle-count assertion from the pin to the last staging write, which the bench does
-       not have yet, and setup of ``sbr_rdata`` to the column copies at SS in both revisions, which needs a
+     - The read data check (``make check-read-latency``) on the RTL of bfcff33: the last staging write of
+       each of the 18,529 prior beats in the nine top bench runs comes by cycle 5, and a limit of four cycles
+       fails. Not run yet: setup of ``sbr_rdata`` to the column copies at SS in both revisions, which needs a
        layout of this RTL.
    * - The band's clock insertion (about 340 ps with the slices' offset) was added to every output path, which
        then failed egress and ``sbw_`` by 125 to 165 ps.
@@ -232,3 +232,32 @@ The last rows are the RTL changes that the revision made after the freeze.
        held at 25% density during global placement.
      - Top global route with the egress nets at both pin positions (run record "Global route of both
        levels"). Not run yet on a revised placement.
+   * - The column copies loaded from a pin register one cycle after the pins, so a prior beat's last groups
+       reached its staging SRAM in cycle 6 of its pin, against the requirement's five (all 18,529 beats of
+       the nine top bench runs on the RTL of b4cef03).
+     - high
+     - RTL change f8a4cbf: the copies load from the pins, with clock gates enabled by the ``sbr_rready``
+       register, and the engine's ``pf_valid`` registers drive the slices. The page addresses of a page-list
+       beat keep their own register under the pins.
+     - Top bench (12 runs, 109.1 LLRs a cycle as before), slice bench, read data check (cycle 5), four-state
+       check, equivalence of the synthesized top, top mutants 25 of 30 on f8a4cbf, the five survivors that were already listed (mutants run of 16:09, 2,274 s at 2 jobs).
+       Not run yet: a layout of this RTL.
+   * - ``pk_ready`` came from the head beat's kind, decoded in the dispatcher's decide state, and from the far
+       links' ``in_ready``, and drove the enables of the parser's 518 payload registers: 8 levels and 725 ps
+       into the payload on the synthesized top, and the links' ready loop missed by 142 ps at the global
+       route of 09:32.
+     - high
+     - RTL change 58f8f16: the parser's payload registers are clock gated, so ``pk_ready`` reaches one gate,
+       and the dispatcher registers the head's kind and whether a configuration packet may go at the lookup.
+     - Run record "Band paths in the RTL": 4 levels and 497 ps into the payload, and 9 levels and 324 ps from
+       a link's ``in_ready``. Top bench with the same 9,245 cycles, four-state check, equivalence of the
+       synthesized top. Not run yet: a layout of this RTL.
+   * - The prefetch push reached the third register of the read tag FIFO and the 256 write enables of its
+       array through 16 levels (706 ps), and the pop that picks between two array entries went through the
+       array's read decoder.
+     - medium
+     - RTL changes 58f8f16 and 9dd8d63: the array is written a cycle after the push from registers, and the
+       third tag is chosen after the edge from two entries read a cycle ahead, or from the write register.
+     - Run record "Band paths in the RTL": push to the tag registers 11 levels and 542 ps, to the array from
+       registers 4 levels; the array read keeps 11 levels. Top bench with the same 9,245 cycles, four-state
+       check, equivalence of the synthesized top. Not run yet: a layout of this RTL.

@@ -134,6 +134,9 @@ Records
 - Flat timing across the hierarchy: both levels timed flat in both modes
   at SS and FF, the paths into and out of each slice, hold inside the
   slices against the slice alone, and the bad-input case.
+- Band paths in the RTL: the parser's output, the column links' ready loop
+  and the engine's third tag cut in the RTL, with their synthesized timing
+  before and after.
 
 Pictures
 --------

@@ -240,8 +240,8 @@ The last rows are the RTL changes that the revision made after the freeze.
        register, and the engine's ``pf_valid`` registers drive the slices. The page addresses of a page-list
        beat keep their own register under the pins.
      - Top bench (12 runs, 109.1 LLRs a cycle as before), slice bench, read data check (cycle 5), four-state
-       check, equivalence of the synthesized top, top mutants 25 of 30 on f8a4cbf, the five survivors that were already listed (mutants run of 16:09, 2,274 s at 2 jobs).
-       Not run yet: a layout of this RTL.
+       check, equivalence of the synthesized top, top mutants 25 of 30 on f8a4cbf with the five survivors
+       that were already listed (mutants run of 16:09, 2,274 s at 2 jobs). Not run yet: a layout of this RTL.
    * - ``pk_ready`` came from the head beat's kind, decoded in the dispatcher's decide state, and from the far
        links' ``in_ready``, and drove the enables of the parser's 518 payload registers: 8 levels and 725 ps
        into the payload on the synthesized top, and the links' ready loop missed by 142 ps at the global

@@ -22,13 +22,13 @@ names its run (runs/README.rst gives the runs table and the records); `signoff/p
 | Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top -7.4 ps at FF, -6.1 ps at SS on the final layout | same runs |
 | Routed layout | no router violation | slice 0; top 46 after the final fixes (6,517 when the router stopped itself) | `make slice-final`, `make top-final` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps (pending) | sign-off ir group; top run of 07:19 (24 Dec) |
-| Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437) |
+| Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |
 | Cells | about 320,000 as placed, 104 SRAMs | 57,166 a slice and 151,008 at the top on the final layouts, 608,336 in all; 104 SRAMs | final layouts of 01:40 and 04:25 |
 | SLVT share of the block | at most 32% | 6.0% | SLVT check on the placement of 18:58 (23 Dec) |
 | Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,446 to 3,448 flops (up to 850 of the top after 2,598 of a slice), all shifting end to end | scan check, CI run of 8d21dd2 |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 26 and 17 (four survivors argued in signoff/pending) | sign-off mutants group (top: run of 16:52, RTL of b4cef03) |
-| Read data to the staging SRAMs | last group within 5 cycles of the pin | cycle 6 on all 18,529 prior beats of the top bench (pending) | `make check-read-latency` on the RTL of b4cef03 |
+| Read data to the staging SRAMs | last group within 5 cycles of the pin | cycle 5 on all 18,529 prior beats of the top bench (cycle 6 before f8a4cbf) | `make check-read-latency` on the RTL of bfcff33 |
 | Equivalence | last netlists of the CI flow equal to the RTL | slice final netlist proved in 18 s, top routed netlist in 24 s | `make equiv` of 07:20 on the routed slice of 03:09 and the routed top of 03:59 |
 | Routing layers | M1-M6 slice, M1-M7 top | set in the flow and held at sign-off | |
 
@@ -38,7 +38,10 @@ The RTL is frozen at commit 0d07437. The block is 868.32 x 434.16 um (0.377 mm2)
 two rows of four slices; the slice is 203.04 x 155.52 um and starts at 62% utilization of its core
 (netlist with scan flops, taps and 13 SRAMs), as the plan derives them (plan, "Sizes and margins" and
 "Floorplan"). After the freeze an RTL change needs a reason from a report, a review or a failing test, and
-the review table gets a row for it.
+the review table gets a row for it. After the first full pass the top's RTL changed three times: the read data
+reaches the staging SRAMs in cycle 5 of its pin (f8a4cbf), and the band's longest logic paths were cut
+(58f8f16, 9dd8d63, run record "Band paths in the RTL"). No layout has been built from this RTL yet, so the
+layout figures above are those of the RTL of 0d07437.
 
 ## Layout of the repository
 

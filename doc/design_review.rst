@@ -251,7 +251,9 @@ The last rows are the RTL changes that the revision made after the freeze.
        and the dispatcher registers the head's kind and whether a configuration packet may go at the lookup.
      - Run record "Band paths in the RTL": 4 levels and 497 ps into the payload, and 9 levels and 324 ps from
        a link's ``in_ready``. Top bench with the same 9,245 cycles, four-state check, equivalence of the
-       synthesized top. Not run yet: a layout of this RTL.
+       synthesized top; with the bench of bfcff33, top mutants 26 of 30 and 17 of 20 in control logic
+       (mutants run of 17:18, 2,156 s at 2 jobs) and coverage 99.7% of lines and 98.9% of branches. Not run
+       yet: a layout of this RTL.
    * - The prefetch push reached the third register of the read tag FIFO and the 256 write enables of its
        array through 16 levels (706 ps), and the pop that picks between two array entries went through the
        array's read decoder.
@@ -260,4 +262,5 @@ The last rows are the RTL changes that the revision made after the freeze.
        third tag is chosen after the edge from two entries read a cycle ahead, or from the write register.
      - Run record "Band paths in the RTL": push to the tag registers 11 levels and 542 ps, to the array from
        registers 4 levels; the array read keeps 11 levels. Top bench with the same 9,245 cycles, four-state
-       check, equivalence of the synthesized top. Not run yet: a layout of this RTL.
+       check, equivalence of the synthesized top, and the mutants and coverage of the row above. Not run yet:
+       a layout of this RTL.

@@ -77,7 +77,11 @@ header checks to the parser's valid          17 levels, 692 ps, +9.8    16 level
 
 The top bench gives 9,245 cycles and 109.1 LLRs a cycle in the workload
 before and after, and all 12 runs pass; the four-state check passes and the
-synthesized top is proved equal to the RTL after each step.
+synthesized top is proved equal to the RTL after each step. With the bench's
+cycle check and write-back order case merged (bfcff33), the top mutants
+catch 26 of 30 and 17 of 20 in control logic (mutants run of 17:18, 2,156 s
+at 2 jobs), the four survivors already listed, and coverage stays at 99.7%
+of lines and 98.9% of branches.
 
 What is still long
 ------------------

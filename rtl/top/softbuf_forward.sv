@@ -29,9 +29,9 @@ module softbuf_forward
   localparam int TAG_DEPTH = MAX_READS;
 
   // The pin is seen only by the pf_valid registers, which load at the edge
-  // that the pin register captures. Everything else follows core_r_valid, the
-  // captured valid of the pin register, so the state of this cycle knows the
-  // captures up to the last edge but one, and core_r_valid adds the last one.
+  // that the data registers capture. Everything else follows core_r_valid, the
+  // captured valid, so the state of this cycle knows the captures up to the
+  // last edge but one, and core_r_valid adds the last one.
   logic captured;
   logic ready_seen;                        // sbr_rready in this cycle
 
@@ -41,13 +41,15 @@ module softbuf_forward
   logic [8:0] outstanding;                 // reads issued and not yet captured
   logic       list_pending;
   logic [8:0] list_gap;                    // beats before the page-list beat
+  logic       list_due;                    // the page-list beat is the next capture
 
   assign read_room = !outstanding[8];
 
   // TAG FIFO
   // Slice tags only; the one page-list read in flight is known by its place in the order.
-  // The first three tags are kept in registers; the array is read for the
-  // register of the third only, a cycle ahead.
+  // The first two tags are kept in registers. The third is chosen after the
+  // edge from two array entries read a cycle ahead, so that pop never reaches
+  // the array read.
   logic [TAG_DEPTH-1:0][2:0] tags;
   logic [7:0]                write_pointer;
   logic [7:0]                read_pointer;
@@ -58,16 +60,40 @@ module softbuf_forward
   logic [2:0]                head_fill;
   logic [2:0]                next_fill;
   logic [2:0]                third_fill;
-  logic [2:0]                third_read;
   logic                      pop;
 
+  // The push comes late in the cycle from the prefetch scheduler, so it goes
+  // only into single registers: the array is written one cycle later from
+  // pushed_tag, and a push that lands third or fourth is taken from there.
+  // The entry that waits for its write is the newest, so where it stands is
+  // known from the count at the push.
+  logic       write_valid;
+  logic [7:0] write_address;
+  logic [2:0] pushed_tag;
+  logic       third_pushed;              // the last push stands third
+  logic       fourth_pushed;             // the last push stands fourth
+  logic       popped;                    // pop at the last edge
+  logic [2:0] third_before;              // entry at the read pointer plus 2 before the last edge
+  logic [2:0] fourth_before;             // entry at the read pointer plus 3 before the last edge
+
   always_ff @(posedge clk) begin
-    if (tag_push)
-      tags[write_pointer] <= tag_slice;
+    write_address <= write_pointer;
+    pushed_tag <= tag_slice;
   end
 
-  // The third tag after this cycle, from the array or from this cycle's push
-  assign third_read = pop ? tags[read_pointer + 8'd3] : tags[read_pointer + 8'd2];
+  always_ff @(posedge clk) begin
+    if (write_valid)
+      tags[write_address] <= pushed_tag;
+  end
+
+  always_comb begin
+    if (third_pushed)
+      third_tag = pushed_tag;
+    else if (popped)
+      third_tag = fourth_before;
+    else
+      third_tag = third_before;
+  end
 
   // Tags as they stand after this cycle's push
   assign head_fill = (tag_push && tag_count == 9'd0) ? tag_slice : head_tag;
@@ -85,7 +111,9 @@ module softbuf_forward
   logic       now_present;
   logic       after_present;
 
-  assign last_list = list_pending && list_gap == 9'd0;
+  // Held in a register, so that pop, which selects among the array reads, comes
+  // one gate after the registers
+  assign last_list = list_due;
   assign now_list = list_pending && list_gap == {8'd0, captured};
   assign after_list = list_pending && list_gap == {7'd0, captured, !captured};
   assign pop = captured && !last_list;
@@ -145,7 +173,7 @@ module softbuf_forward
       pf_valid <= {SLICES{r_pin_valid && ready_seen}} & now_target;
   end
 
-  // The page-list beat is read from the pin register in the cycle after its capture
+  // The page-list beat is read from its register in the cycle after its capture
   assign list_beat_valid = captured && last_list;
 
   // UPDATE
@@ -156,11 +184,17 @@ module softbuf_forward
       tag_count <= 9'd0;
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
+      write_valid <= 1'b0;
+      third_pushed <= 1'b0;
+      fourth_pushed <= 1'b0;
       head_tag <= 3'd0;
       next_tag <= 3'd0;
-      third_tag <= 3'd0;
+      popped <= 1'b0;
+      third_before <= 3'd0;
+      fourth_before <= 3'd0;
       list_pending <= 1'b0;
       list_gap <= 9'd0;
+      list_due <= 1'b0;
       quiet <= {SLICES{3'd7}};
     end else begin
       ready_seen <= core_r_ready_next && port_open;
@@ -170,14 +204,21 @@ module softbuf_forward
       read_pointer <= read_pointer + {7'd0, pop};
       head_tag <= pop ? next_fill : head_fill;
       next_tag <= pop ? third_fill : next_fill;
-      third_tag <= (tag_push && tag_count - {8'd0, pop} == 9'd2) ? tag_slice : third_read;
+      popped <= pop;
+      third_before <= third_pushed ? pushed_tag : tags[read_pointer + 8'd2];
+      fourth_before <= fourth_pushed ? pushed_tag : tags[read_pointer + 8'd3];
+      write_valid <= tag_push;
+      third_pushed <= tag_push && (tag_count - {8'd0, pop} == 9'd2);
+      fourth_pushed <= tag_push && (tag_count - {8'd0, pop} == 9'd3);
       if (list_push) begin
         list_pending <= 1'b1;
         list_gap <= outstanding - {8'd0, captured};
+        list_due <= outstanding - {8'd0, captured} == 9'd0;
       end else begin
         if (captured && last_list)
           list_pending <= 1'b0;
         list_gap <= list_gap - {8'd0, captured};
+        list_due <= list_pending && !(captured && last_list) && list_gap - {8'd0, captured} == 9'd0;
       end
       for (int s = 0; s < SLICES; s++) begin
         if (pf_valid[s])
@@ -226,11 +267,13 @@ module softbuf_forward
       assert (outstanding <= 9'(TAG_DEPTH))
         else $error("more than %0d reads outstanding", TAG_DEPTH);
       assert (core_r_valid == capture_seen)
-        else $error("R beat from the pin register without a capture of the engine");
+        else $error("R beat captured without a capture of the engine");
       assert (!(captured && outstanding == 9'd0))
         else $error("R beat captured with no read outstanding");
-      assert (tag_count < 9'd3 || third_tag == tags[read_pointer + 8'd2])
+      assert (tag_count < 9'd3 || third_tag == (third_pushed ? pushed_tag : tags[read_pointer + 8'd2]))
         else $error("third tag register differs from the tag FIFO");
+      assert (list_due == (list_pending && list_gap == 9'd0))
+        else $error("page-list flag differs from its count");
     end
   end
 

@@ -303,7 +303,10 @@ module harq_top_tb;
     rst_n = 1;
   endtask
 
+  // Every run ends with a flush, whose reply waits for the last B response and carries every counter
   task automatic finish_test();
+    wait_idle();
+    scoreboard.queue_config(TYPE_FLUSH, 0, '0, 0, 0);
     wait_idle();
     cycles(300);
     if (u_dram.reads_outstanding != 0 || u_dram.outstanding_writes() != 0)
@@ -715,6 +718,9 @@ module harq_top_tb;
   endtask
 
   task automatic test_edge();
+    top_block entry_blocks[$];
+    int started;
+
     write_order_after_reset();
     setup_ue(0, 16);
     setup_ue(1, 16);
@@ -759,6 +765,21 @@ module harq_top_tb;
     void'(send_block(make_params(1, 4, 0, 0, 2, 4, 384, 25344, 8448, 24, 8448), 0, 0, 0));
     void'(send_block(make_params(1, 5, 1, 0, 1, 6, 20, 1000, 200, 0, 600), 0, 0, 0));
     void'(send_block(make_params(1, 5, 1, 0, 1, 6, 20, 1000, 200, 0, 606), 0, 0, 0));
+
+    // IN-FLIGHT ENTRIES
+    // With the write channels closed no written-back block can clear, so blocks start until the entries
+    // run out; the rest wait until the channels open.
+    wait_idle();
+    write_hold = 1;
+    setup_ue(4, 20);
+    for (int cb = 0; cb < 20; cb++)
+      entry_blocks.push_back(send_block(make_params(4, cb, 1, 1, 0, 2, 20, 1000, 200, 0, 600), 0, 0, 0));
+    cycles(4000);
+    started = 0;
+    foreach (entry_blocks[n])
+      started += entry_blocks[n].header_cycle > 0;
+    $display("in-flight entries: %0d of 20 blocks started with the write channels closed", started);
+    write_hold = 0;
 
     // A FIRST TRANSMISSION BEHIND A STALLED OLDER BLOCK
     wait_idle();

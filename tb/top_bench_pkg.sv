@@ -3,6 +3,7 @@ package top_bench_pkg;
   localparam int SLICES = 8;
   localparam int STREAMS = 4;
   localparam int MAX_OUTSTANDING = 256;
+  localparam int INFLIGHT_ENTRIES = 16;
 
   // RUN STATE
   longint cycle = 0;

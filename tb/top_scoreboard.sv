@@ -364,6 +364,18 @@ package top_scoreboard_pkg;
         b.slice = id;
         b.header_cycle = cycle;
         slice_block[id] = b;
+
+        // A written-back block holds its in-flight entry until its last B response, and only 16 exist
+        begin
+          int holding;
+          holding = 0;
+          foreach (blocks[i])
+            if (blocks[i].write_back && blocks[i].header_cycle > 0 && !blocks[i].cleared)
+              holding++;
+          if (holding > INFLIGHT_ENTRIES)
+            fail($sformatf("slice %0d: block %0d started with %0d written-back blocks holding entries", id, b.index,
+                           holding));
+        end
         blocks_seen++;
         if (b.index <= slice_last_index[id])
           fail($sformatf("slice %0d: block %0d after block %0d", id, b.index, slice_last_index[id]));

@@ -33,8 +33,9 @@ First round
        four cycles; the combiner reads four groups at a time into a read-ahead buffer of 12; one ARID; beats for
        one slice at least 8 cycles apart while it combines.
      - RTL assertions in the staging writer (last write within 3 cycles of arrival, no write waits) and in the
-       engine (spacing), fired by both benches; slow-corner path from the R pin register to the farthest
-       staging SRAM (open).
+       engine (spacing), fired by both benches; the count from ``sbr_rdata`` to each beat's last staging
+       write over every run of the top bench (``make check-read-latency``); slow-corner path from the R pin
+       register to the farthest staging SRAM (open).
    * - The ECO moves egress about 520 um west; moved egress registers would stay on frozen east clock leaves.
      - high
      - Egress registered in egress_packer mid-band in both revisions; the ECO only re-buffers the pin nets.
@@ -160,7 +161,9 @@ Found during layout
      - One pin register under the pins, and the column copies load from it one cycle later, with the slices'
        ``pf_valid`` (plan, "Top structure"). A beat reaches the staging SRAMs in cycle 6; the 64 staging
        credits, against 27 needed at 100 cycles of latency, absorb the cycle.
-     - Top bench, all runs, 109.1 LLRs a cycle as before; top global route of the next run.
+     - Top bench, all runs, 109.1 LLRs a cycle as before; top global route of the next run. The read data
+       count finds cycle 6 on every prior beat, which ``signoff/pending`` lists against the requirement's
+       five (run record "Top bench: read data cycles and write-back order").
    * - The staging SRAMs are clocked up to 39 ps after the registers' mean at FF, so ``pf_data`` straight into
        them missed hold by 9.9 ps with a 30 ps minimum input delay.
      - medium

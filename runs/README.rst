@@ -134,6 +134,9 @@ Records
 - Flat timing across the hierarchy: both levels timed flat in both modes
   at SS and FF, the paths into and out of each slice, hold inside the
   slices against the slice alone, and the bad-input case.
+- Top bench: read data cycles and write-back order: the cycle count from
+  ``sbr_rdata`` to the staging SRAMs before and after the RTL change, the
+  write-back order case and the top's mutants.
 
 Pictures
 --------

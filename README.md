@@ -27,7 +27,7 @@ names its run (runs/README.rst gives the runs table and the records); `signoff/p
 | SLVT share of the block | at most 32% | 6.0% | SLVT check on the placement of 18:58 (23 Dec) |
 | Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,446 to 3,448 flops (up to 850 of the top after 2,598 of a slice), all shifting end to end | scan check, CI run of 8d21dd2 |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
-| Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 26 and 17 (four survivors argued in signoff/pending) | sign-off mutants group (top: run of 16:52, RTL of b4cef03) |
+| Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 26 and 17 (four survivors argued in signoff/pending) | sign-off mutants group (top: run of 18:14, RTL of b4cef03) |
 | Read data to the staging SRAMs | last group within 5 cycles of the pin | cycle 6 on all 18,529 prior beats of the top bench (pending) | `make check-read-latency` on the RTL of b4cef03 |
 | Equivalence | last netlists of the CI flow equal to the RTL | slice final netlist proved in 18 s, top routed netlist in 24 s | `make equiv` of 07:20 on the routed slice of 03:09 and the routed top of 03:59 |
 | Routing layers | M1-M6 slice, M1-M7 top | set in the flow and held at sign-off | |

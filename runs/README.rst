@@ -137,6 +137,9 @@ Records
 - Band paths in the RTL: the parser's output, the column links' ready loop
   and the engine's third tag cut in the RTL, with their synthesized timing
   before and after.
+- Top bench: read data cycles and write-back order: the cycle count from
+  ``sbr_rdata`` to the staging SRAMs before and after the RTL change, the
+  write-back order case and the top's mutants.
 
 Pictures
 --------

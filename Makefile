@@ -165,7 +165,7 @@ $(BUILD)/libs/%_fast.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(dir $@)
 	@sed '1s/^library($*)/library($*_fast)/' $< > $@
 
-CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl flow/macro_clock.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl flow/macro_clock.tcl flow/top_clock.tcl flow/clock_spread.tcl
 
 $(SLICE)/cts.stamp: $(SLICE)/place.odb $(FAST_SRAM_LIBS) FORCE
 	$(call stamp,$(SLICE)/place.odb $(SLICE_SDC) $(CTS_SCRIPTS) flow/harq_slice.tcl $(FAST_SRAM_LIBS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS))
@@ -186,7 +186,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	  $(call layout,flow/cts.tcl,$(PNR_CTS_CHECKS)) > $(TOP)/cts.log 2>&1
 
 # GLOBAL ROUTE
-GRT_SCRIPTS := $(FLOW_COMMON) flow/global_route.tcl flow/macro_clock.tcl flow/link_repeaters.tcl
+GRT_SCRIPTS := $(FLOW_COMMON) flow/global_route.tcl flow/macro_clock.tcl flow/top_clock.tcl flow/clock_spread.tcl flow/link_repeaters.tcl
 
 $(SLICE)/grt.stamp: $(SLICE)/cts.odb FORCE
 	$(call stamp,$(SLICE)/cts.odb $(SLICE_SDC) $(GRT_SCRIPTS) flow/harq_slice.tcl $(FAST_SRAM_LIBS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_LIBS_SS) $(SLICE_TREE_LIBS_FF) $(SLICE_LEFS))

@@ -27,31 +27,50 @@ report_worst_slack -max > $reports/grt_slack_first.rpt
 report_tns >> $reports/grt_slack_first.rpt
 report_worst_slack -min >> $reports/grt_slack_first.rpt
 
-# MACRO CLOCKS ON THE ROUTES
-# On the routes the register tree comes out later than on the placement's
-# estimate, by up to 80 ps in the slice, while the macros' own short branches
-# barely move: the macro clock pins are trimmed to their targets again, and
-# only the nets that this touches are routed again.
-source $::env(FLOW_DIR)/macro_clock.tcl
-set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-register_tree $clock_net
-set macro_pins [macro_clock_pins]
-for {set round 0} {$round < 8} {incr round} {
-  global_route -start_incremental
-  lassign [trim_macro_clocks macro_pins] changed late_on_root
-  if {[info exists macro_clock_delay_cell] && $late_on_root > $macro_clock_tolerance} {
-    set added [delay_register_tree macro_pins $late_on_root $clock_net]
-    puts [format "register tree: %d delay buffers for macros %.1f ps late on the root" $added $late_on_root]
-    incr changed
+# CLOCKS ON THE ROUTES
+# On the routes the register trees come out later than on the placement's
+# estimate, by up to 80 ps in the slice, while the macros' own short
+# branches barely move. The top's clock structure is trimmed to its aim
+# again, and the other levels' macro clock pins to their targets; only the
+# nets that this touches are routed again.
+if {[info exists top_clock_cell]} {
+  source $::env(FLOW_DIR)/top_clock.tcl
+  source $::env(FLOW_DIR)/clock_spread.tcl
+  report_top_clock
+  lassign [top_clock_aim] latest pin aim
+  puts [format "clock structure: aim %.1f ps, set by %s" $aim $latest]
+  for {set round 0} {$round < $top_clock_rounds} {incr round} {
+    global_route -start_incremental
+    set added [trim_top_clock $aim]
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
+    estimate_parasitics -global_routing
+    if {$added == 0} break
   }
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
-  estimate_parasitics -global_routing
-  if {$changed == 0} break
+  report_top_clock
+  set hold_before [count_matching {^hold[0-9]+$}]
+} else {
+  source $::env(FLOW_DIR)/macro_clock.tcl
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
   register_tree $clock_net
   set macro_pins [macro_clock_pins]
+  for {set round 0} {$round < 8} {incr round} {
+    global_route -start_incremental
+    lassign [trim_macro_clocks macro_pins] changed late_on_root
+    if {[info exists macro_clock_delay_cell] && $late_on_root > $macro_clock_tolerance} {
+      set added [delay_register_tree macro_pins $late_on_root $clock_net]
+      puts [format "register tree: %d delay buffers for macros %.1f ps late on the root" $added $late_on_root]
+      incr changed
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
+    estimate_parasitics -global_routing
+    if {$changed == 0} break
+    register_tree $clock_net
+    set macro_pins [macro_clock_pins]
+  }
+  report_macro_clocks $macro_pins
 }
-report_macro_clocks $macro_pins
 report_worst_slack -max >> $reports/grt_slack_first.rpt
 report_tns >> $reports/grt_slack_first.rpt
 report_worst_slack -min >> $reports/grt_slack_first.rpt
@@ -128,6 +147,9 @@ report_tns >> $reports/grt_slack.rpt
 report_worst_slack -min >> $reports/grt_slack.rpt
 report_wire_length -global_route -summary > $reports/grt_wire.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+if {[info exists top_clock_cell]} {
+  report_clock_spread $reports/grt_clock_spread.rpt "the global route" $hold_before
+}
 
 write_db $::env(RUN_DIR)/grt.odb
 write_def $::env(RUN_DIR)/grt.def

@@ -95,23 +95,33 @@ set link_span {5.4 162.0}
 set link_rows 48
 
 # CLOCK TREE
-# The slices' clock pins join the band's register tree after it is built,
-# each 230 ps ahead of the registers that feed it: the latency inside the
-# slice (222 to 256 ps in its view, by input slew). Balanced by the tree
-# builder against the slices' views, the band's registers stood 376 to 627 ps
-# behind the pin, 20 levels deep, and at global route a link register was
-# clocked 220 ps after the slice's flops (run of 18:58).
-set clock_max_skew 30
+# The top's own structure (flow/top_clock.tcl): a trunk from the pin at
+# mid-edge, a spine along the middle of the band with one tap over each
+# column's slice clock pins, both slices of the column on its tap, and a leaf
+# tree for each column's share of the band, its clock gates included. The
+# stock tree, balanced against the slices' views, put the band's registers
+# 376 to 627 ps behind the pin, 20 levels deep (run of 18:58); with the
+# slices hung on the port and the register tree delayed behind them, its
+# registers spread 111 ps at global route (run of 01:55).
+set top_clock_cell BUFx16f_ASAP7_75t_L
+set top_clock_node_cell BUFx24_ASAP7_75t_L
+set top_clock_spine_y 378.0
+set top_clock_foot_y 325.0
+set top_clock_channel_y 162.0
+set top_clock_max_skew 30
+
+# The leaf trees keep to the LVT buffers of the spine and the delay cells.
+# With the SLVT buffers that the tree builder took behind the gates, columns
+# trimmed at SS stood up to 28 ps apart at FF (run of 16:03).
+set top_clock_tree_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Each slice's clock pin comes ahead of the band's registers by the latency
+# inside the slice, 222 to 256 ps in its view by input slew, which the trim
+# reads from the view. The leaf trees and the slices are trimmed to the
+# latest of them with delay buffers. A BUFx4f adds 17.5 ps at SS in a chain
+# (run of 15:59).
+set top_clock_delay_cell BUFx4f_ASAP7_75t_L
+set top_clock_delay_step 17.5
+set top_clock_rounds 12
 set hold_margin 10
-set macro_clock_offsets {harq_slice -230}
-set macro_clock_reach 1000
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_buffer_delay 40
-set macro_clock_wire_delay 0.25
-set macro_clock_repeaters 1
-# The far slices' clock pins come late even on the root, 350 ps down their
-# repeated wires against the 165 ps that their offset allows (run of 00:02):
-# the register tree waits behind delay buffers at the port instead.
-set macro_clock_on_root 1
-set macro_clock_delay_cell BUFx12f_ASAP7_75t_L
-set macro_clock_delay_step 18

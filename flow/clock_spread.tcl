@@ -139,30 +139,34 @@ proc report_clock_spread {file_name stage hold_before} {
     }
   }
 
-  set out [open $file_name w]
-  puts $out "Clock arrivals at $stage"
-  puts $out ""
-  puts $out [format "%-34s %6s %8s %8s %8s %8s %10s" Registers count mean min max spread "from mean"]
+  # The file is written only once every figure is in hand, so that a report
+  # that stops half way leaves none.
+  set lines {}
+  lappend lines "Clock arrivals at $stage"
+  lappend lines ""
+  lappend lines [format "%-34s %6s %8s %8s %8s %8s %10s" Registers count mean min max spread "from mean"]
   foreach {label values} [list "level, SS late" $slow "level, FF early" $fast \
                             "on port paths, SS late" $port_slow "on port paths, FF early" $port_fast] {
-    puts $out [format "%-34s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $label {*}[spread_figures $values]]
+    lappend lines [format "%-34s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $label {*}[spread_figures $values]]
   }
 
   # Blocks through their views
-  puts $out ""
-  puts $out [format "%-22s %8s %8s %10s %10s %10s %10s" Block "pin SS" "slew SS" "regs min" "regs max" "mid - mean" "pin FF"]
+  lappend lines ""
+  lappend lines [format "%-22s %8s %8s %10s %10s %10s %10s" Block "pin SS" "slew SS" "regs min" "regs max" "mid - mean" "pin FF"]
   set slow_mean [lindex [spread_figures $slow] 1]
   foreach pin $blocks {
     set late [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max_rise]
     lassign [view_register_window $pin] low high
-    puts $out [format "%-22s %8.1f %8.1f %10.1f %10.1f %10.1f %10.1f" [get_full_name $pin] $late $slew $low $high \
+    lappend lines [format "%-22s %8.1f %8.1f %10.1f %10.1f %10.1f %10.1f" [get_full_name $pin] $late $slew $low $high \
       [expr {($low + $high) / 2 - $slow_mean}] [get_property $pin arrival_min_rise]]
   }
 
   set hold_now [count_matching {^hold[0-9]+$}]
-  puts $out ""
-  puts $out "Hold buffers: $hold_now in the layout, [expr {$hold_now - $hold_before}] added at $stage"
-  puts $out "Clock buffers and inverters: [count_matching {^(clkbuf|clkinv|clock_)}]"
+  lappend lines ""
+  lappend lines "Hold buffers: $hold_now in the layout, [expr {$hold_now - $hold_before}] added at $stage"
+  lappend lines "Clock buffers and inverters: [count_matching {^(clkbuf|clkinv|clock_)}]"
+  set out [open $file_name w]
+  puts $out [join $lines "\n"]
   close $out
 }

@@ -192,6 +192,15 @@ synchronizer releases. Every other register has a synchronous reset. A reset dro
 outstanding on the soft-buffer links, so the memory bridge's side of both links is reset with ``rst_n`` too
 (Pearlite-HARQ integration notes, section Reset of the memory bridge).
 
+At the top the clock port drives a trunk straight down into the band, to the middle of a spine that runs
+east and west along the band's middle line. Each half reaches a node between two columns through one repeater,
+and each node drives the taps of its two columns, so every tap lies behind the same three cells and 321 um of
+wire. A tap stands over its column's slice clock pins and drives both slices, the south one over the north
+slice on M7 to a buffer in the channel between the rows, and the leaf tree of the column's share of the band
+with its clock gates. Delay buffers bring the leaf trees and the slices' registers, counted through the
+slices' timing views, to one arrival. The farthest slices set that arrival at about 565 ps at SS (run record
+"Clock structure of the top").
+
 The minimum reset length is 8 cycles: 2 for the synchronizer to capture ``rst_n`` safely, and enough that
 each pipeline stage holds reset over at least one edge at which its clock gates are open. Each coarse clock
 gate's enable is the unit enable OR the unit's local reset, and the gate's latch passes the enable one cycle

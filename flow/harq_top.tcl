@@ -110,9 +110,10 @@ set top_clock_foot_y 325.0
 set top_clock_channel_y 162.0
 set top_clock_max_skew 30
 
-# The leaf trees keep to the LVT buffers of the spine and the delay cells.
-# With the SLVT buffers that the tree builder took behind the gates, columns
-# trimmed at SS stood up to 28 ps apart at FF (run of 16:03).
+# The tree builder picks from the LVT buffers of the spine and the delay
+# cells. Without this list the tree stage added 19,069 hold buffers, with it
+# 18,382 (run record "Clock structure of the top", tries 4 and 5). It still
+# swaps about half of them to SLVT.
 set top_clock_tree_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
@@ -120,7 +121,7 @@ set top_clock_tree_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
 # inside the slice, 222 to 256 ps in its view by input slew, which the trim
 # reads from the view. The leaf trees and the slices are trimmed to the
 # latest of them with delay buffers. A BUFx4f adds 17.5 ps at SS in a chain
-# (run of 15:59).
+# (run record "Clock structure of the top", try 2).
 set top_clock_delay_cell BUFx4f_ASAP7_75t_L
 set top_clock_delay_step 17.5
 set top_clock_rounds 12

@@ -103,6 +103,11 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 07:25  top    placed  +48.0   0       -         -         -4.8     -        73%    link stages (branch exp), port stages free
 07:25  top    placed  -149.3  -0.50   -         -         -3.9     -        -      port stages fenced in the link strips
 07:25  top    groute  -319.3  -31.2   -         -         -6.3     4        -      port stages free; detailed route stopped
+15:54  top    cts     -49.1   -10.3   -         -         -169.7   -        -      own clock structure, try 1; gates late
+16:06  top    cts     +10.8   0       -         -         +10.0    -        -      try 3; gates on roots of their own
+16:34  top    groute  -170.5  -22.9   -         -         -3.7     2        -      late gates moved up; not kept
+16:54  top    cts     +12.6   0       -         -         +9.4     -        73%    own clock structure; 28 ps apart
+16:56  top    groute  -187.7  -2.44   -         -         -0.3     0        -      own clock structure; 56 ends
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -129,6 +134,10 @@ Records
   busiest cut of the band, congestion maps, timing on the routes.
 - Macro clocks on the routes: the slice's SRAM clocks and the top's slice
   clocks trimmed again on the global routes, and the ``pf_`` minimum delay.
+- Clock structure of the top: the trunk, spine, taps and leaf trees,
+  insertion delay and spread of the registers and the slices at the tree
+  and the global route against the stock tree, and where the hold buffers
+  come from.
 - Top from global route to GDS: the R pin register, the band's foot, the
   top's first detailed route, its GDS and sign-off run.
 - Flat timing across the hierarchy: both levels timed flat in both modes

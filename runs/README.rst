@@ -106,8 +106,8 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 15:54  top    cts     -49.1   -10.3   -         -         -169.7   -        -      own clock structure, try 1; gates late
 16:06  top    cts     +10.8   0       -         -         +10.0    -        -      try 3; gates on roots of their own
 16:34  top    groute  -170.5  -22.9   -         -         -3.7     2        -      late gates moved up; not kept
-16:54  top    cts     +12.6   0       -         -         +9.4     -        73%    own clock structure; 28 ps apart
-16:56  top    groute  -187.7  -2.44   -         -         -0.3     0        -      own clock structure; 56 ends
+17:01  top    cts     +12.6   0       -         -         +9.4     -        73%    own clock structure; 28 ps apart
+17:03  top    groute  -187.7  -2.44   -         -         -0.3     0        -      own clock structure; 56 ends
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked

@@ -48,12 +48,13 @@ Before and after
 ----------------
 
 The stock tree is the run of 01:55, measured by the same script on its
-databases. The structure is the run of 16:54 (tree, 2 minutes at 4
-threads) and 16:56 (global route, 2 minutes). Both repeat the runs of
-16:41 and 16:43 exactly. Spreads are max minus min.
+databases. The structure is the run of 17:01 (tree, 2 minutes at 4
+threads) and 17:03 (global route, 2 minutes). Both repeat the runs of
+16:41 and 16:43, and of 16:54 and 16:56, exactly. Spreads are max minus
+min.
 
 =========================================== ==================== ====================
-Top                                         Stock tree (01:55)   Structure (16:54/56)
+Top                                         Stock tree (01:55)   Structure (17:01/03)
 =========================================== ==================== ====================
 Cells from the pin to a register, tree      18 to 21             14 to 18
 Delay buffers in the clock                  8 (at the port)      31 (tree), 47 (route)

@@ -108,6 +108,7 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 16:34  top    groute  -170.5  -22.9   -         -         -3.7     2        -      late gates moved up; not kept
 17:01  top    cts     +12.6   0       -         -         +9.4     -        73%    own clock structure; 28 ps apart
 17:03  top    groute  -187.7  -2.44   -         -         -0.3     0        -      own clock structure; 56 ends
+17:55  top    route   -59.1   -0.46   -         -         -3.2     -        -      own clock structure; 756 violations
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked

@@ -82,6 +82,45 @@ data copy, clocked at 626.5 ps, reaches ``u_slice4/pf_data[356]`` after
 cycle. Of the 56 ends, 36 are the column copies and ``cb_`` links into
 the slices.
 
+Detailed route
+--------------
+
+``make top-route`` took the global route of 17:03 through the router in
+51 minutes at 4 threads (run of 17:55). The router stopped itself as on
+the stock tree ("the count falls too slowly to reach 0"), at 756
+violations, and the flow's own timing on the extracted layout reads:
+
+.. code-block:: text
+
+   worst slack max -59.06
+   tns max -461.82
+   worst slack min -3.21
+
+The same script on the extracted route of each tree:
+
+=========================================== ==================== ====================
+Top, detailed route, extracted              Stock tree (03:59)   Structure (17:55)
+=========================================== ==================== ====================
+Router violations                           6,517                756
+Setup WNS / TNS                             -193.0 ps / -45.8 ns -59.1 ps / -0.46 ns
+Hold WNS                                    -15.1 ps             -3.2 ps
+Registers apart, SS / FF                    46.5 / 35.1 ps       57.6 / 34.6 ps
+Port registers apart, SS / FF               34.3 / 30.0 ps       32.2 / 11.9 ps
+Registers' mean arrival, SS                 568.9 ps             544.9 ps
+Slices' register middle from the mean       +12.8 to +74.4 ps    +27.3 to +50.1 ps
+=========================================== ==================== ====================
+
+Extracted, the band's registers come 61 ps earlier than on the global
+route's estimate, while the slices' pins move by -35 to -21 ps. The slices'
+registers then stand 27 to 50 ps after the band's mean, which gives the
+links into the slices setup and takes it from the links out of them and
+from hold at the slices' inputs. Part of the setup gain over the stock tree
+is that skew, not the wiring. The port registers are 32.2 ps apart at SS,
+over the 30 ps aim by 2.2 ps. A trim on the extracted layout, or a global
+route estimate nearer to extraction for the leaf trees, would bring the
+slices back to the band's mean. Neither was tried. The final fixes, the
+final layout and sign-off were not run.
+
 Latency
 -------
 
@@ -175,6 +214,9 @@ Open
 - The structure has more clock buffers than the stock tree (1,780 against
   1,059 at the tree), from the separate trees behind the gates. Clock power
   was not measured.
-- Not run on this structure: detailed route, final fixes, the final
-  layout, sign-off, flat timing. Every figure here is from the flow's own
-  timing on placement or global route estimates, with the slices' views.
+- After the detailed route the slices' registers stand 27 to 50 ps after
+  the band's mean and the port registers 32.2 ps apart at SS (above).
+- Not run on this structure: final fixes, the final layout, sign-off, flat
+  timing. Every figure here is from the flow's own timing, on placement or
+  global route estimates or the router's extraction, with the slices'
+  views.

@@ -328,6 +328,64 @@ slice-final: $(SLICE)/final.gds $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib $(SLICE_F
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.gds runs/harq_top_route.png
 
+# ECO REVISION
+# The revision is taken on the base's final database: new egress pins, the
+# revision's port budgets, repair, then the router, fill and the final
+# database in a folder of its own. A run on a base database built elsewhere,
+# or kept as it stands, sets BASE_DB to it and BASE_BUILD empty.
+ECO := $(BUILD)/flow-harq_top_eco
+ECO_SDC := constraints/harq_top_eco.sdc
+BASE_DB ?= $(TOP)/final.odb
+BASE_BUILD ?= $(BASE_DB)
+ECO_INPUTS := $(ECO_SDC) eco/eco_settings.tcl eco/eco_nets.tcl flow/pins.tcl $(TOP_ROUTE_INPUTS)
+
+eco_layout = @mkdir -p $(ECO) && $(flow_env) LEVEL=harq_top RUN_DIR=$(ECO) ECO_DIR=$(CURDIR)/eco BASE_DB=$(BASE_DB) \
+  SDC_FILE=$(ECO_SDC) PNR_ROUTE_HOOK=$(CURDIR)/$(PNR_ROUTE_HOOK) \
+  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
+  $(call layout,$(1),$(2)) > $(ECO)/$(3).log 2>&1
+
+$(ECO)/grt.stamp: $(BASE_BUILD) FORCE
+	$(call stamp,$(BASE_DB) eco/eco_grt.tcl $(ECO_INPUTS),$(TOP_ROUTE_SETTINGS))
+
+$(ECO)/grt.odb: $(ECO)/grt.stamp
+	@echo "== $@"
+	$(call eco_layout,eco/eco_grt.tcl,$(PNR_ROUTE_CHECKS),grt)
+
+$(ECO)/route.stamp: $(ECO)/grt.odb FORCE
+	$(call stamp,$(ECO)/grt.odb $(ECO)/eco_nets.txt eco/eco_route.tcl $(ECO_INPUTS),$(TOP_ROUTE_SETTINGS))
+
+$(ECO)/route.odb: $(ECO)/route.stamp
+	@echo "== $@"
+	$(call eco_layout,eco/eco_route.tcl,$(top_route_checks),route)
+
+$(ECO)/fill.stamp: $(ECO)/route.odb FORCE
+	$(call stamp,$(ECO)/route.odb eco/eco_fill.tcl $(ECO_INPUTS),$(TOP_ROUTE_SETTINGS))
+
+$(ECO)/fill.odb: $(ECO)/fill.stamp
+	@echo "== $@"
+	$(call eco_layout,eco/eco_fill.tcl,$(top_route_checks),fill)
+
+$(ECO)/final.stamp: $(ECO)/fill.odb FORCE
+	$(call stamp,$(ECO)/fill.odb flow/finish.tcl $(ECO_INPUTS),$(TOP_ROUTE_SETTINGS))
+
+$(ECO)/final.odb: $(ECO)/final.stamp
+	@echo "== $@"
+	$(call eco_layout,flow/finish.tcl,$(top_route_checks),final)
+
+$(ECO)/final.v: $(ECO)/final.odb ;
+
+$(ECO)/final.gds: $(ECO)/final.odb $(SLICE)/final.gds flow/gds.py
+	@echo "== $@"
+	@$(PYTHON_EXE) flow/gds.py --def $(ECO)/final.def --top harq_top \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(SLICE_GDS_FILES) $(SLICE)/final.gds \
+	  --allow-empty 'fake.*' --out $@ > $(ECO)/gds.log 2>&1
+
+.PHONY: eco-grt eco-route eco-final
+.NOTPARALLEL: eco-grt eco-route eco-final
+eco-grt: $(ECO)/grt.odb
+eco-route: $(ECO)/route.odb
+eco-final: $(ECO)/final.gds
+
 # MODELLED BUMPS
 # The top's feed points for the static drop, in its sign-off configuration.
 # The target rewrites the block from the mesh settings and fails when the

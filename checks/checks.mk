@@ -39,6 +39,22 @@ check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
 	  openroad -no_init -exit flow/checks/floorplan.tcl > $(CHECKS)/floorplan_bad.log 2>&1
 	grep -q "^FAIL pin_sides" $(CHECKS)/floorplan_bad.log
 
+# ECO BUDGETS
+# The revision's constraints must give every soft-buffer port 385 ps and every
+# egress output 335 ps, in the flow's reading and in mode func. A copy whose
+# egress budget is left at the base's 320 ps must fail.
+ECO_BAD_SDC_DIR := $(CHECKS)/eco_budget_bad
+.PHONY: check-eco-budgets
+check-eco-budgets:
+	@mkdir -p $(ECO_BAD_SDC_DIR)
+	tclsh checks/eco_budgets.tcl rtl/top/harq_top.sv constraints/harq_top_eco.sdc ""
+	tclsh checks/eco_budgets.tcl rtl/top/harq_top.sv constraints/harq_top_eco.sdc func
+	cp constraints/harq_top.sdc $(ECO_BAD_SDC_DIR)/
+	sed 's/^set EGRESS_OUTPUT_BUDGET 335/set EGRESS_OUTPUT_BUDGET 320/' constraints/harq_top_eco.sdc > $(ECO_BAD_SDC_DIR)/harq_top_eco.sdc
+	! cmp -s constraints/harq_top_eco.sdc $(ECO_BAD_SDC_DIR)/harq_top_eco.sdc
+	! tclsh checks/eco_budgets.tcl rtl/top/harq_top.sv $(ECO_BAD_SDC_DIR)/harq_top_eco.sdc func > $(CHECKS)/eco_budget_bad.log
+	grep -q "^ECO-BUDGET FAIL egress_data (output) 320" $(CHECKS)/eco_budget_bad.log
+
 # FLAT TIMING
 # Both levels from their final netlists and parasitics, the slice's files read at each of its eight instances,
 # one session a mode and corner. A session takes about 10 GB, so FLAT_JOBS of them run at once. One more
@@ -151,7 +167,7 @@ check-route: $(SLICE)/route.odb $(TOP)/route.odb
 # The test command. The layout steps run beside the simulation steps; every
 # step runs, and the last line counts them.
 CI_LAYOUT_STEPS := ci-flow ci-route equiv-slice equiv-top equiv-bad signoff-early check-floorplan check-scan check-slvt
-CI_SOURCE_STEPS := check-tools signoff-fast check-four-state
+CI_SOURCE_STEPS := check-tools signoff-fast check-four-state check-eco-budgets
 ci:
 	@mkdir -p $(CHECKS)
 	@( passed=0; failed=0; \

@@ -380,6 +380,31 @@ $(ECO)/final.gds: $(ECO)/final.odb $(SLICE)/final.gds flow/gds.py
 	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(SLICE_GDS_FILES) $(SLICE)/final.gds \
 	  --allow-empty 'fake.*' --out $@ > $(ECO)/gds.log 2>&1
 
+# CHANGES AGAINST THE BASE
+# Instances added, removed, resized and moved at each level against the
+# revision's limits, the slice master, and the clock cells and insertion
+# delay of both revisions on their extracted wires. The revision takes the
+# slice as it is, so the slice is compared with itself.
+BASE_DEF ?= $(basename $(BASE_DB)).def
+BASE_SPEF ?= $(basename $(BASE_DB))_ss.spef
+
+clock_report = @mkdir -p $(ECO)/reports && $(flow_env) ECO_DIR=$(CURDIR)/eco CLOCK_DB=$(1) CLOCK_SPEF=$(2) SDC_FILE=$(3) \
+  CLOCK_REPORT=$(4) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
+  $(call layout,eco/clock_cells.tcl,) > $(basename $(4)).log 2>&1
+
+$(ECO)/reports/clock_base.txt: $(BASE_BUILD) eco/clock_cells.tcl eco/eco_nets.tcl
+	@echo "== $@"
+	$(call clock_report,$(BASE_DB),$(BASE_SPEF),$(TOP_SDC),$@)
+
+$(ECO)/reports/clock_eco.txt: $(ECO)/final.odb eco/clock_cells.tcl eco/eco_nets.tcl
+	@echo "== $@"
+	$(call clock_report,$(ECO)/final.odb,$(ECO)/final_ss.spef,$(ECO_SDC),$@)
+
+.PHONY: eco-changes
+eco-changes: $(ECO)/reports/clock_base.txt $(ECO)/reports/clock_eco.txt
+	python3 checks/eco_changes.py --top $(BASE_DEF) $(ECO)/final.def --slice $(SLICE)/final.def $(SLICE)/final.def \
+	  --clocks $(ECO)/reports/clock_base.txt $(ECO)/reports/clock_eco.txt --output $(ECO)/reports/eco_changes.rpt
+
 .PHONY: eco-grt eco-route eco-final
 .NOTPARALLEL: eco-grt eco-route eco-final
 eco-grt: $(ECO)/grt.odb
@@ -387,12 +412,14 @@ eco-route: $(ECO)/route.odb
 eco-final: $(ECO)/final.gds
 
 # MODELLED BUMPS
-# The top's feed points for the static drop, in its sign-off configuration.
+# The top's feed points for the static drop, in the sign-off configurations
+# of both revisions.
 # The target rewrites the block from the mesh settings and fails when the
 # committed text differed.
 .PHONY: bumps
 bumps:
 	python3 flow/bumps.py --settings flow/harq_top.tcl --grid flow/top_power.tcl --config signoff/harq_top.toml
+	python3 flow/bumps.py --settings flow/harq_top.tcl --grid flow/top_power.tcl --config signoff/harq_top_eco.toml
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command at each level,

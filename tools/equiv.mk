@@ -149,3 +149,62 @@ equiv-top-bad: $(EQUIV_TOP_NEEDS)
 	  found = (report.get('diagnosis') or {}).get('failing_found', 0); \
 	  print(f'harq_top-bad: {found} data pins seen to differ'); \
 	  sys.exit(0 if report['exit_code'] == 1 or found > 0 else 1)"
+
+# ECO REVISION
+# The revision's final netlist against the base's final netlist, register by
+# register (registers: paired), with no input held: the revision sizes cells
+# and adds or removes buffers and inverters, and its registers, scan chains
+# included, are the base's. The slice stays a black box, whose port list
+# comes from a reference of the top's RTL.
+EQUIV_ECO_DIR = $(realpath $(BUILD))/equiv-harq_top_eco
+EQUIV_ECO_BASE ?= $(basename $(BASE_DB)).v
+
+# equiv_eco_job(golden in in/, candidate in in/, job file)
+define equiv_eco_job
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/$(1)', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(2)', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'harq_top'"; \
+	  echo "verilog_design2_top: 'harq_top'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_TOP_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	  echo "report_json: $(basename $(notdir $(3))).json"; \
+	  echo "log_file: $(basename $(notdir $(3))).log"; } > $(3)
+endef
+
+# equiv_eco_snapshot(folder)
+define equiv_eco_snapshot
+	@case "$(1)" in /*/equiv-*) ;; *) echo "harq_top_eco: no build folder"; exit 1 ;; esac
+	@test -f $(EQUIV_ECO_BASE) -a -f $(ECO)/final.v || { echo "harq_top_eco: no base or revision netlist"; exit 1; }
+	@sources=$$(sed -e 's|//.*||' -e 's|#.*||' $(TOP_FILELIST) | tr ' ' '\n' | grep -v '^[+-]' | grep .); \
+	  rm -rf $(1) && mkdir -p $(1)/in && cp --parents $(TOP_FILELIST) $$sources $(1)/in/
+	@cp $(EQUIV_ECO_BASE) $(1)/in/base.v
+	@cp $(ECO)/final.v $(1)/in/eco.v
+	@cd $(1) && $(SYNTH) ref --top harq_top $(foreach lib,$(EQUIV_TOP_LIBS),--lib $(lib)) --blackbox harq_slice \
+	  --ignore-assertions --threads $(EQUIV_THREADS) -o in/ref.v \
+	  $$(sed -e 's|//.*||' -e 's|#.*||' in/$(TOP_FILELIST) | tr ' ' '\n' | grep -v '^[+-]' | grep . | sed 's|^|in/|') > ref.log 2>&1 \
+	  || { tail -n 20 $(1)/ref.log; exit 1; }
+endef
+
+.PHONY: equiv-eco equiv-eco-bad
+.NOTPARALLEL: equiv-eco equiv-eco-bad
+
+equiv-eco: $(ECO)/final.v
+	@mkdir -p $(BUILD)
+	$(call equiv_eco_snapshot,$(EQUIV_ECO_DIR))
+	$(call equiv_eco_job,base.v,eco.v,$(EQUIV_ECO_DIR)/job.yaml)
+	$(call equiv_run,$(EQUIV_ECO_DIR),$(EQUIV_ECO_DIR)/job.yaml,0)
+
+# One gate's inputs swapped in the revision must end in exit 1.
+EQUIV_ECO_BAD_DIR = $(realpath $(BUILD))/equiv-harq_top_eco-bad
+
+equiv-eco-bad: $(ECO)/final.v
+	@mkdir -p $(BUILD)
+	$(call equiv_eco_snapshot,$(EQUIV_ECO_BAD_DIR))
+	python3 tests/cases/swap_gate_inputs.py $(EQUIV_ECO_BAD_DIR)/in/eco.v $(EQUIV_ECO_BAD_DIR)/in/bad.v
+	$(call equiv_eco_job,base.v,bad.v,$(EQUIV_ECO_BAD_DIR)/job.yaml)
+	$(call equiv_run,$(EQUIV_ECO_BAD_DIR),$(EQUIV_ECO_BAD_DIR)/job.yaml,1)

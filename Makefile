@@ -411,6 +411,68 @@ eco-grt: $(ECO)/grt.odb
 eco-route: $(ECO)/route.odb
 eco-final: $(ECO)/final.gds
 
+# HAND-OFF VIEWS
+# Each revision's GDS, abstract LEF, Liberty of SS, TT and FF (each corner in
+# a session of its own), the final netlists and parasitics of the top and the
+# slice, and the constraints of each mode as the timer reads them, in
+# build/handoff/REVISION/. The base's views come from BASE_DB's folder.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := harq_top.gds harq_top.lef harq_top_ss.lib harq_top_tt.lib harq_top_ff.lib harq_top.v harq_slice.v \
+  harq_top_ss.spef harq_top_tt.spef harq_top_ff.spef harq_slice_ss.spef harq_slice_tt.spef harq_slice_ff.spef \
+  harq_top_func.sdc harq_top_shift.sdc
+handoff_libs_ss := $(call cell_libs,SS) $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib
+handoff_libs_tt := $(call cell_libs,TT) $(SLICE_FINAL_VIEWS)/harq_slice_tt.lib
+handoff_libs_ff := $(call cell_libs,FF) $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib
+
+# handoff(revision, run folder, constraints, final database's prerequisite)
+define handoff
+$(HANDOFF)/$(1)/harq_top_%.lib: $(4) $(3) flow/handoff_views.tcl
+	@echo "== $$@"
+	@mkdir -p $$(dir $$@)
+	@$$(flow_env) VIEW_DB=$(2)/final.odb VIEW_SPEF=$(2)/final_$$*.spef VIEW_CORNER=$$* VIEW_DIR=$$(dir $$@) \
+	  SDC_FILE=$(3) PORT_DRIVER= LEF_FILES="$$(TOP_LEFS)" LIB_FILES="$$(handoff_libs_$$*)" \
+	  $$(call layout,flow/handoff_views.tcl,) > $$(basename $$@).log 2>&1
+
+$(HANDOFF)/$(1)/harq_top.lef: $(HANDOFF)/$(1)/harq_top_ss.lib ;
+
+$(HANDOFF)/$(1)/harq_top_%.sdc: $(4) $(3) flow/handoff_views.tcl
+	@echo "== $$@"
+	@mkdir -p $$(dir $$@)
+	@$$(flow_env) VIEW_DB=$(2)/final.odb VIEW_SPEF=$(2)/final_ss.spef VIEW_CORNER=ss VIEW_DIR=$$(dir $$@) VIEW_SDC=$$@ \
+	  SDC_FILE=$(3) SIGNOFF_MODE=$$* LEF_FILES="$$(TOP_LEFS)" LIB_FILES="$$(handoff_libs_ss)" \
+	  $$(call layout,flow/handoff_views.tcl,) > $$(basename $$@).log 2>&1
+
+$(HANDOFF)/$(1)/harq_top.gds: $(2)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/harq_top.v: $(4)
+	@mkdir -p $$(dir $$@)
+	cp $(2)/final.v $$@
+
+$(HANDOFF)/$(1)/harq_top_%.spef: $(4)
+	@mkdir -p $$(dir $$@)
+	cp $(2)/final_$$*.spef $$@
+
+$(HANDOFF)/$(1)/harq_slice.v: $(SLICE)/final.v
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/harq_slice_%.spef: $(SLICE)/final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(SLICE)/final_$$*.spef $$@
+
+.PHONY: handoff-$(1)
+.NOTPARALLEL: handoff-$(1)
+handoff-$(1): $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(1)/$(view))
+endef
+
+$(eval $(call handoff,base,$(patsubst %/,%,$(dir $(BASE_DB))),$(TOP_SDC),$(BASE_BUILD)))
+$(eval $(call handoff,eco,$(ECO),$(ECO_SDC),$(ECO)/final.odb))
+
+.PHONY: handoff
+handoff: handoff-base handoff-eco
+
 # MODELLED BUMPS
 # The top's feed points for the static drop, in the sign-off configurations
 # of both revisions.

@@ -383,22 +383,23 @@ $(ECO)/final.gds: $(ECO)/final.odb $(SLICE)/final.gds flow/gds.py
 # CHANGES AGAINST THE BASE
 # Instances added, removed, resized and moved at each level against the
 # revision's limits, the slice master, and the clock cells and insertion
-# delay of both revisions on their extracted wires. The revision takes the
-# slice as it is, so the slice is compared with itself.
+# delay of both revisions on their extracted wires, with the worst slack of
+# each port group. The revision takes the slice as it is, so the slice is
+# compared with itself.
 BASE_DEF ?= $(basename $(BASE_DB)).def
 BASE_SPEF ?= $(basename $(BASE_DB))_ss.spef
 
-clock_report = @mkdir -p $(ECO)/reports && $(flow_env) ECO_DIR=$(CURDIR)/eco CLOCK_DB=$(1) CLOCK_SPEF=$(2) SDC_FILE=$(3) \
-  CLOCK_REPORT=$(4) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
+clock_report = @mkdir -p $(ECO)/reports && $(flow_env) ECO_DIR=$(CURDIR)/eco CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
+  CLOCK_SPEF_FAST=$(subst _ss.spef,_ff.spef,$(2)) SDC_FILE=$(3) CLOCK_REPORT=$(4) CLOCK_TAG=$(5) RUN_DIR=$(ECO) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
   $(call layout,eco/clock_cells.tcl,) > $(basename $(4)).log 2>&1
 
 $(ECO)/reports/clock_base.txt: $(BASE_BUILD) eco/clock_cells.tcl eco/eco_nets.tcl
 	@echo "== $@"
-	$(call clock_report,$(BASE_DB),$(BASE_SPEF),$(TOP_SDC),$@)
+	$(call clock_report,$(BASE_DB),$(BASE_SPEF),$(TOP_SDC),$@,final_base)
 
 $(ECO)/reports/clock_eco.txt: $(ECO)/final.odb eco/clock_cells.tcl eco/eco_nets.tcl
 	@echo "== $@"
-	$(call clock_report,$(ECO)/final.odb,$(ECO)/final_ss.spef,$(ECO_SDC),$@)
+	$(call clock_report,$(ECO)/final.odb,$(ECO)/final_ss.spef,$(ECO_SDC),$@,final_eco)
 
 .PHONY: eco-changes
 eco-changes: $(ECO)/reports/clock_base.txt $(ECO)/reports/clock_eco.txt

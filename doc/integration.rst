@@ -7,6 +7,52 @@ on the north edge, on M5 and M7. Signals route on M1 to M7, and M8 and M9 carry 
 and their behaviour are given in the Pearlite-HARQ interface specification, and these notes add what the
 chip needs around the macro.
 
+The macro ships in two revisions with the same RTL, clock tree, slices and outline. The base revision has
+egress at the east end of the pin field. The ECO revision moves egress to the west end, ahead of ingress,
+for a chip floorplan with the decoders to the west and the memory bridge farther away, and raises the
+soft-buffer and egress output budgets to match. Neither revision is signed off yet (see the last section).
+
+Pin map
+-------
+
+All pins lie on the north edge (y = 434.16 um), alternating between M5 and M7 at a pitch of about 0.196 um
+within a group. Within a bus the bits run from bit 0 in the west, in both revisions. The table gives each
+group's span in x, from the final layouts of both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Base (um)
+     - ECO (um)
+   * - egress (``egress_valid``, ``egress_ready``, ``egress_data``, ``egress_last``, ``egress_id``,
+       ``egress_type``)
+     - 1,056
+     - 569.00 to 775.70
+     - 4.43 to 211.09
+   * - ingress (``ingress_valid``, ``ingress_ready``, ``ingress_data``, ``ingress_first``, ``ingress_last``)
+     - 516
+     - 211.36 to 312.27
+     - same
+   * - soft-buffer read (``sbr_``)
+     - 588
+     - 312.49 to 427.47
+     - same
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 67
+     - 427.69 to 440.60
+     - same
+   * - soft-buffer write (``sbw_``)
+     - 654
+     - 440.84 to 568.78
+     - same
+
+In the base revision the span west of ingress (3.24 to 211 um) is kept free, as wide as egress, and in the
+ECO revision the 93 um east of the write group is empty. Inside the egress group the order is the same in
+both revisions: ``egress_valid[3:0]``, ``egress_ready[3:0]``, ``egress_data[1023:0]``, ``egress_last[3:0]``,
+``egress_id[11:0]``, ``egress_type[7:0]``, each from bit 0.
+
 Power and bump sites
 --------------------
 
@@ -34,12 +80,26 @@ directions. The pitch is derived in the Pearlite-HARQ design plan, section Power
    * - Feed points in the static drop
      - 4 a pad on its own net's M9 strap, 4 um apart, over the 16 um under the pad
 
+The block's power is 1,035.2 mW at TT in the top's sign-off run of 07:19 on the base revision (24 Dec), with
+the activity of the sustained workload of the top's testbench; 856.8 mW of it is inside the eight slices.
+The SRAMs are taken at their stated power: 2.4 mW for each 256x128 and 0.9 mW for each 256x34 or 128x64,
+177.6 mW for the 104 SRAMs. The ECO revision changes about 2% of the top's cells and none in the slices, and
+its power was not computed separately.
+
 The layout carries no bump or pad layer. The chip's bump plan must place a bump of the right net over each
 site, or the top's drop must be analysed again with the chip's sites. The top's share of the static IR
 budget is 2.0% of the supply from these sites inwards, and a slice's is 1.0% from its own pins. Both count
 from an ideal supply at the sites, so the drop in the bumps and the package is in neither. ``make bumps`` writes the feed points into the top's sign-off
-configuration from the mesh settings. The top's drop has not been analysed yet, because it needs the
-routed top.
+configurations of both revisions from the mesh settings. On the base revision the top's drop from these
+sites is 9.79% on VDD and 10.82% on VSS (sign-off run of 07:19), far over its 2.0% share, and is open.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. It runs at 1.35 GHz in operation and carries the tester's 200 MHz clock in scan
+shift, and the block's clock tree starts at its pin. ``rst_n`` is asynchronous and active low, and is
+synchronized inside the block by two flip-flops. It must stay low for at least 8 cycles of ``clk``, and
+``clk`` must run while it is low. No valid or ready output rises until 16 edges after ``rst_n`` rises.
 
 Reset of the memory bridge
 --------------------------
@@ -65,38 +125,47 @@ accept, and the smallest is 0 at every port.
    * - Group
      - Ports
      - Mode
-     - Input
-     - Output
+     - Base input / output
+     - ECO input / output
    * - Ingress
      - ``ingress_*``
      - func
-     - 275 ps
-     - 275 ps
+     - 275 ps / 275 ps
+     - 275 ps / 275 ps
    * - Soft-buffer read and write
      - ``sbr_*``, ``sbw_*``
      - func
-     - 300 ps
-     - 300 ps
+     - 300 ps / 300 ps
+     - 385 ps / 385 ps
    * - Egress
      - ``egress_*``
      - func
-     - 320 ps
-     - 320 ps
+     - 320 ps / 320 ps
+     - 320 ps / 335 ps
    * - Reset and scan
      - ``rst_n``, ``scan_*``
      - func
      - 30% of the period (222.2 ps)
-     - 30% of the period (222.2 ps)
+     - same
    * - Every port
      - all
      - shift
      - 30% of 5 ns (1,500 ps)
-     - 30% of 5 ns (1,500 ps)
+     - same
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. ``rst_n`` reaches only
 the first flop of the reset synchronizer, so it has no hold requirement. The ECO revision's constraints
-raise the soft-buffer budget to 385 ps and the egress output budget to 335 ps. Its sign-off configuration
-and limits are not in the repository yet.
+(``constraints/harq_top_eco.sdc``) set its budgets, and its sign-off configuration
+(``signoff/harq_top_eco.toml``) holds the same limits as the base's with the frozen base named in it.
+
+Scan
+----
+
+The block has 32 scan chains, from ``scan_in[c]`` to ``scan_out[c]``, each through one slice's chain and
+part of the top's flops, 3,446 to 3,448 flops long (scan check of the CI run of 8d21dd2). In scan shift
+``scan_en`` is 1, ``rst_n`` is held at 1 and ``clk`` carries the 200 MHz shift clock. In operation
+``scan_en`` must be 0. The two flops of the reset synchronizer are not scanned. The ECO revision adds no
+flop, so its chains are the base's.
 
 Slice links
 -----------
@@ -112,37 +181,40 @@ timing views.
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout. The slice reaches GDS with ``make slice-final``.
-The top stops at global routing (``make route``). It has no detailed route, so its final views are open.
+``make handoff-base`` and ``make handoff-eco`` write each revision's views into ``build/handoff/base/`` and
+``build/handoff/eco/``. The ECO revision is built from the base's final database by ``make eco-final``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - harq_slice
-     - harq_top
+     - Files
    * - GDS
-     - merged GDS of the final layout
-     - open
-   * - Netlist
-     - synthesized netlist, final netlist without fillers
-     - synthesized and placed netlists (final netlist open)
-   * - SPEF
-     - one extraction, written for SS, TT and FF
-     - open
+     - ``harq_top.gds``, the top with the slices' layouts merged in
    * - LEF
-     - abstract of the routed slice
-     - open
+     - ``harq_top.lef``, abstract of the final layout
    * - Liberty
-     - timing models at SS, TT and FF from the routed slice
-     - open
+     - ``harq_top_ss.lib``, ``harq_top_tt.lib``, ``harq_top_ff.lib``, each written in a session of its own
+   * - Netlists
+     - ``harq_top.v`` and ``harq_slice.v``, final netlists without fillers
+   * - SPEF
+     - ``harq_top_{ss,tt,ff}.spef``, ``harq_slice_{ss,tt,ff}.spef``
    * - SDC
-     - constraints by mode
-     - constraints by mode, base and ECO revision
+     - ``harq_top_func.sdc`` and ``harq_top_shift.sdc``, the constraints of each mode as the timer reads them
    * - Limits
-     - the specification's limits
-     - the specification's limits
+     - ``signoff/harq_top.limits.toml``, the same for both revisions
 
-The SRAMs of the kit have no layout, so each stays an empty cell in the slice's GDS. The ECO revision has
-its constraints only. ``make check-scan`` writes the length of every scan chain of the placed top, which
-says whether a chain inverts.
+The SRAMs of the kit have no layout, so each stays an empty cell in the slice's GDS.
+
+Estimates and open items
+------------------------
+
+The kit's SRAM models have one Liberty view, typical only, which the flow and sign-off read at every
+corner. Every timing figure through an SRAM, the slices' timing views and the block's power therefore rest
+on typical SRAM models and are estimates.
+
+The slice is signed off. The top is not signed off in either revision. On the base revision the top's first
+full sign-off run ends in SIGNOFF FAIL, on setup (-231.6 ps at SS), hold (-18.2 ps at FF), slew, IR drop,
+router shorts and DRC. The ECO revision has reached GDS on that base, with its port paths still missing
+their budgets, and has had no full sign-off run. The run records in ``runs/`` give the figures, and
+``signoff/pending`` lists every open item.

@@ -79,3 +79,24 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 
 `make ci` does not yet run the full sign-off command; its own checks stand beside the sign-off groups that
 the source and the placed design allow (lock, design, bench, mutants, coverage, early).
+
+## Hand-off views
+
+Both revisions are handed off: the base, and the ECO revision with egress at the west end, which
+`make eco-final` takes from the base's final database (`BASE_DB`, by default `build/flow-harq_top/final.odb`).
+`make handoff-base` and `make handoff-eco` write each revision's views into `build/handoff/base/` and
+`build/handoff/eco/`; nothing of them is committed.
+
+| View | Target that builds it | File in `build/handoff/REVISION/` |
+|---|---|---|
+| GDS, the top with the slices merged | `make top-final` (base), `make eco-final` (ECO) | `harq_top.gds` |
+| Abstract LEF of the block | `make handoff-base`, `make handoff-eco` | `harq_top.lef` |
+| Liberty at SS, TT and FF, one session each | same | `harq_top_ss.lib`, `harq_top_tt.lib`, `harq_top_ff.lib` |
+| Final netlists of the top and the slice | same, from `make top-final`, `make eco-final`, `make slice-final` | `harq_top.v`, `harq_slice.v` |
+| SPEF of the top and the slice, per corner | same | `harq_top_{ss,tt,ff}.spef`, `harq_slice_{ss,tt,ff}.spef` |
+| SDC of each mode | same | `harq_top_func.sdc`, `harq_top_shift.sdc` |
+| Limits and sign-off configuration | committed | `signoff/harq_top.limits.toml`, `signoff/harq_top.toml`, `signoff/harq_top_eco.toml` |
+
+`make eco-changes` reports the revision's changed instances and clock cells against the base, and
+`make equiv-eco` proves its final netlist equal to the base's. doc/integration.rst gives the pin map, budgets,
+reset, scan and power of both revisions.

@@ -86,12 +86,6 @@ foreach name $egress {
   set prefix eco_repeater_[regsub -all {[][]} $name _]
   incr repeaters [insert_repeaters [$bterm getNet] $repeater_master $spacing $egress_pin_setback $prefix]
 }
-set repeater_cells {}
-foreach inst [$block getInsts] {
-  if {[string match eco_repeater_* [$inst getName]]} {
-    lappend repeater_cells $inst
-  }
-}
 global_connect
 puts "egress drivers moved beside their registers: $moved_drivers, repeaters: $repeaters"
 
@@ -114,12 +108,6 @@ global_route -start_incremental
 # close, and its wires stay where no limit of the revision asks for a change.
 # Both restrictions hold only for the repair. Timing repair adds no buffers:
 # on the port paths it added 22,223 and rerouted 21,593 nets (run of 16:03).
-# The repeaters keep their master and place through both repairs. Left free,
-# timing repair took three of five out of a chain and sized the others down
-# to BUFx6f, which left 200 um stages of 178 ps (run of 16:07).
-foreach inst $repeater_cells {
-  $inst setDoNotTouch 1
-}
 set egress_nets [eco_egress_nets $egress]
 set held [hold_other_nets $egress_nets]
 puts "electrical repair on [dict size $egress_nets] egress nets, [llength $held] other nets held"
@@ -129,9 +117,6 @@ release_nets $held
 set_false_path -from [all_registers] -to [all_registers]
 repair_timing -setup -setup_margin $setup_margin -sequence $eco_setup_moves -skip_last_gasp -skip_remap -copy_registers off
 unset_path_exceptions -from [all_registers] -to [all_registers]
-foreach inst $repeater_cells {
-  $inst setDoNotTouch 0
-}
 
 # LEGALIZATION
 set changed [changed_instances $before [instance_signatures]]

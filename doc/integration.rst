@@ -48,8 +48,8 @@ group's span in x, from the final layouts of both revisions.
      - 440.84 to 568.78
      - same
 
-In the base revision the span west of ingress (3.24 to 211 um) is kept free, as wide as egress, and in the
-ECO revision the 93 um east of the write group is empty. Inside the egress group the order is the same in
+In the base revision the span west of ingress is kept free, as wide as egress, and in the ECO revision the
+93 um east of the write group is empty. Inside the egress group the order is the same in
 both revisions: ``egress_valid[3:0]``, ``egress_ready[3:0]``, ``egress_data[1023:0]``, ``egress_last[3:0]``,
 ``egress_id[11:0]``, ``egress_type[7:0]``, each from bit 0.
 
@@ -83,8 +83,8 @@ directions. The pitch is derived in the Pearlite-HARQ design plan, section Power
 The block's power is 1,035.2 mW at TT in the top's sign-off run of 07:19 on the base revision (24 Dec), with
 the activity of the sustained workload of the top's testbench; 856.8 mW of it is inside the eight slices.
 The SRAMs are taken at their stated power: 2.4 mW for each 256x128 and 0.9 mW for each 256x34 or 128x64,
-177.6 mW for the 104 SRAMs. The ECO revision changes about 2% of the top's cells and none in the slices, and
-its power was not computed separately.
+177.6 mW for the 104 SRAMs. The ECO revision adds, removes or resizes about 9% of the top's cells and none in the slices,
+and its power was not computed separately.
 
 The layout carries no bump or pad layer. The chip's bump plan must place a bump of the right net over each
 site, or the top's drop must be analysed again with the chip's sites. The top's share of the static IR

@@ -19,7 +19,10 @@ final count of tracks over capacity. Area is the utilization of the core
 with repair (cells, taps and macros). Router violations of the detailed
 routes are in the run records. Rows from 00:00 on ran on 24 December, on a
 new machine with an empty build folder; their hold column is at FF for the
-final rows.
+final rows. Rows of level ``eco`` are the ECO revision (``make
+eco-final``) on the final top of 04:42, timed under the revision's
+constraints; their overflow is the tracks over the router's adjusted
+capacity at the end of the incremental route, all with free tracks.
 
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area   Note
@@ -103,6 +106,11 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 07:25  top    placed  +48.0   0       -         -         -4.8     -        73%    link stages (branch exp), port stages free
 07:25  top    placed  -149.3  -0.50   -         -         -3.9     -        -      port stages fenced in the link strips
 07:25  top    groute  -319.3  -31.2   -         -         -6.3     4        -      port stages free; detailed route stopped
+16:03  eco    groute  -903.0  -1815   -         -         -10.1    253      -      ECO on the final top of 04:42; not routed
+16:07  eco    groute  -259.5  -349.2  -         -         -12.8    406      -      egress repeaters, repair without buffers
+16:07  eco    final   -338.2  -349.3  -         -         -12.9    -        74%    make eco-final; 39 router violations, GDS
+16:58  eco    groute  -270.5  -362.8  -         -         -12.8    403      -      repeaters kept through the repair
+16:58  eco    final   -468.2  -424.1  -         -         -5.7     -        -      router stopped itself at 949; taken back
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -131,6 +139,10 @@ Records
   clocks trimmed again on the global routes, and the ``pf_`` minimum delay.
 - Top from global route to GDS: the R pin register, the band's foot, the
   top's first detailed route, its GDS and sign-off run.
+- ECO revision on the base's final layout: the egress pins moved west and
+  the revision's budgets on the top of 04:42, four attempts, the egress
+  port registers that the base left at the east end, changes, clock cells
+  and equivalence against the base.
 - Flat timing across the hierarchy: both levels timed flat in both modes
   at SS and FF, the paths into and out of each slice, hold inside the
   slices against the slice alone, and the bad-input case.

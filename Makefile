@@ -485,15 +485,18 @@ bumps:
 	python3 flow/bumps.py --settings flow/harq_top.tcl --grid flow/top_power.tcl --config signoff/harq_top_eco.toml
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command at each level,
-# slice first, and the project's checks. Every step runs; the target fails if
+# Every level from its sources to GDS, the ECO revision on the base's final
+# layout, then the sign-off command at each level and revision, slice first,
+# and the project's checks. Every step runs; the target fails if
 # any failed.
 .PHONY: signoff
-signoff: slice-final top-final
+signoff: slice-final top-final eco-final
 	@failed=0; \
 	signoff run signoff/harq_slice.toml --record -j 4 || failed=1; \
 	signoff run signoff/harq_top.toml --record -j 4 || failed=1; \
+	signoff run signoff/harq_top_eco.toml --record -j 4 || failed=1; \
 	$(MAKE) --no-print-directory check-four-state check-floorplan check-scan check-slvt check-flat-timing || failed=1; \
+	$(MAKE) --no-print-directory check-eco-budgets eco-changes equiv-eco || failed=1; \
 	exit $$failed
 
 # PICTURES

@@ -98,5 +98,7 @@ Both revisions are handed off: the base, and the ECO revision with egress at the
 | Limits and sign-off configuration | committed | `signoff/harq_top.limits.toml`, `signoff/harq_top.toml`, `signoff/harq_top_eco.toml` |
 
 `make eco-changes` reports the revision's changed instances and clock cells against the base, and
-`make equiv-eco` proves its final netlist equal to the base's. doc/integration.rst gives the pin map, budgets,
+`make equiv-eco` proves its final netlist equal to the base's. `make signoff` builds the revision after the
+base and runs the sign-off command and these checks on it too. The revision is not signed off: its port
+paths miss the new budgets (runs/eco.rst). doc/integration.rst gives the pin map, budgets,
 reset, scan and power of both revisions.

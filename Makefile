@@ -425,7 +425,8 @@ handoff_libs_ss := $(call cell_libs,SS) $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib
 handoff_libs_tt := $(call cell_libs,TT) $(SLICE_FINAL_VIEWS)/harq_slice_tt.lib
 handoff_libs_ff := $(call cell_libs,FF) $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib
 
-# handoff(revision, run folder, constraints, final database's prerequisite)
+# handoff(revision, run folder, constraints, final database's prerequisite,
+# GDS's prerequisite)
 define handoff
 $(HANDOFF)/$(1)/harq_top_%.lib: $(4) $(3) flow/handoff_views.tcl
 	@echo "== $$@"
@@ -443,9 +444,9 @@ $(HANDOFF)/$(1)/harq_top_%.sdc: $(4) $(3) flow/handoff_views.tcl
 	  SDC_FILE=$(3) SIGNOFF_MODE=$$* LEF_FILES="$$(TOP_LEFS)" LIB_FILES="$$(handoff_libs_ss)" \
 	  $$(call layout,flow/handoff_views.tcl,) > $$(basename $$@).log 2>&1
 
-$(HANDOFF)/$(1)/harq_top.gds: $(2)/final.gds
+$(HANDOFF)/$(1)/harq_top.gds: $(5)
 	@mkdir -p $$(dir $$@)
-	cp $$< $$@
+	cp $(2)/final.gds $$@
 
 $(HANDOFF)/$(1)/harq_top.v: $(4)
 	@mkdir -p $$(dir $$@)
@@ -468,8 +469,8 @@ $(HANDOFF)/$(1)/harq_slice_%.spef: $(SLICE)/final.odb
 handoff-$(1): $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(1)/$(view))
 endef
 
-$(eval $(call handoff,base,$(patsubst %/,%,$(dir $(BASE_DB))),$(TOP_SDC),$(BASE_BUILD)))
-$(eval $(call handoff,eco,$(ECO),$(ECO_SDC),$(ECO)/final.odb))
+$(eval $(call handoff,base,$(patsubst %/,%,$(dir $(BASE_DB))),$(TOP_SDC),$(BASE_BUILD),$(if $(BASE_BUILD),$(TOP)/final.gds)))
+$(eval $(call handoff,eco,$(ECO),$(ECO_SDC),$(ECO)/final.odb,$(ECO)/final.gds))
 
 .PHONY: handoff
 handoff: handoff-base handoff-eco

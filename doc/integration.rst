@@ -82,9 +82,10 @@ directions. The pitch is derived in the Pearlite-HARQ design plan, section Power
 
 The block's power is 1,035.2 mW at TT in the top's sign-off run of 07:19 on the base revision (24 Dec), with
 the activity of the sustained workload of the top's testbench; 856.8 mW of it is inside the eight slices.
-The SRAMs are taken at their stated power: 2.4 mW for each 256x128 and 0.9 mW for each 256x34 or 128x64,
-177.6 mW for the 104 SRAMs. The ECO revision adds, removes or resizes about 9% of the top's cells and none in the slices,
-and its power was not computed separately.
+The figure is an estimate, because the SRAMs' models are typical only. The SRAMs are taken at their stated
+power: 2.4 mW for each 256x128 and 0.9 mW for each 256x34 or 128x64, 177.6 mW for the 104 SRAMs. The ECO
+revision adds, removes or resizes about 9% of the top's cells and none in the slices, and its power was not
+computed separately.
 
 The layout carries no bump or pad layer. The chip's bump plan must place a bump of the right net over each
 site, or the top's drop must be analysed again with the chip's sites. The top's share of the static IR

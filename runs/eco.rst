@@ -143,12 +143,44 @@ the band at (375 to 386, 394 to 407 um), where the base's own remain. Hold misse
 data into ``u_slice0`` (``pf_data``), as in the base (-7.4 ps). The worst path between registers is
 -207.5 ps (``u_reset_ctrl.top_rst_n`` to the soft-buffer engine), against -193.4 ps in the base.
 
+Sign-off, frozen and goals
+--------------------------
+
+``signoff run signoff/harq_top_eco.toml --only frozen,goals -j 3`` (its own ``--out``, 11 minutes) on
+the layout of 16:07 against the base's final DEF:
+
+.. code-block:: text
+
+   FAIL  frozen       4 of 5 items passed, 671 s
+           fail logic: 163 changes: u_egress_packer.g_stream[0].u_port.out_data[10] (its cell or an input
+           differs), ... and 158 more
+           note: logic: frozen.except allows 1411 changes
+           note: pins: frozen.except allows 1056 changes
+   ERROR goals        1 of 3 items passed, 0 s
+   figures: top_cells_added_or_moved=7617
+
+The clock tree, the other pins and the outline are unchanged, and the revision's own goal passes (7,617
+cells added or moved, at most 19,137). Its figures are those of ``make eco-changes`` (5,929 added, 2,199
+removed, 7,167 resized, 1,688 moved) with 36,983 nets rerouted. The two goals in error are the locked
+limits' throughput and die area, whose figures come from groups that this run left out.
+
+The logic item fails on registers of the egress ports. Timing repair took out buffers between each output
+run and the logic that reads the register's own output, so that gates now read the port net or the
+register's QN directly: the OA332 before ``out_data[111]`` reads ``egress_data[105]``, and the scan input
+of ``out_data[100]`` lost a BUFx3. Only buffers were added or removed (no cell changed its function), and
+eqcheck proves the two netlists equal with registers paired, but the frozen check counts these registers
+as changed. The fix is to keep the buffers of the egress runs out of the repair's unbuffer moves; it was not
+run.
+
 What was not run
 ----------------
 
-- The sign-off command on ``signoff/harq_top_eco.toml``: only ``signoff validate`` (valid) and
-  ``--only lock``, which had no ``../shared/lock`` in this checkout and judged nothing. Setup, hold, slew,
-  IR drop, DRC and LVS of the revision are read from the flow's own reports alone.
+- The sign-off command on ``signoff/harq_top_eco.toml`` beyond frozen and goals: ``signoff validate``
+  passed, and ``--only lock`` had no ``../shared/lock`` in this checkout and judged nothing. Setup, hold,
+  slew, IR drop, DRC and LVS of the revision are read from the flow's own reports alone.
 - The revision's detailed route and fill were not checked for DRC beyond the router's own count.
 - The revision's own IR drop, power and scan shift: it adds no flop and keeps the base's grid, and none of
   these was run on it.
+- ``make handoff-base`` and ``make handoff-eco`` wrote every view of both revisions (GDS, LEF, Liberty at
+  SS, TT and FF, netlists, SPEF, SDC of both modes); the views were read back only for the egress pins'
+  places in the two LEFs (``egress_data[0]`` at x = 570.5 um in the base and 5.95 um in the revision).

@@ -328,24 +328,176 @@ slice-final: $(SLICE)/final.gds $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib $(SLICE_F
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.gds runs/harq_top_route.png
 
+# ECO REVISION
+# The revision is taken on the base's final database: new egress pins, the
+# revision's port budgets, repair, then the router, fill and the final
+# database in a folder of its own. A run on a base database built elsewhere,
+# or kept as it stands, sets BASE_DB to it and BASE_BUILD empty.
+ECO := $(BUILD)/flow-harq_top_eco
+ECO_SDC := constraints/harq_top_eco.sdc
+BASE_DB ?= $(TOP)/final.odb
+BASE_BUILD ?= $(BASE_DB)
+ECO_INPUTS := $(ECO_SDC) eco/eco_settings.tcl eco/eco_nets.tcl flow/pins.tcl $(TOP_ROUTE_INPUTS)
+
+eco_layout = @mkdir -p $(ECO) && $(flow_env) LEVEL=harq_top RUN_DIR=$(ECO) ECO_DIR=$(CURDIR)/eco BASE_DB=$(BASE_DB) \
+  SDC_FILE=$(ECO_SDC) PNR_ROUTE_HOOK=$(CURDIR)/$(PNR_ROUTE_HOOK) \
+  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
+  $(call layout,$(1),$(2)) > $(ECO)/$(3).log 2>&1
+
+$(ECO)/grt.stamp: $(BASE_BUILD) FORCE
+	$(call stamp,$(BASE_DB) eco/eco_grt.tcl $(ECO_INPUTS),$(TOP_ROUTE_SETTINGS))
+
+$(ECO)/grt.odb: $(ECO)/grt.stamp
+	@echo "== $@"
+	$(call eco_layout,eco/eco_grt.tcl,$(PNR_ROUTE_CHECKS),grt)
+
+$(ECO)/route.stamp: $(ECO)/grt.odb FORCE
+	$(call stamp,$(ECO)/grt.odb $(ECO)/eco_nets.txt eco/eco_route.tcl $(ECO_INPUTS),$(TOP_ROUTE_SETTINGS))
+
+$(ECO)/route.odb: $(ECO)/route.stamp
+	@echo "== $@"
+	$(call eco_layout,eco/eco_route.tcl,$(top_route_checks),route)
+
+$(ECO)/fill.stamp: $(ECO)/route.odb FORCE
+	$(call stamp,$(ECO)/route.odb eco/eco_fill.tcl $(ECO_INPUTS),$(TOP_ROUTE_SETTINGS))
+
+$(ECO)/fill.odb: $(ECO)/fill.stamp
+	@echo "== $@"
+	$(call eco_layout,eco/eco_fill.tcl,$(top_route_checks),fill)
+
+$(ECO)/final.stamp: $(ECO)/fill.odb FORCE
+	$(call stamp,$(ECO)/fill.odb flow/finish.tcl $(ECO_INPUTS),$(TOP_ROUTE_SETTINGS))
+
+$(ECO)/final.odb: $(ECO)/final.stamp
+	@echo "== $@"
+	$(call eco_layout,flow/finish.tcl,$(top_route_checks),final)
+
+$(ECO)/final.v: $(ECO)/final.odb ;
+
+$(ECO)/final.gds: $(ECO)/final.odb $(SLICE)/final.gds flow/gds.py
+	@echo "== $@"
+	@$(PYTHON_EXE) flow/gds.py --def $(ECO)/final.def --top harq_top \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(SLICE_GDS_FILES) $(SLICE)/final.gds \
+	  --allow-empty 'fake.*' --out $@ > $(ECO)/gds.log 2>&1
+
+# CHANGES AGAINST THE BASE
+# Instances added, removed, resized and moved at each level against the
+# revision's limits, the slice master, and the clock cells and insertion
+# delay of both revisions on their extracted wires, with the worst slack of
+# each port group. The revision takes the slice as it is, so the slice is
+# compared with itself.
+BASE_DEF ?= $(basename $(BASE_DB)).def
+BASE_SPEF ?= $(basename $(BASE_DB))_ss.spef
+
+clock_report = @mkdir -p $(ECO)/reports && $(flow_env) ECO_DIR=$(CURDIR)/eco CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
+  CLOCK_SPEF_FAST=$(subst _ss.spef,_ff.spef,$(2)) SDC_FILE=$(3) CLOCK_REPORT=$(4) CLOCK_TAG=$(5) RUN_DIR=$(ECO) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_TREE_LIBS_SS)" FAST_LIB_FILES="$(TOP_TREE_LIBS_FF)" \
+  $(call layout,eco/clock_cells.tcl,) > $(basename $(4)).log 2>&1
+
+$(ECO)/reports/clock_base.txt: $(BASE_BUILD) eco/clock_cells.tcl eco/eco_nets.tcl
+	@echo "== $@"
+	$(call clock_report,$(BASE_DB),$(BASE_SPEF),$(TOP_SDC),$@,final_base)
+
+$(ECO)/reports/clock_eco.txt: $(ECO)/final.odb eco/clock_cells.tcl eco/eco_nets.tcl
+	@echo "== $@"
+	$(call clock_report,$(ECO)/final.odb,$(ECO)/final_ss.spef,$(ECO_SDC),$@,final_eco)
+
+.PHONY: eco-changes
+eco-changes: $(ECO)/reports/clock_base.txt $(ECO)/reports/clock_eco.txt
+	python3 checks/eco_changes.py --top $(BASE_DEF) $(ECO)/final.def --slice $(SLICE)/final.def $(SLICE)/final.def \
+	  --clocks $(ECO)/reports/clock_base.txt $(ECO)/reports/clock_eco.txt --output $(ECO)/reports/eco_changes.rpt
+
+.PHONY: eco-grt eco-route eco-final
+.NOTPARALLEL: eco-grt eco-route eco-final
+eco-grt: $(ECO)/grt.odb
+eco-route: $(ECO)/route.odb
+eco-final: $(ECO)/final.gds
+
+# HAND-OFF VIEWS
+# Each revision's GDS, abstract LEF, Liberty of SS, TT and FF (each corner in
+# a session of its own), the final netlists and parasitics of the top and the
+# slice, and the constraints of each mode as the timer reads them, in
+# build/handoff/REVISION/. The base's views come from BASE_DB's folder.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := harq_top.gds harq_top.lef harq_top_ss.lib harq_top_tt.lib harq_top_ff.lib harq_top.v harq_slice.v \
+  harq_top_ss.spef harq_top_tt.spef harq_top_ff.spef harq_slice_ss.spef harq_slice_tt.spef harq_slice_ff.spef \
+  harq_top_func.sdc harq_top_shift.sdc
+handoff_libs_ss := $(call cell_libs,SS) $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib
+handoff_libs_tt := $(call cell_libs,TT) $(SLICE_FINAL_VIEWS)/harq_slice_tt.lib
+handoff_libs_ff := $(call cell_libs,FF) $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib
+
+# handoff(revision, run folder, constraints, final database's prerequisite,
+# GDS's prerequisite)
+define handoff
+$(HANDOFF)/$(1)/harq_top_%.lib: $(4) $(3) flow/handoff_views.tcl
+	@echo "== $$@"
+	@mkdir -p $$(dir $$@)
+	@$$(flow_env) VIEW_DB=$(2)/final.odb VIEW_SPEF=$(2)/final_$$*.spef VIEW_CORNER=$$* VIEW_DIR=$$(dir $$@) \
+	  SDC_FILE=$(3) PORT_DRIVER= LEF_FILES="$$(TOP_LEFS)" LIB_FILES="$$(handoff_libs_$$*)" \
+	  $$(call layout,flow/handoff_views.tcl,) > $$(basename $$@).log 2>&1
+
+$(HANDOFF)/$(1)/harq_top.lef: $(HANDOFF)/$(1)/harq_top_ss.lib ;
+
+$(HANDOFF)/$(1)/harq_top_%.sdc: $(4) $(3) flow/handoff_views.tcl
+	@echo "== $$@"
+	@mkdir -p $$(dir $$@)
+	@$$(flow_env) VIEW_DB=$(2)/final.odb VIEW_SPEF=$(2)/final_ss.spef VIEW_CORNER=ss VIEW_DIR=$$(dir $$@) VIEW_SDC=$$@ \
+	  SDC_FILE=$(3) SIGNOFF_MODE=$$* LEF_FILES="$$(TOP_LEFS)" LIB_FILES="$$(handoff_libs_ss)" \
+	  $$(call layout,flow/handoff_views.tcl,) > $$(basename $$@).log 2>&1
+
+$(HANDOFF)/$(1)/harq_top.gds: $(5)
+	@mkdir -p $$(dir $$@)
+	cp $(2)/final.gds $$@
+
+$(HANDOFF)/$(1)/harq_top.v: $(4)
+	@mkdir -p $$(dir $$@)
+	cp $(2)/final.v $$@
+
+$(HANDOFF)/$(1)/harq_top_%.spef: $(4)
+	@mkdir -p $$(dir $$@)
+	cp $(2)/final_$$*.spef $$@
+
+$(HANDOFF)/$(1)/harq_slice.v: $(SLICE)/final.v
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/harq_slice_%.spef: $(SLICE)/final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(SLICE)/final_$$*.spef $$@
+
+.PHONY: handoff-$(1)
+.NOTPARALLEL: handoff-$(1)
+handoff-$(1): $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(1)/$(view))
+endef
+
+$(eval $(call handoff,base,$(patsubst %/,%,$(dir $(BASE_DB))),$(TOP_SDC),$(BASE_BUILD),$(if $(BASE_BUILD),$(TOP)/final.gds)))
+$(eval $(call handoff,eco,$(ECO),$(ECO_SDC),$(ECO)/final.odb,$(ECO)/final.gds))
+
+.PHONY: handoff
+handoff: handoff-base handoff-eco
+
 # MODELLED BUMPS
-# The top's feed points for the static drop, in its sign-off configuration.
+# The top's feed points for the static drop, in the sign-off configurations
+# of both revisions.
 # The target rewrites the block from the mesh settings and fails when the
 # committed text differed.
 .PHONY: bumps
 bumps:
 	python3 flow/bumps.py --settings flow/harq_top.tcl --grid flow/top_power.tcl --config signoff/harq_top.toml
+	python3 flow/bumps.py --settings flow/harq_top.tcl --grid flow/top_power.tcl --config signoff/harq_top_eco.toml
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command at each level,
-# slice first, and the project's checks. Every step runs; the target fails if
+# Every level from its sources to GDS, the ECO revision on the base's final
+# layout, then the sign-off command at each level and revision, slice first,
+# and the project's checks. Every step runs; the target fails if
 # any failed.
 .PHONY: signoff
-signoff: slice-final top-final
+signoff: slice-final top-final eco-final
 	@failed=0; \
 	signoff run signoff/harq_slice.toml --record -j 4 || failed=1; \
 	signoff run signoff/harq_top.toml --record -j 4 || failed=1; \
+	signoff run signoff/harq_top_eco.toml --record -j 4 || failed=1; \
 	$(MAKE) --no-print-directory check-four-state check-floorplan check-scan check-slvt check-flat-timing || failed=1; \
+	$(MAKE) --no-print-directory check-eco-budgets eco-changes equiv-eco || failed=1; \
 	exit $$failed
 
 # PICTURES

@@ -336,6 +336,21 @@ top-final: $(TOP)/final.gds runs/harq_top_route.png
 bumps:
 	python3 flow/bumps.py --settings flow/harq_top.tcl --grid flow/top_power.tcl --config signoff/harq_top.toml
 
+# STATIC DROP BY JOIN
+# The top's drop from the bumps to the slices' current points, level by level,
+# from the last sign-off run's static analysis. A current file with a field
+# that is not a number must be rejected.
+IR_RUN ?= $(BUILD)/signoff/harq_top
+.PHONY: ir-joins
+ir-joins:
+	@mkdir -p $(BUILD)/checks/ir_bad
+	python3 flow/ir_joins.py --ir $(IR_RUN)/ir --def $(IR_RUN)/layout/final.def --lef $(SLICE_VIEWS)/harq_slice.lef
+	cp $(IR_RUN)/ir/VDD.tcl $(BUILD)/checks/ir_bad/
+	head -n 1000 $(IR_RUN)/ir/VDD.current.csv | sed '500s/,[^,]*$$/,1.0e-3mA/' > $(BUILD)/checks/ir_bad/VDD.current.csv
+	! python3 flow/ir_joins.py --ir $(BUILD)/checks/ir_bad --def $(IR_RUN)/layout/final.def \
+	  --lef $(SLICE_VIEWS)/harq_slice.lef --nets VDD 2> $(BUILD)/checks/ir_bad.log
+	grep -q "is not a number" $(BUILD)/checks/ir_bad.log
+
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command at each level,
 # slice first, and the project's checks. Every step runs; the target fails if

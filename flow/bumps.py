@@ -7,8 +7,7 @@ import sys
 BEGIN = "# BEGIN BUMPS"
 END = "# END BUMPS"
 
-# Bump pitch in mesh pairs, pad edge and feed points along the strap under each pad
-PITCH_PAIRS = 1
+# Pad edge and feed points along the strap under each pad
 PAD_NM = 16000
 POINTS_PER_PAD = 4
 
@@ -92,8 +91,15 @@ def bump_block(settings_path, grid_path):
     # M9 runs north-south and M8 east-west in the kit.
     m9 = stripe_options(grid_path, "M9", settings)
     m8 = stripe_options(grid_path, "M8", settings)
-    columns = strap_pairs(m9, nets, core[0], core[2])[::PITCH_PAIRS]
-    rows = strap_pairs(m8, nets, core[1], core[3])[::PITCH_PAIRS]
+    # The bumps stand on every n-th pair, where n is the bump pitch over the mesh pitch.
+    pitch = to_nm(settings["bump_pitch"])
+    strides = []
+    for options in (m9, m8):
+        if pitch % options["pitch"]:
+            raise ValueError(f"bump pitch {microns(pitch)} um is not a multiple of the mesh pitch {microns(options['pitch'])} um")
+        strides.append(pitch // options["pitch"])
+    columns = strap_pairs(m9, nets, core[0], core[2])[::strides[0]]
+    rows = strap_pairs(m8, nets, core[1], core[3])[::strides[1]]
 
     # SITES
     # One site at each crossing of an M9 pair and an M8 pair, the nets in a
@@ -113,7 +119,6 @@ def bump_block(settings_path, grid_path):
             points = [y - PAD_NM // 2 + segment // 2 + index * segment for index in range(POINTS_PER_PAD)]
             sources[net].append(", ".join(f'["M9", {microns(x)}, {microns(point)}]' for point in points))
 
-    pitch = PITCH_PAIRS * m9["pitch"]
     lines = [
         f"{BEGIN}: written by flow/bumps.py from the mesh settings; make bumps rewrites it",
         f"# {len(rows)} rows of {len(columns)} bumps at {pitch / 1000:g} um, "

@@ -57,8 +57,14 @@ set strap_m6_width 0.288
 set strap_m6_pitch 5.4
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
+# The M8 and M9 pairs repeat every 10.8 um, a quarter of the bump pitch. At
+# 43.2 um each net's mesh measured 10.8 ohm a square, and the static drop
+# from the bumps to the slices' pins read 2.3% of it on the first routed top
+# (run record "Static drop of the top by join"). The bumps stay on every
+# fourth pair.
 set mesh_width 1.6
-set mesh_pitch 43.2
+set mesh_pitch 10.8
+set bump_pitch 43.2
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L

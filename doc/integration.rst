@@ -11,12 +11,12 @@ Power and bump sites
 --------------------
 
 The supply pins are the M9 straps of the top's mesh. They run north to south over the core's height in
-pairs, 1.6 um wide and 1.0 um apart, the VSS strap of each pair to the west. There are 20 pairs at a pitch of
-43.2 um, with strap centres at x = 11.08 + 43.2k um for VSS and 13.68 + 43.2k um for VDD (k = 0 to 19).
+pairs, 1.6 um wide and 1.0 um apart, the VSS strap of each pair to the west. There are 80 pairs at a pitch of
+10.8 um, with strap centres at x = 11.08 + 10.8k um for VSS and 13.68 + 10.8k um for VDD (k = 0 to 79).
 The regular M8 pairs under them run west to east at the same pitch, from y = 11.08 um.
 
-We model the chip's flip-chip bumps at the crossings of the M9 and M8 pairs, one site every 43.2 um in both
-directions. The pitch is derived in the Pearlite-HARQ design plan, section Power.
+We model the chip's flip-chip bumps at the crossings of every fourth M9 pair and every fourth M8 pair, one
+site every 43.2 um in both directions. The pitch is derived in the Pearlite-HARQ design plan, section Power.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +38,7 @@ The layout carries no bump or pad layer. The chip's bump plan must place a bump 
 site, or the top's drop must be analysed again with the chip's sites. The top's share of the static IR
 budget is 2.0% of the supply from these sites inwards, and a slice's is 1.0% from its own pins. Both count
 from an ideal supply at the sites, so the drop in the bumps and the package is in neither. ``make bumps`` writes the feed points into the top's sign-off
-configuration from the mesh settings. The top's drop has not been analysed yet, because it needs the
-routed top.
+configuration from the mesh settings.
 
 Reset of the memory bridge
 --------------------------

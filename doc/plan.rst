@@ -236,15 +236,22 @@ slice. SRAM power is taken as 2.4 mW per 256x128 and 0.9 mW per 256x34 or 128x64
 SRAM Liberty without its own power groups, made at build time.
 
 The top's static drop is taken from modelled flip-chip bumps on M9, as the layout has no bump layer. The M9
-straps run north to south in pairs, VSS to the west, with centres 2.6 um apart, one pair every 43.2 um. The
-M8 pairs run west to east at the same pitch. A bump lands on a strap of its own net only at a multiple of
-that pitch, so 43.2 um is the finest array that the mesh takes, and we use it. The slices alone draw 8 x
-106.7 mW (the slice's sign-off power run, run record "Slice from global route to GDS") over the block's
-0.377 mm2, about 2.3 W/mm2, and the drop between bumps grows with the area that each bump feeds, which an
-86.4 um pitch would make four times larger. Each site stands at the crossing of an M9 pair and an M8 pair,
-so a bump's current divides into both layers under its pad. VDD and VSS alternate along every row and column.
-A pad covers both straps of its pair and feeds only its own net's strap, at points along the 16 um under
-it. M9 is thin, so a single point a bump would read a larger drop than the pad gives.
+straps run north to south in pairs, VSS to the west, with centres 2.6 um apart, one pair every 10.8 um. The
+M8 pairs run west to east at the same pitch. The bumps stand every 43.2 um, on every fourth pair of each
+layer. The slices alone draw 8 x 106.7 mW (the slice's sign-off power run, run record "Slice from global
+route to GDS") over the block's 0.377 mm2, about 2.3 W/mm2, and the drop between bumps grows with the area
+that each bump feeds, which an 86.4 um pitch would make four times larger. Each site stands at the crossing
+of an M9 pair and an M8 pair, so a bump's current divides into both layers under its pad. VDD and VSS
+alternate along every row and column. A pad covers both straps of its pair and feeds only its own net's
+strap, at points along the 16 um under it. M9 is thin, so a single point a bump would read a larger drop
+than the pad gives.
+
+Between the bumps the current spreads in the M8 and M9 mesh. A 1.6 um strap of either layer has 0.25 ohm
+per um, so a mesh with one strap of each net every 43.2 um gives each net 10.8 ohm a square in each
+direction. On the first routed top that mesh carried the largest part of the top's drop (run record "Static
+drop of the top by join"). At 10.8 um the two layers take 30% of their area and give each net 2.7 ohm a
+square. M8 may not be wider than 2.0 um, so the gain comes from the pitch, and the strap width stays at the
+1.6 um whose via arrays (M7 to M8, and M8 to M9 at a 0.114 um cut pitch) have passed the kit's rules.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +269,8 @@ it. M9 is thin, so a single point a bump would read a larger drop than the pad g
 
 ``flow/bumps.py`` computes the sites from the mesh settings and writes their feed points into the top's
 sign-off configuration (``make bumps``). The strap positions agree with the top's floorplan of the run of
-23:52. The site coordinates are given in the Pearlite-HARQ integration notes, section Power and bump sites.
-The top's drop has not been run, because it needs the routed top.
+16:06 on 24 December. The site coordinates are given in the Pearlite-HARQ integration notes, section Power
+and bump sites. The measured drop, read join by join, is in the run record "Static drop of the top by join".
 
 Timing rules
 ------------

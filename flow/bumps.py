@@ -98,8 +98,11 @@ def bump_block(settings_path, grid_path):
         if pitch % options["pitch"]:
             raise ValueError(f"bump pitch {microns(pitch)} um is not a multiple of the mesh pitch {microns(options['pitch'])} um")
         strides.append(pitch // options["pitch"])
+    shift = to_nm(settings.get("bump_offset_y", "0"))
+    if shift % m8["pitch"]:
+        raise ValueError(f"bump row offset {microns(shift)} um is not a multiple of the mesh pitch {microns(m8['pitch'])} um")
     columns = strap_pairs(m9, nets, core[0], core[2])[::strides[0]]
-    rows = strap_pairs(m8, nets, core[1], core[3])[::strides[1]]
+    rows = strap_pairs(m8, nets, core[1], core[3])[shift // m8["pitch"]::strides[1]]
 
     # SITES
     # One site at each crossing of an M9 pair and an M8 pair, the nets in a

@@ -60,11 +60,17 @@ set strap_m7_pitch 10.8
 # The M8 and M9 pairs repeat every 10.8 um, a quarter of the bump pitch. At
 # 43.2 um each net's mesh measured 10.8 ohm a square, and the static drop
 # from the bumps to the slices' pins read 2.3% of it on the first routed top
-# (run record "Static drop of the top by join"). The bumps stay on every
-# fourth pair.
+# (run record "Static drop of the top by join"). M8 may be at most 2.0 um
+# wide. On M9 the bump's current spreads from 16 um of one strap, so M9 is
+# twice as wide as M8.
 set mesh_width 1.6
+set mesh_m9_width 3.2
 set mesh_pitch 10.8
+# The bumps stand on every fourth pair. Their rows start half a bump pitch
+# north of the first M8 pair, so that one row lies over the band's foot, where
+# the link registers and their clock buffers draw the most current.
 set bump_pitch 43.2
+set bump_offset_y 21.6
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L

@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing 0.128 -pitch $strap_m7_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 10.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing 1.0 -pitch $mesh_pitch -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -42,208 +42,208 @@ model = ["macros/fakeregfile_128x64.v"]
 # BEGIN BUMPS: written by flow/bumps.py from the mesh settings; make bumps rewrites it
 # 10 rows of 20 bumps at 43.2 um, 100 VDD and 100 VSS, 16 um pads with 4 feed points on the strap
 sources.VDD = [
-  ["M9", 13.680, 6.380], ["M9", 13.680, 10.380], ["M9", 13.680, 14.380], ["M9", 13.680, 18.380],
-  ["M9", 100.080, 6.380], ["M9", 100.080, 10.380], ["M9", 100.080, 14.380], ["M9", 100.080, 18.380],
-  ["M9", 186.480, 6.380], ["M9", 186.480, 10.380], ["M9", 186.480, 14.380], ["M9", 186.480, 18.380],
-  ["M9", 272.880, 6.380], ["M9", 272.880, 10.380], ["M9", 272.880, 14.380], ["M9", 272.880, 18.380],
-  ["M9", 359.280, 6.380], ["M9", 359.280, 10.380], ["M9", 359.280, 14.380], ["M9", 359.280, 18.380],
-  ["M9", 445.680, 6.380], ["M9", 445.680, 10.380], ["M9", 445.680, 14.380], ["M9", 445.680, 18.380],
-  ["M9", 532.080, 6.380], ["M9", 532.080, 10.380], ["M9", 532.080, 14.380], ["M9", 532.080, 18.380],
-  ["M9", 618.480, 6.380], ["M9", 618.480, 10.380], ["M9", 618.480, 14.380], ["M9", 618.480, 18.380],
-  ["M9", 704.880, 6.380], ["M9", 704.880, 10.380], ["M9", 704.880, 14.380], ["M9", 704.880, 18.380],
-  ["M9", 791.280, 6.380], ["M9", 791.280, 10.380], ["M9", 791.280, 14.380], ["M9", 791.280, 18.380],
-  ["M9", 56.880, 49.580], ["M9", 56.880, 53.580], ["M9", 56.880, 57.580], ["M9", 56.880, 61.580],
-  ["M9", 143.280, 49.580], ["M9", 143.280, 53.580], ["M9", 143.280, 57.580], ["M9", 143.280, 61.580],
-  ["M9", 229.680, 49.580], ["M9", 229.680, 53.580], ["M9", 229.680, 57.580], ["M9", 229.680, 61.580],
-  ["M9", 316.080, 49.580], ["M9", 316.080, 53.580], ["M9", 316.080, 57.580], ["M9", 316.080, 61.580],
-  ["M9", 402.480, 49.580], ["M9", 402.480, 53.580], ["M9", 402.480, 57.580], ["M9", 402.480, 61.580],
-  ["M9", 488.880, 49.580], ["M9", 488.880, 53.580], ["M9", 488.880, 57.580], ["M9", 488.880, 61.580],
-  ["M9", 575.280, 49.580], ["M9", 575.280, 53.580], ["M9", 575.280, 57.580], ["M9", 575.280, 61.580],
-  ["M9", 661.680, 49.580], ["M9", 661.680, 53.580], ["M9", 661.680, 57.580], ["M9", 661.680, 61.580],
-  ["M9", 748.080, 49.580], ["M9", 748.080, 53.580], ["M9", 748.080, 57.580], ["M9", 748.080, 61.580],
-  ["M9", 834.480, 49.580], ["M9", 834.480, 53.580], ["M9", 834.480, 57.580], ["M9", 834.480, 61.580],
-  ["M9", 13.680, 92.780], ["M9", 13.680, 96.780], ["M9", 13.680, 100.780], ["M9", 13.680, 104.780],
-  ["M9", 100.080, 92.780], ["M9", 100.080, 96.780], ["M9", 100.080, 100.780], ["M9", 100.080, 104.780],
-  ["M9", 186.480, 92.780], ["M9", 186.480, 96.780], ["M9", 186.480, 100.780], ["M9", 186.480, 104.780],
-  ["M9", 272.880, 92.780], ["M9", 272.880, 96.780], ["M9", 272.880, 100.780], ["M9", 272.880, 104.780],
-  ["M9", 359.280, 92.780], ["M9", 359.280, 96.780], ["M9", 359.280, 100.780], ["M9", 359.280, 104.780],
-  ["M9", 445.680, 92.780], ["M9", 445.680, 96.780], ["M9", 445.680, 100.780], ["M9", 445.680, 104.780],
-  ["M9", 532.080, 92.780], ["M9", 532.080, 96.780], ["M9", 532.080, 100.780], ["M9", 532.080, 104.780],
-  ["M9", 618.480, 92.780], ["M9", 618.480, 96.780], ["M9", 618.480, 100.780], ["M9", 618.480, 104.780],
-  ["M9", 704.880, 92.780], ["M9", 704.880, 96.780], ["M9", 704.880, 100.780], ["M9", 704.880, 104.780],
-  ["M9", 791.280, 92.780], ["M9", 791.280, 96.780], ["M9", 791.280, 100.780], ["M9", 791.280, 104.780],
-  ["M9", 56.880, 135.980], ["M9", 56.880, 139.980], ["M9", 56.880, 143.980], ["M9", 56.880, 147.980],
-  ["M9", 143.280, 135.980], ["M9", 143.280, 139.980], ["M9", 143.280, 143.980], ["M9", 143.280, 147.980],
-  ["M9", 229.680, 135.980], ["M9", 229.680, 139.980], ["M9", 229.680, 143.980], ["M9", 229.680, 147.980],
-  ["M9", 316.080, 135.980], ["M9", 316.080, 139.980], ["M9", 316.080, 143.980], ["M9", 316.080, 147.980],
-  ["M9", 402.480, 135.980], ["M9", 402.480, 139.980], ["M9", 402.480, 143.980], ["M9", 402.480, 147.980],
-  ["M9", 488.880, 135.980], ["M9", 488.880, 139.980], ["M9", 488.880, 143.980], ["M9", 488.880, 147.980],
-  ["M9", 575.280, 135.980], ["M9", 575.280, 139.980], ["M9", 575.280, 143.980], ["M9", 575.280, 147.980],
-  ["M9", 661.680, 135.980], ["M9", 661.680, 139.980], ["M9", 661.680, 143.980], ["M9", 661.680, 147.980],
-  ["M9", 748.080, 135.980], ["M9", 748.080, 139.980], ["M9", 748.080, 143.980], ["M9", 748.080, 147.980],
-  ["M9", 834.480, 135.980], ["M9", 834.480, 139.980], ["M9", 834.480, 143.980], ["M9", 834.480, 147.980],
-  ["M9", 13.680, 179.180], ["M9", 13.680, 183.180], ["M9", 13.680, 187.180], ["M9", 13.680, 191.180],
-  ["M9", 100.080, 179.180], ["M9", 100.080, 183.180], ["M9", 100.080, 187.180], ["M9", 100.080, 191.180],
-  ["M9", 186.480, 179.180], ["M9", 186.480, 183.180], ["M9", 186.480, 187.180], ["M9", 186.480, 191.180],
-  ["M9", 272.880, 179.180], ["M9", 272.880, 183.180], ["M9", 272.880, 187.180], ["M9", 272.880, 191.180],
-  ["M9", 359.280, 179.180], ["M9", 359.280, 183.180], ["M9", 359.280, 187.180], ["M9", 359.280, 191.180],
-  ["M9", 445.680, 179.180], ["M9", 445.680, 183.180], ["M9", 445.680, 187.180], ["M9", 445.680, 191.180],
-  ["M9", 532.080, 179.180], ["M9", 532.080, 183.180], ["M9", 532.080, 187.180], ["M9", 532.080, 191.180],
-  ["M9", 618.480, 179.180], ["M9", 618.480, 183.180], ["M9", 618.480, 187.180], ["M9", 618.480, 191.180],
-  ["M9", 704.880, 179.180], ["M9", 704.880, 183.180], ["M9", 704.880, 187.180], ["M9", 704.880, 191.180],
-  ["M9", 791.280, 179.180], ["M9", 791.280, 183.180], ["M9", 791.280, 187.180], ["M9", 791.280, 191.180],
-  ["M9", 56.880, 222.380], ["M9", 56.880, 226.380], ["M9", 56.880, 230.380], ["M9", 56.880, 234.380],
-  ["M9", 143.280, 222.380], ["M9", 143.280, 226.380], ["M9", 143.280, 230.380], ["M9", 143.280, 234.380],
-  ["M9", 229.680, 222.380], ["M9", 229.680, 226.380], ["M9", 229.680, 230.380], ["M9", 229.680, 234.380],
-  ["M9", 316.080, 222.380], ["M9", 316.080, 226.380], ["M9", 316.080, 230.380], ["M9", 316.080, 234.380],
-  ["M9", 402.480, 222.380], ["M9", 402.480, 226.380], ["M9", 402.480, 230.380], ["M9", 402.480, 234.380],
-  ["M9", 488.880, 222.380], ["M9", 488.880, 226.380], ["M9", 488.880, 230.380], ["M9", 488.880, 234.380],
-  ["M9", 575.280, 222.380], ["M9", 575.280, 226.380], ["M9", 575.280, 230.380], ["M9", 575.280, 234.380],
-  ["M9", 661.680, 222.380], ["M9", 661.680, 226.380], ["M9", 661.680, 230.380], ["M9", 661.680, 234.380],
-  ["M9", 748.080, 222.380], ["M9", 748.080, 226.380], ["M9", 748.080, 230.380], ["M9", 748.080, 234.380],
-  ["M9", 834.480, 222.380], ["M9", 834.480, 226.380], ["M9", 834.480, 230.380], ["M9", 834.480, 234.380],
-  ["M9", 13.680, 265.580], ["M9", 13.680, 269.580], ["M9", 13.680, 273.580], ["M9", 13.680, 277.580],
-  ["M9", 100.080, 265.580], ["M9", 100.080, 269.580], ["M9", 100.080, 273.580], ["M9", 100.080, 277.580],
-  ["M9", 186.480, 265.580], ["M9", 186.480, 269.580], ["M9", 186.480, 273.580], ["M9", 186.480, 277.580],
-  ["M9", 272.880, 265.580], ["M9", 272.880, 269.580], ["M9", 272.880, 273.580], ["M9", 272.880, 277.580],
-  ["M9", 359.280, 265.580], ["M9", 359.280, 269.580], ["M9", 359.280, 273.580], ["M9", 359.280, 277.580],
-  ["M9", 445.680, 265.580], ["M9", 445.680, 269.580], ["M9", 445.680, 273.580], ["M9", 445.680, 277.580],
-  ["M9", 532.080, 265.580], ["M9", 532.080, 269.580], ["M9", 532.080, 273.580], ["M9", 532.080, 277.580],
-  ["M9", 618.480, 265.580], ["M9", 618.480, 269.580], ["M9", 618.480, 273.580], ["M9", 618.480, 277.580],
-  ["M9", 704.880, 265.580], ["M9", 704.880, 269.580], ["M9", 704.880, 273.580], ["M9", 704.880, 277.580],
-  ["M9", 791.280, 265.580], ["M9", 791.280, 269.580], ["M9", 791.280, 273.580], ["M9", 791.280, 277.580],
-  ["M9", 56.880, 308.780], ["M9", 56.880, 312.780], ["M9", 56.880, 316.780], ["M9", 56.880, 320.780],
-  ["M9", 143.280, 308.780], ["M9", 143.280, 312.780], ["M9", 143.280, 316.780], ["M9", 143.280, 320.780],
-  ["M9", 229.680, 308.780], ["M9", 229.680, 312.780], ["M9", 229.680, 316.780], ["M9", 229.680, 320.780],
-  ["M9", 316.080, 308.780], ["M9", 316.080, 312.780], ["M9", 316.080, 316.780], ["M9", 316.080, 320.780],
-  ["M9", 402.480, 308.780], ["M9", 402.480, 312.780], ["M9", 402.480, 316.780], ["M9", 402.480, 320.780],
-  ["M9", 488.880, 308.780], ["M9", 488.880, 312.780], ["M9", 488.880, 316.780], ["M9", 488.880, 320.780],
-  ["M9", 575.280, 308.780], ["M9", 575.280, 312.780], ["M9", 575.280, 316.780], ["M9", 575.280, 320.780],
-  ["M9", 661.680, 308.780], ["M9", 661.680, 312.780], ["M9", 661.680, 316.780], ["M9", 661.680, 320.780],
-  ["M9", 748.080, 308.780], ["M9", 748.080, 312.780], ["M9", 748.080, 316.780], ["M9", 748.080, 320.780],
-  ["M9", 834.480, 308.780], ["M9", 834.480, 312.780], ["M9", 834.480, 316.780], ["M9", 834.480, 320.780],
-  ["M9", 13.680, 351.980], ["M9", 13.680, 355.980], ["M9", 13.680, 359.980], ["M9", 13.680, 363.980],
-  ["M9", 100.080, 351.980], ["M9", 100.080, 355.980], ["M9", 100.080, 359.980], ["M9", 100.080, 363.980],
-  ["M9", 186.480, 351.980], ["M9", 186.480, 355.980], ["M9", 186.480, 359.980], ["M9", 186.480, 363.980],
-  ["M9", 272.880, 351.980], ["M9", 272.880, 355.980], ["M9", 272.880, 359.980], ["M9", 272.880, 363.980],
-  ["M9", 359.280, 351.980], ["M9", 359.280, 355.980], ["M9", 359.280, 359.980], ["M9", 359.280, 363.980],
-  ["M9", 445.680, 351.980], ["M9", 445.680, 355.980], ["M9", 445.680, 359.980], ["M9", 445.680, 363.980],
-  ["M9", 532.080, 351.980], ["M9", 532.080, 355.980], ["M9", 532.080, 359.980], ["M9", 532.080, 363.980],
-  ["M9", 618.480, 351.980], ["M9", 618.480, 355.980], ["M9", 618.480, 359.980], ["M9", 618.480, 363.980],
-  ["M9", 704.880, 351.980], ["M9", 704.880, 355.980], ["M9", 704.880, 359.980], ["M9", 704.880, 363.980],
-  ["M9", 791.280, 351.980], ["M9", 791.280, 355.980], ["M9", 791.280, 359.980], ["M9", 791.280, 363.980],
-  ["M9", 56.880, 395.180], ["M9", 56.880, 399.180], ["M9", 56.880, 403.180], ["M9", 56.880, 407.180],
-  ["M9", 143.280, 395.180], ["M9", 143.280, 399.180], ["M9", 143.280, 403.180], ["M9", 143.280, 407.180],
-  ["M9", 229.680, 395.180], ["M9", 229.680, 399.180], ["M9", 229.680, 403.180], ["M9", 229.680, 407.180],
-  ["M9", 316.080, 395.180], ["M9", 316.080, 399.180], ["M9", 316.080, 403.180], ["M9", 316.080, 407.180],
-  ["M9", 402.480, 395.180], ["M9", 402.480, 399.180], ["M9", 402.480, 403.180], ["M9", 402.480, 407.180],
-  ["M9", 488.880, 395.180], ["M9", 488.880, 399.180], ["M9", 488.880, 403.180], ["M9", 488.880, 407.180],
-  ["M9", 575.280, 395.180], ["M9", 575.280, 399.180], ["M9", 575.280, 403.180], ["M9", 575.280, 407.180],
-  ["M9", 661.680, 395.180], ["M9", 661.680, 399.180], ["M9", 661.680, 403.180], ["M9", 661.680, 407.180],
-  ["M9", 748.080, 395.180], ["M9", 748.080, 399.180], ["M9", 748.080, 403.180], ["M9", 748.080, 407.180],
-  ["M9", 834.480, 395.180], ["M9", 834.480, 399.180], ["M9", 834.480, 403.180], ["M9", 834.480, 407.180],
+  ["M9", 15.280, 27.980], ["M9", 15.280, 31.980], ["M9", 15.280, 35.980], ["M9", 15.280, 39.980],
+  ["M9", 101.680, 27.980], ["M9", 101.680, 31.980], ["M9", 101.680, 35.980], ["M9", 101.680, 39.980],
+  ["M9", 188.080, 27.980], ["M9", 188.080, 31.980], ["M9", 188.080, 35.980], ["M9", 188.080, 39.980],
+  ["M9", 274.480, 27.980], ["M9", 274.480, 31.980], ["M9", 274.480, 35.980], ["M9", 274.480, 39.980],
+  ["M9", 360.880, 27.980], ["M9", 360.880, 31.980], ["M9", 360.880, 35.980], ["M9", 360.880, 39.980],
+  ["M9", 447.280, 27.980], ["M9", 447.280, 31.980], ["M9", 447.280, 35.980], ["M9", 447.280, 39.980],
+  ["M9", 533.680, 27.980], ["M9", 533.680, 31.980], ["M9", 533.680, 35.980], ["M9", 533.680, 39.980],
+  ["M9", 620.080, 27.980], ["M9", 620.080, 31.980], ["M9", 620.080, 35.980], ["M9", 620.080, 39.980],
+  ["M9", 706.480, 27.980], ["M9", 706.480, 31.980], ["M9", 706.480, 35.980], ["M9", 706.480, 39.980],
+  ["M9", 792.880, 27.980], ["M9", 792.880, 31.980], ["M9", 792.880, 35.980], ["M9", 792.880, 39.980],
+  ["M9", 58.480, 71.180], ["M9", 58.480, 75.180], ["M9", 58.480, 79.180], ["M9", 58.480, 83.180],
+  ["M9", 144.880, 71.180], ["M9", 144.880, 75.180], ["M9", 144.880, 79.180], ["M9", 144.880, 83.180],
+  ["M9", 231.280, 71.180], ["M9", 231.280, 75.180], ["M9", 231.280, 79.180], ["M9", 231.280, 83.180],
+  ["M9", 317.680, 71.180], ["M9", 317.680, 75.180], ["M9", 317.680, 79.180], ["M9", 317.680, 83.180],
+  ["M9", 404.080, 71.180], ["M9", 404.080, 75.180], ["M9", 404.080, 79.180], ["M9", 404.080, 83.180],
+  ["M9", 490.480, 71.180], ["M9", 490.480, 75.180], ["M9", 490.480, 79.180], ["M9", 490.480, 83.180],
+  ["M9", 576.880, 71.180], ["M9", 576.880, 75.180], ["M9", 576.880, 79.180], ["M9", 576.880, 83.180],
+  ["M9", 663.280, 71.180], ["M9", 663.280, 75.180], ["M9", 663.280, 79.180], ["M9", 663.280, 83.180],
+  ["M9", 749.680, 71.180], ["M9", 749.680, 75.180], ["M9", 749.680, 79.180], ["M9", 749.680, 83.180],
+  ["M9", 836.080, 71.180], ["M9", 836.080, 75.180], ["M9", 836.080, 79.180], ["M9", 836.080, 83.180],
+  ["M9", 15.280, 114.380], ["M9", 15.280, 118.380], ["M9", 15.280, 122.380], ["M9", 15.280, 126.380],
+  ["M9", 101.680, 114.380], ["M9", 101.680, 118.380], ["M9", 101.680, 122.380], ["M9", 101.680, 126.380],
+  ["M9", 188.080, 114.380], ["M9", 188.080, 118.380], ["M9", 188.080, 122.380], ["M9", 188.080, 126.380],
+  ["M9", 274.480, 114.380], ["M9", 274.480, 118.380], ["M9", 274.480, 122.380], ["M9", 274.480, 126.380],
+  ["M9", 360.880, 114.380], ["M9", 360.880, 118.380], ["M9", 360.880, 122.380], ["M9", 360.880, 126.380],
+  ["M9", 447.280, 114.380], ["M9", 447.280, 118.380], ["M9", 447.280, 122.380], ["M9", 447.280, 126.380],
+  ["M9", 533.680, 114.380], ["M9", 533.680, 118.380], ["M9", 533.680, 122.380], ["M9", 533.680, 126.380],
+  ["M9", 620.080, 114.380], ["M9", 620.080, 118.380], ["M9", 620.080, 122.380], ["M9", 620.080, 126.380],
+  ["M9", 706.480, 114.380], ["M9", 706.480, 118.380], ["M9", 706.480, 122.380], ["M9", 706.480, 126.380],
+  ["M9", 792.880, 114.380], ["M9", 792.880, 118.380], ["M9", 792.880, 122.380], ["M9", 792.880, 126.380],
+  ["M9", 58.480, 157.580], ["M9", 58.480, 161.580], ["M9", 58.480, 165.580], ["M9", 58.480, 169.580],
+  ["M9", 144.880, 157.580], ["M9", 144.880, 161.580], ["M9", 144.880, 165.580], ["M9", 144.880, 169.580],
+  ["M9", 231.280, 157.580], ["M9", 231.280, 161.580], ["M9", 231.280, 165.580], ["M9", 231.280, 169.580],
+  ["M9", 317.680, 157.580], ["M9", 317.680, 161.580], ["M9", 317.680, 165.580], ["M9", 317.680, 169.580],
+  ["M9", 404.080, 157.580], ["M9", 404.080, 161.580], ["M9", 404.080, 165.580], ["M9", 404.080, 169.580],
+  ["M9", 490.480, 157.580], ["M9", 490.480, 161.580], ["M9", 490.480, 165.580], ["M9", 490.480, 169.580],
+  ["M9", 576.880, 157.580], ["M9", 576.880, 161.580], ["M9", 576.880, 165.580], ["M9", 576.880, 169.580],
+  ["M9", 663.280, 157.580], ["M9", 663.280, 161.580], ["M9", 663.280, 165.580], ["M9", 663.280, 169.580],
+  ["M9", 749.680, 157.580], ["M9", 749.680, 161.580], ["M9", 749.680, 165.580], ["M9", 749.680, 169.580],
+  ["M9", 836.080, 157.580], ["M9", 836.080, 161.580], ["M9", 836.080, 165.580], ["M9", 836.080, 169.580],
+  ["M9", 15.280, 200.780], ["M9", 15.280, 204.780], ["M9", 15.280, 208.780], ["M9", 15.280, 212.780],
+  ["M9", 101.680, 200.780], ["M9", 101.680, 204.780], ["M9", 101.680, 208.780], ["M9", 101.680, 212.780],
+  ["M9", 188.080, 200.780], ["M9", 188.080, 204.780], ["M9", 188.080, 208.780], ["M9", 188.080, 212.780],
+  ["M9", 274.480, 200.780], ["M9", 274.480, 204.780], ["M9", 274.480, 208.780], ["M9", 274.480, 212.780],
+  ["M9", 360.880, 200.780], ["M9", 360.880, 204.780], ["M9", 360.880, 208.780], ["M9", 360.880, 212.780],
+  ["M9", 447.280, 200.780], ["M9", 447.280, 204.780], ["M9", 447.280, 208.780], ["M9", 447.280, 212.780],
+  ["M9", 533.680, 200.780], ["M9", 533.680, 204.780], ["M9", 533.680, 208.780], ["M9", 533.680, 212.780],
+  ["M9", 620.080, 200.780], ["M9", 620.080, 204.780], ["M9", 620.080, 208.780], ["M9", 620.080, 212.780],
+  ["M9", 706.480, 200.780], ["M9", 706.480, 204.780], ["M9", 706.480, 208.780], ["M9", 706.480, 212.780],
+  ["M9", 792.880, 200.780], ["M9", 792.880, 204.780], ["M9", 792.880, 208.780], ["M9", 792.880, 212.780],
+  ["M9", 58.480, 243.980], ["M9", 58.480, 247.980], ["M9", 58.480, 251.980], ["M9", 58.480, 255.980],
+  ["M9", 144.880, 243.980], ["M9", 144.880, 247.980], ["M9", 144.880, 251.980], ["M9", 144.880, 255.980],
+  ["M9", 231.280, 243.980], ["M9", 231.280, 247.980], ["M9", 231.280, 251.980], ["M9", 231.280, 255.980],
+  ["M9", 317.680, 243.980], ["M9", 317.680, 247.980], ["M9", 317.680, 251.980], ["M9", 317.680, 255.980],
+  ["M9", 404.080, 243.980], ["M9", 404.080, 247.980], ["M9", 404.080, 251.980], ["M9", 404.080, 255.980],
+  ["M9", 490.480, 243.980], ["M9", 490.480, 247.980], ["M9", 490.480, 251.980], ["M9", 490.480, 255.980],
+  ["M9", 576.880, 243.980], ["M9", 576.880, 247.980], ["M9", 576.880, 251.980], ["M9", 576.880, 255.980],
+  ["M9", 663.280, 243.980], ["M9", 663.280, 247.980], ["M9", 663.280, 251.980], ["M9", 663.280, 255.980],
+  ["M9", 749.680, 243.980], ["M9", 749.680, 247.980], ["M9", 749.680, 251.980], ["M9", 749.680, 255.980],
+  ["M9", 836.080, 243.980], ["M9", 836.080, 247.980], ["M9", 836.080, 251.980], ["M9", 836.080, 255.980],
+  ["M9", 15.280, 287.180], ["M9", 15.280, 291.180], ["M9", 15.280, 295.180], ["M9", 15.280, 299.180],
+  ["M9", 101.680, 287.180], ["M9", 101.680, 291.180], ["M9", 101.680, 295.180], ["M9", 101.680, 299.180],
+  ["M9", 188.080, 287.180], ["M9", 188.080, 291.180], ["M9", 188.080, 295.180], ["M9", 188.080, 299.180],
+  ["M9", 274.480, 287.180], ["M9", 274.480, 291.180], ["M9", 274.480, 295.180], ["M9", 274.480, 299.180],
+  ["M9", 360.880, 287.180], ["M9", 360.880, 291.180], ["M9", 360.880, 295.180], ["M9", 360.880, 299.180],
+  ["M9", 447.280, 287.180], ["M9", 447.280, 291.180], ["M9", 447.280, 295.180], ["M9", 447.280, 299.180],
+  ["M9", 533.680, 287.180], ["M9", 533.680, 291.180], ["M9", 533.680, 295.180], ["M9", 533.680, 299.180],
+  ["M9", 620.080, 287.180], ["M9", 620.080, 291.180], ["M9", 620.080, 295.180], ["M9", 620.080, 299.180],
+  ["M9", 706.480, 287.180], ["M9", 706.480, 291.180], ["M9", 706.480, 295.180], ["M9", 706.480, 299.180],
+  ["M9", 792.880, 287.180], ["M9", 792.880, 291.180], ["M9", 792.880, 295.180], ["M9", 792.880, 299.180],
+  ["M9", 58.480, 330.380], ["M9", 58.480, 334.380], ["M9", 58.480, 338.380], ["M9", 58.480, 342.380],
+  ["M9", 144.880, 330.380], ["M9", 144.880, 334.380], ["M9", 144.880, 338.380], ["M9", 144.880, 342.380],
+  ["M9", 231.280, 330.380], ["M9", 231.280, 334.380], ["M9", 231.280, 338.380], ["M9", 231.280, 342.380],
+  ["M9", 317.680, 330.380], ["M9", 317.680, 334.380], ["M9", 317.680, 338.380], ["M9", 317.680, 342.380],
+  ["M9", 404.080, 330.380], ["M9", 404.080, 334.380], ["M9", 404.080, 338.380], ["M9", 404.080, 342.380],
+  ["M9", 490.480, 330.380], ["M9", 490.480, 334.380], ["M9", 490.480, 338.380], ["M9", 490.480, 342.380],
+  ["M9", 576.880, 330.380], ["M9", 576.880, 334.380], ["M9", 576.880, 338.380], ["M9", 576.880, 342.380],
+  ["M9", 663.280, 330.380], ["M9", 663.280, 334.380], ["M9", 663.280, 338.380], ["M9", 663.280, 342.380],
+  ["M9", 749.680, 330.380], ["M9", 749.680, 334.380], ["M9", 749.680, 338.380], ["M9", 749.680, 342.380],
+  ["M9", 836.080, 330.380], ["M9", 836.080, 334.380], ["M9", 836.080, 338.380], ["M9", 836.080, 342.380],
+  ["M9", 15.280, 373.580], ["M9", 15.280, 377.580], ["M9", 15.280, 381.580], ["M9", 15.280, 385.580],
+  ["M9", 101.680, 373.580], ["M9", 101.680, 377.580], ["M9", 101.680, 381.580], ["M9", 101.680, 385.580],
+  ["M9", 188.080, 373.580], ["M9", 188.080, 377.580], ["M9", 188.080, 381.580], ["M9", 188.080, 385.580],
+  ["M9", 274.480, 373.580], ["M9", 274.480, 377.580], ["M9", 274.480, 381.580], ["M9", 274.480, 385.580],
+  ["M9", 360.880, 373.580], ["M9", 360.880, 377.580], ["M9", 360.880, 381.580], ["M9", 360.880, 385.580],
+  ["M9", 447.280, 373.580], ["M9", 447.280, 377.580], ["M9", 447.280, 381.580], ["M9", 447.280, 385.580],
+  ["M9", 533.680, 373.580], ["M9", 533.680, 377.580], ["M9", 533.680, 381.580], ["M9", 533.680, 385.580],
+  ["M9", 620.080, 373.580], ["M9", 620.080, 377.580], ["M9", 620.080, 381.580], ["M9", 620.080, 385.580],
+  ["M9", 706.480, 373.580], ["M9", 706.480, 377.580], ["M9", 706.480, 381.580], ["M9", 706.480, 385.580],
+  ["M9", 792.880, 373.580], ["M9", 792.880, 377.580], ["M9", 792.880, 381.580], ["M9", 792.880, 385.580],
+  ["M9", 58.480, 416.780], ["M9", 58.480, 420.780], ["M9", 58.480, 424.780], ["M9", 58.480, 428.780],
+  ["M9", 144.880, 416.780], ["M9", 144.880, 420.780], ["M9", 144.880, 424.780], ["M9", 144.880, 428.780],
+  ["M9", 231.280, 416.780], ["M9", 231.280, 420.780], ["M9", 231.280, 424.780], ["M9", 231.280, 428.780],
+  ["M9", 317.680, 416.780], ["M9", 317.680, 420.780], ["M9", 317.680, 424.780], ["M9", 317.680, 428.780],
+  ["M9", 404.080, 416.780], ["M9", 404.080, 420.780], ["M9", 404.080, 424.780], ["M9", 404.080, 428.780],
+  ["M9", 490.480, 416.780], ["M9", 490.480, 420.780], ["M9", 490.480, 424.780], ["M9", 490.480, 428.780],
+  ["M9", 576.880, 416.780], ["M9", 576.880, 420.780], ["M9", 576.880, 424.780], ["M9", 576.880, 428.780],
+  ["M9", 663.280, 416.780], ["M9", 663.280, 420.780], ["M9", 663.280, 424.780], ["M9", 663.280, 428.780],
+  ["M9", 749.680, 416.780], ["M9", 749.680, 420.780], ["M9", 749.680, 424.780], ["M9", 749.680, 428.780],
+  ["M9", 836.080, 416.780], ["M9", 836.080, 420.780], ["M9", 836.080, 424.780], ["M9", 836.080, 428.780],
 ]
 sources.VSS = [
-  ["M9", 54.280, 6.380], ["M9", 54.280, 10.380], ["M9", 54.280, 14.380], ["M9", 54.280, 18.380],
-  ["M9", 140.680, 6.380], ["M9", 140.680, 10.380], ["M9", 140.680, 14.380], ["M9", 140.680, 18.380],
-  ["M9", 227.080, 6.380], ["M9", 227.080, 10.380], ["M9", 227.080, 14.380], ["M9", 227.080, 18.380],
-  ["M9", 313.480, 6.380], ["M9", 313.480, 10.380], ["M9", 313.480, 14.380], ["M9", 313.480, 18.380],
-  ["M9", 399.880, 6.380], ["M9", 399.880, 10.380], ["M9", 399.880, 14.380], ["M9", 399.880, 18.380],
-  ["M9", 486.280, 6.380], ["M9", 486.280, 10.380], ["M9", 486.280, 14.380], ["M9", 486.280, 18.380],
-  ["M9", 572.680, 6.380], ["M9", 572.680, 10.380], ["M9", 572.680, 14.380], ["M9", 572.680, 18.380],
-  ["M9", 659.080, 6.380], ["M9", 659.080, 10.380], ["M9", 659.080, 14.380], ["M9", 659.080, 18.380],
-  ["M9", 745.480, 6.380], ["M9", 745.480, 10.380], ["M9", 745.480, 14.380], ["M9", 745.480, 18.380],
-  ["M9", 831.880, 6.380], ["M9", 831.880, 10.380], ["M9", 831.880, 14.380], ["M9", 831.880, 18.380],
-  ["M9", 11.080, 49.580], ["M9", 11.080, 53.580], ["M9", 11.080, 57.580], ["M9", 11.080, 61.580],
-  ["M9", 97.480, 49.580], ["M9", 97.480, 53.580], ["M9", 97.480, 57.580], ["M9", 97.480, 61.580],
-  ["M9", 183.880, 49.580], ["M9", 183.880, 53.580], ["M9", 183.880, 57.580], ["M9", 183.880, 61.580],
-  ["M9", 270.280, 49.580], ["M9", 270.280, 53.580], ["M9", 270.280, 57.580], ["M9", 270.280, 61.580],
-  ["M9", 356.680, 49.580], ["M9", 356.680, 53.580], ["M9", 356.680, 57.580], ["M9", 356.680, 61.580],
-  ["M9", 443.080, 49.580], ["M9", 443.080, 53.580], ["M9", 443.080, 57.580], ["M9", 443.080, 61.580],
-  ["M9", 529.480, 49.580], ["M9", 529.480, 53.580], ["M9", 529.480, 57.580], ["M9", 529.480, 61.580],
-  ["M9", 615.880, 49.580], ["M9", 615.880, 53.580], ["M9", 615.880, 57.580], ["M9", 615.880, 61.580],
-  ["M9", 702.280, 49.580], ["M9", 702.280, 53.580], ["M9", 702.280, 57.580], ["M9", 702.280, 61.580],
-  ["M9", 788.680, 49.580], ["M9", 788.680, 53.580], ["M9", 788.680, 57.580], ["M9", 788.680, 61.580],
-  ["M9", 54.280, 92.780], ["M9", 54.280, 96.780], ["M9", 54.280, 100.780], ["M9", 54.280, 104.780],
-  ["M9", 140.680, 92.780], ["M9", 140.680, 96.780], ["M9", 140.680, 100.780], ["M9", 140.680, 104.780],
-  ["M9", 227.080, 92.780], ["M9", 227.080, 96.780], ["M9", 227.080, 100.780], ["M9", 227.080, 104.780],
-  ["M9", 313.480, 92.780], ["M9", 313.480, 96.780], ["M9", 313.480, 100.780], ["M9", 313.480, 104.780],
-  ["M9", 399.880, 92.780], ["M9", 399.880, 96.780], ["M9", 399.880, 100.780], ["M9", 399.880, 104.780],
-  ["M9", 486.280, 92.780], ["M9", 486.280, 96.780], ["M9", 486.280, 100.780], ["M9", 486.280, 104.780],
-  ["M9", 572.680, 92.780], ["M9", 572.680, 96.780], ["M9", 572.680, 100.780], ["M9", 572.680, 104.780],
-  ["M9", 659.080, 92.780], ["M9", 659.080, 96.780], ["M9", 659.080, 100.780], ["M9", 659.080, 104.780],
-  ["M9", 745.480, 92.780], ["M9", 745.480, 96.780], ["M9", 745.480, 100.780], ["M9", 745.480, 104.780],
-  ["M9", 831.880, 92.780], ["M9", 831.880, 96.780], ["M9", 831.880, 100.780], ["M9", 831.880, 104.780],
-  ["M9", 11.080, 135.980], ["M9", 11.080, 139.980], ["M9", 11.080, 143.980], ["M9", 11.080, 147.980],
-  ["M9", 97.480, 135.980], ["M9", 97.480, 139.980], ["M9", 97.480, 143.980], ["M9", 97.480, 147.980],
-  ["M9", 183.880, 135.980], ["M9", 183.880, 139.980], ["M9", 183.880, 143.980], ["M9", 183.880, 147.980],
-  ["M9", 270.280, 135.980], ["M9", 270.280, 139.980], ["M9", 270.280, 143.980], ["M9", 270.280, 147.980],
-  ["M9", 356.680, 135.980], ["M9", 356.680, 139.980], ["M9", 356.680, 143.980], ["M9", 356.680, 147.980],
-  ["M9", 443.080, 135.980], ["M9", 443.080, 139.980], ["M9", 443.080, 143.980], ["M9", 443.080, 147.980],
-  ["M9", 529.480, 135.980], ["M9", 529.480, 139.980], ["M9", 529.480, 143.980], ["M9", 529.480, 147.980],
-  ["M9", 615.880, 135.980], ["M9", 615.880, 139.980], ["M9", 615.880, 143.980], ["M9", 615.880, 147.980],
-  ["M9", 702.280, 135.980], ["M9", 702.280, 139.980], ["M9", 702.280, 143.980], ["M9", 702.280, 147.980],
-  ["M9", 788.680, 135.980], ["M9", 788.680, 139.980], ["M9", 788.680, 143.980], ["M9", 788.680, 147.980],
-  ["M9", 54.280, 179.180], ["M9", 54.280, 183.180], ["M9", 54.280, 187.180], ["M9", 54.280, 191.180],
-  ["M9", 140.680, 179.180], ["M9", 140.680, 183.180], ["M9", 140.680, 187.180], ["M9", 140.680, 191.180],
-  ["M9", 227.080, 179.180], ["M9", 227.080, 183.180], ["M9", 227.080, 187.180], ["M9", 227.080, 191.180],
-  ["M9", 313.480, 179.180], ["M9", 313.480, 183.180], ["M9", 313.480, 187.180], ["M9", 313.480, 191.180],
-  ["M9", 399.880, 179.180], ["M9", 399.880, 183.180], ["M9", 399.880, 187.180], ["M9", 399.880, 191.180],
-  ["M9", 486.280, 179.180], ["M9", 486.280, 183.180], ["M9", 486.280, 187.180], ["M9", 486.280, 191.180],
-  ["M9", 572.680, 179.180], ["M9", 572.680, 183.180], ["M9", 572.680, 187.180], ["M9", 572.680, 191.180],
-  ["M9", 659.080, 179.180], ["M9", 659.080, 183.180], ["M9", 659.080, 187.180], ["M9", 659.080, 191.180],
-  ["M9", 745.480, 179.180], ["M9", 745.480, 183.180], ["M9", 745.480, 187.180], ["M9", 745.480, 191.180],
-  ["M9", 831.880, 179.180], ["M9", 831.880, 183.180], ["M9", 831.880, 187.180], ["M9", 831.880, 191.180],
-  ["M9", 11.080, 222.380], ["M9", 11.080, 226.380], ["M9", 11.080, 230.380], ["M9", 11.080, 234.380],
-  ["M9", 97.480, 222.380], ["M9", 97.480, 226.380], ["M9", 97.480, 230.380], ["M9", 97.480, 234.380],
-  ["M9", 183.880, 222.380], ["M9", 183.880, 226.380], ["M9", 183.880, 230.380], ["M9", 183.880, 234.380],
-  ["M9", 270.280, 222.380], ["M9", 270.280, 226.380], ["M9", 270.280, 230.380], ["M9", 270.280, 234.380],
-  ["M9", 356.680, 222.380], ["M9", 356.680, 226.380], ["M9", 356.680, 230.380], ["M9", 356.680, 234.380],
-  ["M9", 443.080, 222.380], ["M9", 443.080, 226.380], ["M9", 443.080, 230.380], ["M9", 443.080, 234.380],
-  ["M9", 529.480, 222.380], ["M9", 529.480, 226.380], ["M9", 529.480, 230.380], ["M9", 529.480, 234.380],
-  ["M9", 615.880, 222.380], ["M9", 615.880, 226.380], ["M9", 615.880, 230.380], ["M9", 615.880, 234.380],
-  ["M9", 702.280, 222.380], ["M9", 702.280, 226.380], ["M9", 702.280, 230.380], ["M9", 702.280, 234.380],
-  ["M9", 788.680, 222.380], ["M9", 788.680, 226.380], ["M9", 788.680, 230.380], ["M9", 788.680, 234.380],
-  ["M9", 54.280, 265.580], ["M9", 54.280, 269.580], ["M9", 54.280, 273.580], ["M9", 54.280, 277.580],
-  ["M9", 140.680, 265.580], ["M9", 140.680, 269.580], ["M9", 140.680, 273.580], ["M9", 140.680, 277.580],
-  ["M9", 227.080, 265.580], ["M9", 227.080, 269.580], ["M9", 227.080, 273.580], ["M9", 227.080, 277.580],
-  ["M9", 313.480, 265.580], ["M9", 313.480, 269.580], ["M9", 313.480, 273.580], ["M9", 313.480, 277.580],
-  ["M9", 399.880, 265.580], ["M9", 399.880, 269.580], ["M9", 399.880, 273.580], ["M9", 399.880, 277.580],
-  ["M9", 486.280, 265.580], ["M9", 486.280, 269.580], ["M9", 486.280, 273.580], ["M9", 486.280, 277.580],
-  ["M9", 572.680, 265.580], ["M9", 572.680, 269.580], ["M9", 572.680, 273.580], ["M9", 572.680, 277.580],
-  ["M9", 659.080, 265.580], ["M9", 659.080, 269.580], ["M9", 659.080, 273.580], ["M9", 659.080, 277.580],
-  ["M9", 745.480, 265.580], ["M9", 745.480, 269.580], ["M9", 745.480, 273.580], ["M9", 745.480, 277.580],
-  ["M9", 831.880, 265.580], ["M9", 831.880, 269.580], ["M9", 831.880, 273.580], ["M9", 831.880, 277.580],
-  ["M9", 11.080, 308.780], ["M9", 11.080, 312.780], ["M9", 11.080, 316.780], ["M9", 11.080, 320.780],
-  ["M9", 97.480, 308.780], ["M9", 97.480, 312.780], ["M9", 97.480, 316.780], ["M9", 97.480, 320.780],
-  ["M9", 183.880, 308.780], ["M9", 183.880, 312.780], ["M9", 183.880, 316.780], ["M9", 183.880, 320.780],
-  ["M9", 270.280, 308.780], ["M9", 270.280, 312.780], ["M9", 270.280, 316.780], ["M9", 270.280, 320.780],
-  ["M9", 356.680, 308.780], ["M9", 356.680, 312.780], ["M9", 356.680, 316.780], ["M9", 356.680, 320.780],
-  ["M9", 443.080, 308.780], ["M9", 443.080, 312.780], ["M9", 443.080, 316.780], ["M9", 443.080, 320.780],
-  ["M9", 529.480, 308.780], ["M9", 529.480, 312.780], ["M9", 529.480, 316.780], ["M9", 529.480, 320.780],
-  ["M9", 615.880, 308.780], ["M9", 615.880, 312.780], ["M9", 615.880, 316.780], ["M9", 615.880, 320.780],
-  ["M9", 702.280, 308.780], ["M9", 702.280, 312.780], ["M9", 702.280, 316.780], ["M9", 702.280, 320.780],
-  ["M9", 788.680, 308.780], ["M9", 788.680, 312.780], ["M9", 788.680, 316.780], ["M9", 788.680, 320.780],
-  ["M9", 54.280, 351.980], ["M9", 54.280, 355.980], ["M9", 54.280, 359.980], ["M9", 54.280, 363.980],
-  ["M9", 140.680, 351.980], ["M9", 140.680, 355.980], ["M9", 140.680, 359.980], ["M9", 140.680, 363.980],
-  ["M9", 227.080, 351.980], ["M9", 227.080, 355.980], ["M9", 227.080, 359.980], ["M9", 227.080, 363.980],
-  ["M9", 313.480, 351.980], ["M9", 313.480, 355.980], ["M9", 313.480, 359.980], ["M9", 313.480, 363.980],
-  ["M9", 399.880, 351.980], ["M9", 399.880, 355.980], ["M9", 399.880, 359.980], ["M9", 399.880, 363.980],
-  ["M9", 486.280, 351.980], ["M9", 486.280, 355.980], ["M9", 486.280, 359.980], ["M9", 486.280, 363.980],
-  ["M9", 572.680, 351.980], ["M9", 572.680, 355.980], ["M9", 572.680, 359.980], ["M9", 572.680, 363.980],
-  ["M9", 659.080, 351.980], ["M9", 659.080, 355.980], ["M9", 659.080, 359.980], ["M9", 659.080, 363.980],
-  ["M9", 745.480, 351.980], ["M9", 745.480, 355.980], ["M9", 745.480, 359.980], ["M9", 745.480, 363.980],
-  ["M9", 831.880, 351.980], ["M9", 831.880, 355.980], ["M9", 831.880, 359.980], ["M9", 831.880, 363.980],
-  ["M9", 11.080, 395.180], ["M9", 11.080, 399.180], ["M9", 11.080, 403.180], ["M9", 11.080, 407.180],
-  ["M9", 97.480, 395.180], ["M9", 97.480, 399.180], ["M9", 97.480, 403.180], ["M9", 97.480, 407.180],
-  ["M9", 183.880, 395.180], ["M9", 183.880, 399.180], ["M9", 183.880, 403.180], ["M9", 183.880, 407.180],
-  ["M9", 270.280, 395.180], ["M9", 270.280, 399.180], ["M9", 270.280, 403.180], ["M9", 270.280, 407.180],
-  ["M9", 356.680, 395.180], ["M9", 356.680, 399.180], ["M9", 356.680, 403.180], ["M9", 356.680, 407.180],
-  ["M9", 443.080, 395.180], ["M9", 443.080, 399.180], ["M9", 443.080, 403.180], ["M9", 443.080, 407.180],
-  ["M9", 529.480, 395.180], ["M9", 529.480, 399.180], ["M9", 529.480, 403.180], ["M9", 529.480, 407.180],
-  ["M9", 615.880, 395.180], ["M9", 615.880, 399.180], ["M9", 615.880, 403.180], ["M9", 615.880, 407.180],
-  ["M9", 702.280, 395.180], ["M9", 702.280, 399.180], ["M9", 702.280, 403.180], ["M9", 702.280, 407.180],
-  ["M9", 788.680, 395.180], ["M9", 788.680, 399.180], ["M9", 788.680, 403.180], ["M9", 788.680, 407.180],
+  ["M9", 54.280, 27.980], ["M9", 54.280, 31.980], ["M9", 54.280, 35.980], ["M9", 54.280, 39.980],
+  ["M9", 140.680, 27.980], ["M9", 140.680, 31.980], ["M9", 140.680, 35.980], ["M9", 140.680, 39.980],
+  ["M9", 227.080, 27.980], ["M9", 227.080, 31.980], ["M9", 227.080, 35.980], ["M9", 227.080, 39.980],
+  ["M9", 313.480, 27.980], ["M9", 313.480, 31.980], ["M9", 313.480, 35.980], ["M9", 313.480, 39.980],
+  ["M9", 399.880, 27.980], ["M9", 399.880, 31.980], ["M9", 399.880, 35.980], ["M9", 399.880, 39.980],
+  ["M9", 486.280, 27.980], ["M9", 486.280, 31.980], ["M9", 486.280, 35.980], ["M9", 486.280, 39.980],
+  ["M9", 572.680, 27.980], ["M9", 572.680, 31.980], ["M9", 572.680, 35.980], ["M9", 572.680, 39.980],
+  ["M9", 659.080, 27.980], ["M9", 659.080, 31.980], ["M9", 659.080, 35.980], ["M9", 659.080, 39.980],
+  ["M9", 745.480, 27.980], ["M9", 745.480, 31.980], ["M9", 745.480, 35.980], ["M9", 745.480, 39.980],
+  ["M9", 831.880, 27.980], ["M9", 831.880, 31.980], ["M9", 831.880, 35.980], ["M9", 831.880, 39.980],
+  ["M9", 11.080, 71.180], ["M9", 11.080, 75.180], ["M9", 11.080, 79.180], ["M9", 11.080, 83.180],
+  ["M9", 97.480, 71.180], ["M9", 97.480, 75.180], ["M9", 97.480, 79.180], ["M9", 97.480, 83.180],
+  ["M9", 183.880, 71.180], ["M9", 183.880, 75.180], ["M9", 183.880, 79.180], ["M9", 183.880, 83.180],
+  ["M9", 270.280, 71.180], ["M9", 270.280, 75.180], ["M9", 270.280, 79.180], ["M9", 270.280, 83.180],
+  ["M9", 356.680, 71.180], ["M9", 356.680, 75.180], ["M9", 356.680, 79.180], ["M9", 356.680, 83.180],
+  ["M9", 443.080, 71.180], ["M9", 443.080, 75.180], ["M9", 443.080, 79.180], ["M9", 443.080, 83.180],
+  ["M9", 529.480, 71.180], ["M9", 529.480, 75.180], ["M9", 529.480, 79.180], ["M9", 529.480, 83.180],
+  ["M9", 615.880, 71.180], ["M9", 615.880, 75.180], ["M9", 615.880, 79.180], ["M9", 615.880, 83.180],
+  ["M9", 702.280, 71.180], ["M9", 702.280, 75.180], ["M9", 702.280, 79.180], ["M9", 702.280, 83.180],
+  ["M9", 788.680, 71.180], ["M9", 788.680, 75.180], ["M9", 788.680, 79.180], ["M9", 788.680, 83.180],
+  ["M9", 54.280, 114.380], ["M9", 54.280, 118.380], ["M9", 54.280, 122.380], ["M9", 54.280, 126.380],
+  ["M9", 140.680, 114.380], ["M9", 140.680, 118.380], ["M9", 140.680, 122.380], ["M9", 140.680, 126.380],
+  ["M9", 227.080, 114.380], ["M9", 227.080, 118.380], ["M9", 227.080, 122.380], ["M9", 227.080, 126.380],
+  ["M9", 313.480, 114.380], ["M9", 313.480, 118.380], ["M9", 313.480, 122.380], ["M9", 313.480, 126.380],
+  ["M9", 399.880, 114.380], ["M9", 399.880, 118.380], ["M9", 399.880, 122.380], ["M9", 399.880, 126.380],
+  ["M9", 486.280, 114.380], ["M9", 486.280, 118.380], ["M9", 486.280, 122.380], ["M9", 486.280, 126.380],
+  ["M9", 572.680, 114.380], ["M9", 572.680, 118.380], ["M9", 572.680, 122.380], ["M9", 572.680, 126.380],
+  ["M9", 659.080, 114.380], ["M9", 659.080, 118.380], ["M9", 659.080, 122.380], ["M9", 659.080, 126.380],
+  ["M9", 745.480, 114.380], ["M9", 745.480, 118.380], ["M9", 745.480, 122.380], ["M9", 745.480, 126.380],
+  ["M9", 831.880, 114.380], ["M9", 831.880, 118.380], ["M9", 831.880, 122.380], ["M9", 831.880, 126.380],
+  ["M9", 11.080, 157.580], ["M9", 11.080, 161.580], ["M9", 11.080, 165.580], ["M9", 11.080, 169.580],
+  ["M9", 97.480, 157.580], ["M9", 97.480, 161.580], ["M9", 97.480, 165.580], ["M9", 97.480, 169.580],
+  ["M9", 183.880, 157.580], ["M9", 183.880, 161.580], ["M9", 183.880, 165.580], ["M9", 183.880, 169.580],
+  ["M9", 270.280, 157.580], ["M9", 270.280, 161.580], ["M9", 270.280, 165.580], ["M9", 270.280, 169.580],
+  ["M9", 356.680, 157.580], ["M9", 356.680, 161.580], ["M9", 356.680, 165.580], ["M9", 356.680, 169.580],
+  ["M9", 443.080, 157.580], ["M9", 443.080, 161.580], ["M9", 443.080, 165.580], ["M9", 443.080, 169.580],
+  ["M9", 529.480, 157.580], ["M9", 529.480, 161.580], ["M9", 529.480, 165.580], ["M9", 529.480, 169.580],
+  ["M9", 615.880, 157.580], ["M9", 615.880, 161.580], ["M9", 615.880, 165.580], ["M9", 615.880, 169.580],
+  ["M9", 702.280, 157.580], ["M9", 702.280, 161.580], ["M9", 702.280, 165.580], ["M9", 702.280, 169.580],
+  ["M9", 788.680, 157.580], ["M9", 788.680, 161.580], ["M9", 788.680, 165.580], ["M9", 788.680, 169.580],
+  ["M9", 54.280, 200.780], ["M9", 54.280, 204.780], ["M9", 54.280, 208.780], ["M9", 54.280, 212.780],
+  ["M9", 140.680, 200.780], ["M9", 140.680, 204.780], ["M9", 140.680, 208.780], ["M9", 140.680, 212.780],
+  ["M9", 227.080, 200.780], ["M9", 227.080, 204.780], ["M9", 227.080, 208.780], ["M9", 227.080, 212.780],
+  ["M9", 313.480, 200.780], ["M9", 313.480, 204.780], ["M9", 313.480, 208.780], ["M9", 313.480, 212.780],
+  ["M9", 399.880, 200.780], ["M9", 399.880, 204.780], ["M9", 399.880, 208.780], ["M9", 399.880, 212.780],
+  ["M9", 486.280, 200.780], ["M9", 486.280, 204.780], ["M9", 486.280, 208.780], ["M9", 486.280, 212.780],
+  ["M9", 572.680, 200.780], ["M9", 572.680, 204.780], ["M9", 572.680, 208.780], ["M9", 572.680, 212.780],
+  ["M9", 659.080, 200.780], ["M9", 659.080, 204.780], ["M9", 659.080, 208.780], ["M9", 659.080, 212.780],
+  ["M9", 745.480, 200.780], ["M9", 745.480, 204.780], ["M9", 745.480, 208.780], ["M9", 745.480, 212.780],
+  ["M9", 831.880, 200.780], ["M9", 831.880, 204.780], ["M9", 831.880, 208.780], ["M9", 831.880, 212.780],
+  ["M9", 11.080, 243.980], ["M9", 11.080, 247.980], ["M9", 11.080, 251.980], ["M9", 11.080, 255.980],
+  ["M9", 97.480, 243.980], ["M9", 97.480, 247.980], ["M9", 97.480, 251.980], ["M9", 97.480, 255.980],
+  ["M9", 183.880, 243.980], ["M9", 183.880, 247.980], ["M9", 183.880, 251.980], ["M9", 183.880, 255.980],
+  ["M9", 270.280, 243.980], ["M9", 270.280, 247.980], ["M9", 270.280, 251.980], ["M9", 270.280, 255.980],
+  ["M9", 356.680, 243.980], ["M9", 356.680, 247.980], ["M9", 356.680, 251.980], ["M9", 356.680, 255.980],
+  ["M9", 443.080, 243.980], ["M9", 443.080, 247.980], ["M9", 443.080, 251.980], ["M9", 443.080, 255.980],
+  ["M9", 529.480, 243.980], ["M9", 529.480, 247.980], ["M9", 529.480, 251.980], ["M9", 529.480, 255.980],
+  ["M9", 615.880, 243.980], ["M9", 615.880, 247.980], ["M9", 615.880, 251.980], ["M9", 615.880, 255.980],
+  ["M9", 702.280, 243.980], ["M9", 702.280, 247.980], ["M9", 702.280, 251.980], ["M9", 702.280, 255.980],
+  ["M9", 788.680, 243.980], ["M9", 788.680, 247.980], ["M9", 788.680, 251.980], ["M9", 788.680, 255.980],
+  ["M9", 54.280, 287.180], ["M9", 54.280, 291.180], ["M9", 54.280, 295.180], ["M9", 54.280, 299.180],
+  ["M9", 140.680, 287.180], ["M9", 140.680, 291.180], ["M9", 140.680, 295.180], ["M9", 140.680, 299.180],
+  ["M9", 227.080, 287.180], ["M9", 227.080, 291.180], ["M9", 227.080, 295.180], ["M9", 227.080, 299.180],
+  ["M9", 313.480, 287.180], ["M9", 313.480, 291.180], ["M9", 313.480, 295.180], ["M9", 313.480, 299.180],
+  ["M9", 399.880, 287.180], ["M9", 399.880, 291.180], ["M9", 399.880, 295.180], ["M9", 399.880, 299.180],
+  ["M9", 486.280, 287.180], ["M9", 486.280, 291.180], ["M9", 486.280, 295.180], ["M9", 486.280, 299.180],
+  ["M9", 572.680, 287.180], ["M9", 572.680, 291.180], ["M9", 572.680, 295.180], ["M9", 572.680, 299.180],
+  ["M9", 659.080, 287.180], ["M9", 659.080, 291.180], ["M9", 659.080, 295.180], ["M9", 659.080, 299.180],
+  ["M9", 745.480, 287.180], ["M9", 745.480, 291.180], ["M9", 745.480, 295.180], ["M9", 745.480, 299.180],
+  ["M9", 831.880, 287.180], ["M9", 831.880, 291.180], ["M9", 831.880, 295.180], ["M9", 831.880, 299.180],
+  ["M9", 11.080, 330.380], ["M9", 11.080, 334.380], ["M9", 11.080, 338.380], ["M9", 11.080, 342.380],
+  ["M9", 97.480, 330.380], ["M9", 97.480, 334.380], ["M9", 97.480, 338.380], ["M9", 97.480, 342.380],
+  ["M9", 183.880, 330.380], ["M9", 183.880, 334.380], ["M9", 183.880, 338.380], ["M9", 183.880, 342.380],
+  ["M9", 270.280, 330.380], ["M9", 270.280, 334.380], ["M9", 270.280, 338.380], ["M9", 270.280, 342.380],
+  ["M9", 356.680, 330.380], ["M9", 356.680, 334.380], ["M9", 356.680, 338.380], ["M9", 356.680, 342.380],
+  ["M9", 443.080, 330.380], ["M9", 443.080, 334.380], ["M9", 443.080, 338.380], ["M9", 443.080, 342.380],
+  ["M9", 529.480, 330.380], ["M9", 529.480, 334.380], ["M9", 529.480, 338.380], ["M9", 529.480, 342.380],
+  ["M9", 615.880, 330.380], ["M9", 615.880, 334.380], ["M9", 615.880, 338.380], ["M9", 615.880, 342.380],
+  ["M9", 702.280, 330.380], ["M9", 702.280, 334.380], ["M9", 702.280, 338.380], ["M9", 702.280, 342.380],
+  ["M9", 788.680, 330.380], ["M9", 788.680, 334.380], ["M9", 788.680, 338.380], ["M9", 788.680, 342.380],
+  ["M9", 54.280, 373.580], ["M9", 54.280, 377.580], ["M9", 54.280, 381.580], ["M9", 54.280, 385.580],
+  ["M9", 140.680, 373.580], ["M9", 140.680, 377.580], ["M9", 140.680, 381.580], ["M9", 140.680, 385.580],
+  ["M9", 227.080, 373.580], ["M9", 227.080, 377.580], ["M9", 227.080, 381.580], ["M9", 227.080, 385.580],
+  ["M9", 313.480, 373.580], ["M9", 313.480, 377.580], ["M9", 313.480, 381.580], ["M9", 313.480, 385.580],
+  ["M9", 399.880, 373.580], ["M9", 399.880, 377.580], ["M9", 399.880, 381.580], ["M9", 399.880, 385.580],
+  ["M9", 486.280, 373.580], ["M9", 486.280, 377.580], ["M9", 486.280, 381.580], ["M9", 486.280, 385.580],
+  ["M9", 572.680, 373.580], ["M9", 572.680, 377.580], ["M9", 572.680, 381.580], ["M9", 572.680, 385.580],
+  ["M9", 659.080, 373.580], ["M9", 659.080, 377.580], ["M9", 659.080, 381.580], ["M9", 659.080, 385.580],
+  ["M9", 745.480, 373.580], ["M9", 745.480, 377.580], ["M9", 745.480, 381.580], ["M9", 745.480, 385.580],
+  ["M9", 831.880, 373.580], ["M9", 831.880, 377.580], ["M9", 831.880, 381.580], ["M9", 831.880, 385.580],
+  ["M9", 11.080, 416.780], ["M9", 11.080, 420.780], ["M9", 11.080, 424.780], ["M9", 11.080, 428.780],
+  ["M9", 97.480, 416.780], ["M9", 97.480, 420.780], ["M9", 97.480, 424.780], ["M9", 97.480, 428.780],
+  ["M9", 183.880, 416.780], ["M9", 183.880, 420.780], ["M9", 183.880, 424.780], ["M9", 183.880, 428.780],
+  ["M9", 270.280, 416.780], ["M9", 270.280, 420.780], ["M9", 270.280, 424.780], ["M9", 270.280, 428.780],
+  ["M9", 356.680, 416.780], ["M9", 356.680, 420.780], ["M9", 356.680, 424.780], ["M9", 356.680, 428.780],
+  ["M9", 443.080, 416.780], ["M9", 443.080, 420.780], ["M9", 443.080, 424.780], ["M9", 443.080, 428.780],
+  ["M9", 529.480, 416.780], ["M9", 529.480, 420.780], ["M9", 529.480, 424.780], ["M9", 529.480, 428.780],
+  ["M9", 615.880, 416.780], ["M9", 615.880, 420.780], ["M9", 615.880, 424.780], ["M9", 615.880, 428.780],
+  ["M9", 702.280, 416.780], ["M9", 702.280, 420.780], ["M9", 702.280, 424.780], ["M9", 702.280, 428.780],
+  ["M9", 788.680, 416.780], ["M9", 788.680, 420.780], ["M9", 788.680, 424.780], ["M9", 788.680, 428.780],
 ]
 # END BUMPS
 

@@ -11,12 +11,13 @@ Power and bump sites
 --------------------
 
 The supply pins are the M9 straps of the top's mesh. They run north to south over the core's height in
-pairs, 1.6 um wide and 1.0 um apart, the VSS strap of each pair to the west. There are 80 pairs at a pitch of
-10.8 um, with strap centres at x = 11.08 + 10.8k um for VSS and 13.68 + 10.8k um for VDD (k = 0 to 79).
-The regular M8 pairs under them run west to east at the same pitch, from y = 11.08 um.
+pairs, 3.2 um wide and 1.0 um apart, the VSS strap of each pair to the west. There are 80 pairs at a pitch of
+10.8 um, with strap centres at x = 11.08 + 10.8k um for VSS and 15.28 + 10.8k um for VDD (k = 0 to 79).
+The regular M8 pairs under them, 1.6 um wide, run west to east at the same pitch, from y = 11.08 um.
 
 We model the chip's flip-chip bumps at the crossings of every fourth M9 pair and every fourth M8 pair, one
-site every 43.2 um in both directions. The pitch is derived in the Pearlite-HARQ design plan, section Power.
+site every 43.2 um in both directions. The rows start at the third M8 pair, so that one row lies over the
+foot of the band, where the top draws the most current. The pitch is derived in the Pearlite-HARQ design plan, section Power.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ site every 43.2 um in both directions. The pitch is derived in the Pearlite-HARQ
    * - Item
      - Value
    * - Site centres
-     - x = 12.38 + 43.2k um (k = 0 to 19), y = 12.38 + 43.2j um (j = 0 to 9)
+     - x = 13.18 + 43.2k um (k = 0 to 19), y = 33.98 + 43.2j um (j = 0 to 9)
    * - Net
      - VDD where k + j is even, VSS where it is odd
    * - Sites

@@ -236,9 +236,10 @@ slice. SRAM power is taken as 2.4 mW per 256x128 and 0.9 mW per 256x34 or 128x64
 SRAM Liberty without its own power groups, made at build time.
 
 The top's static drop is taken from modelled flip-chip bumps on M9, as the layout has no bump layer. The M9
-straps run north to south in pairs, VSS to the west, with centres 2.6 um apart, one pair every 10.8 um. The
-M8 pairs run west to east at the same pitch. The bumps stand every 43.2 um, on every fourth pair of each
-layer. The slices alone draw 8 x 106.7 mW (the slice's sign-off power run, run record "Slice from global
+straps, 3.2 um wide, run north to south in pairs, VSS to the west, with centres 4.2 um apart, one pair
+every 10.8 um. The M8 pairs, 1.6 um wide, run west to east at the same pitch. The bumps stand every 43.2 um,
+on every fourth pair of each layer, with their rows half a pitch north of the first M8 pair, so that one row
+lies over the foot of the band, where the link registers and their clock buffers draw the most current. The slices alone draw 8 x 106.7 mW (the slice's sign-off power run, run record "Slice from global
 route to GDS") over the block's 0.377 mm2, about 2.3 W/mm2, and the drop between bumps grows with the area
 that each bump feeds, which an 86.4 um pitch would make four times larger. Each site stands at the crossing
 of an M9 pair and an M8 pair, so a bump's current divides into both layers under its pad. VDD and VSS
@@ -249,9 +250,11 @@ than the pad gives.
 Between the bumps the current spreads in the M8 and M9 mesh. A 1.6 um strap of either layer has 0.25 ohm
 per um, so a mesh with one strap of each net every 43.2 um gives each net 10.8 ohm a square in each
 direction. On the first routed top that mesh carried the largest part of the top's drop (run record "Static
-drop of the top by join"). At 10.8 um the two layers take 30% of their area and give each net 2.7 ohm a
-square. M8 may not be wider than 2.0 um, so the gain comes from the pitch, and the strap width stays at the
-1.6 um whose via arrays (M7 to M8, and M8 to M9 at a 0.114 um cut pitch) have passed the kit's rules.
+drop of the top by join"). At 10.8 um M8 takes 30% of its area and gives each net 2.7 ohm a square. M8 may
+not be wider than 2.0 um, so it keeps the 1.6 um whose via arrays have passed the kit's rules. Once the mesh
+is that fine, most of what is left lies where a bump's current leaves the 16 um of strap under its pad, so
+M9 is twice as wide (59% of its area, 1.35 ohm a square for each net). The M8-M9 vias keep their 0.114 um
+cut pitch.
 
 .. list-table::
    :header-rows: 1

@@ -103,6 +103,8 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 07:25  top    placed  +48.0   0       -         -         -4.8     -        73%    link stages (branch exp), port stages free
 07:25  top    placed  -149.3  -0.50   -         -         -3.9     -        -      port stages fenced in the link strips
 07:25  top    groute  -319.3  -31.2   -         -         -6.3     4        -      port stages free; detailed route stopped
+16:06  top    placed  +60.4   0       -         -         -11.0    -        72%    M8/M9 mesh at 10.8 um (branch power)
+17:38  top    placed  +60.4   0       -         -         -11.0    -        72%    3.2 um M9, bump rows moved (branch power)
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -134,6 +136,10 @@ Records
 - Flat timing across the hierarchy: both levels timed flat in both modes
   at SS and FF, the paths into and out of each slice, hold inside the
   slices against the slice alone, and the bad-input case.
+- Static drop of the top by join: the first sign-off run's drop read level
+  by level, the top's 2.0% shared among the joins, the M8/M9 mesh at
+  10.8 um on a candidate of the routed top, and the power that the drop
+  rests on.
 
 Pictures
 --------

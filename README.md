@@ -21,7 +21,7 @@ names its run (runs/README.rst gives the runs table and the records); `signoff/p
 | Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: +51.3 ps at placement (ideal clocks), +11.8 ps after the clock tree, -223.1 ps at global route, -193.4 ps (TNS -17.4 ns) on the final layout | slice sign-off run of 02:39; top flow runs of 01:55 and 04:25 |
 | Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top -7.4 ps at FF, -6.1 ps at SS on the final layout | same runs |
 | Routed layout | no router violation | slice 0; top 46 after the final fixes (6,517 when the router stopped itself) | `make slice-final`, `make top-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps (pending) | sign-off ir group; top run of 07:19 (24 Dec) |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps on the first mesh; 4.74% and 5.53% with the present mesh on a candidate of the same routed top, 0.91% and 1.10% of it from the bumps to the slices' pins (pending; runs/top_ir.rst) | sign-off ir group; top run of 07:19 and candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437) |
 | Cells | about 320,000 as placed, 104 SRAMs | 57,166 a slice and 151,008 at the top on the final layouts, 608,336 in all; 104 SRAMs | final layouts of 01:40 and 04:25 |
 | SLVT share of the block | at most 32% | 6.0% | SLVT check on the placement of 18:58 (23 Dec) |

@@ -57,12 +57,13 @@ Power and bump sites
 --------------------
 
 The supply pins are the M9 straps of the top's mesh. They run north to south over the core's height in
-pairs, 1.6 um wide and 1.0 um apart, the VSS strap of each pair to the west. There are 20 pairs at a pitch of
-43.2 um, with strap centres at x = 11.08 + 43.2k um for VSS and 13.68 + 43.2k um for VDD (k = 0 to 19).
-The regular M8 pairs under them run west to east at the same pitch, from y = 11.08 um.
+pairs, 3.2 um wide and 1.0 um apart, the VSS strap of each pair to the west. There are 80 pairs at a pitch of
+10.8 um, with strap centres at x = 11.08 + 10.8k um for VSS and 15.28 + 10.8k um for VDD (k = 0 to 79).
+The regular M8 pairs under them, 1.6 um wide, run west to east at the same pitch, from y = 11.08 um.
 
-We model the chip's flip-chip bumps at the crossings of the M9 and M8 pairs, one site every 43.2 um in both
-directions. The pitch is derived in the Pearlite-HARQ design plan, section Power.
+We model the chip's flip-chip bumps at the crossings of every fourth M9 pair and every fourth M8 pair, one
+site every 43.2 um in both directions. The rows start at the third M8 pair, so that one row lies over the
+foot of the band, where the top draws the most current. The pitch is derived in the Pearlite-HARQ design plan, section Power.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,7 @@ directions. The pitch is derived in the Pearlite-HARQ design plan, section Power
    * - Item
      - Value
    * - Site centres
-     - x = 12.38 + 43.2k um (k = 0 to 19), y = 12.38 + 43.2j um (j = 0 to 9)
+     - x = 13.18 + 43.2k um (k = 0 to 19), y = 33.98 + 43.2j um (j = 0 to 9)
    * - Net
      - VDD where k + j is even, VSS where it is odd
    * - Sites
@@ -92,7 +93,8 @@ site, or the top's drop must be analysed again with the chip's sites. The top's 
 budget is 2.0% of the supply from these sites inwards, and a slice's is 1.0% from its own pins. Both count
 from an ideal supply at the sites, so the drop in the bumps and the package is in neither. ``make bumps`` writes the feed points into the top's sign-off
 configurations of both revisions from the mesh settings. On the base revision the top's drop from these
-sites is 9.79% on VDD and 10.82% on VSS (sign-off run of 07:19), far over its 2.0% share, and is open.
+sites was 9.79% on VDD and 10.82% on VSS on the first mesh (sign-off run of 07:19), and is 4.74% and 5.53% with
+the present mesh on a candidate of the same routed top (ir run of 17:41), over its 2.0% share. It is open.
 
 Clock and reset
 ---------------

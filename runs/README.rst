@@ -117,6 +117,8 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 16:07  eco    final   -338.2  -349.3  -         -         -12.9    -        74%    make eco-final; 39 router violations, GDS
 16:58  eco    groute  -270.5  -362.8  -         -         -12.8    403      -      repeaters kept through the repair
 16:58  eco    final   -468.2  -424.1  -         -         -5.7     -        -      router stopped itself at 949; taken back
+16:06  top    placed  +60.4   0       -         -         -11.0    -        72%    M8/M9 mesh at 10.8 um (branch power)
+17:38  top    placed  +60.4   0       -         -         -11.0    -        72%    3.2 um M9, bump rows moved (branch power)
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -162,6 +164,10 @@ Records
 - Top bench: read data cycles and write-back order: the cycle count from
   ``sbr_rdata`` to the staging SRAMs before and after the RTL change, the
   write-back order case and the top's mutants.
+- Static drop of the top by join: the first sign-off run's drop read level
+  by level, the top's 2.0% shared among the joins, the M8/M9 mesh at
+  10.8 um on a candidate of the routed top, and the power that the drop
+  rests on.
 
 Pictures
 --------

@@ -60,14 +60,48 @@ Levels and units
 ``LANES`` is 16. The RTL supports only 16: the bank word, the ``eg_`` word and the two groups a cycle of the
 write-back are all tied to it, and a smaller value would leave partial words.
 
-The first synthesis at full size gave 47,932 cells a slice and about 65,000 at the top, 448,000 in all
-before placement, against the plan's 36,000, 35,000 and about 320,000 (run record "Synthesis of both
-levels"). We keep ``LANES`` at 16. It is the only value that the RTL supports, and the throughput goal of 108
-LLRs a cycle needs it: at 8 lanes the combine phase doubles and the bound falls to about 60. The counts stay
+The counts came out well above the plan's 36,000 cells a slice, 35,000 at the top and about 320,000 in
+all. We keep ``LANES`` at 16. It is the only value that the RTL supports, and the throughput goal of 108
+LLRs a cycle needs it: at 8 lanes the combine phase doubles and the bound falls to about 60. Synthesis stays
 within the locked cell limits (72,000 a slice and 70,000 at the top, with synthesis allowed 1.5 times that).
-The excess comes from the de-rate matcher's muxing (about 24,000 cells against 16,000 planned), the soft-buffer
-engine's eight write-back gathers and tag storage, and the inverter that stands behind nearly every QN-only
-flop.
+The table counts standard cells without taps, fillers or macros, from the current synthesis and from the
+layouts of the first full pass (slice final layout, top placement and final layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - Synthesis
+     - Placed
+     - Final layout
+   * - ``harq_slice``, each
+     - 36,000
+     - 45,852
+     - 47,703
+     - 57,168
+   * - ``harq_top``
+     - 35,000
+     - 78,028
+     - 103,202
+     - 151,008
+   * - Block
+     - about 320,000
+     - 444,844
+     - 484,826
+     - 608,352
+
+Most of the excess lies in three places:
+
+- Hold buffers: 8,528 in each slice (the plan counted about 2,600 on the SRAM inputs) and 36,489 at the
+  top, where the first clock tree left the band's registers 69 to 201 ps apart. Together they are 104,713
+  cells of the final block.
+- Repair buffers at the top: 25,249 at placement and 35,547 in the final layout, mostly runs of small
+  buffers on the band's long links.
+- Synthesis: an inverter behind nearly every QN-only flop (27,194 scan flops at the top, 10,391 in a
+  slice), the de-rate matcher's muxing (about 24,000 cells against 16,000 planned), the four column copies
+  of the read data and the four ``cb_`` links with their skid entries (about 6,180 flops), and the soft-buffer
+  engine's eight write-back gathers and tag storage.
 
 Rates and throughput
 --------------------
@@ -212,7 +246,9 @@ Scan and clock gating
 
 Full scan. Flops are swapped to SDFH after the floorplan and stitched by location after the first global
 placement; chains invert because SDFH has only QN. Each slice has four chains. Each of the 32 top chains is
-one slice chain followed by a share of the top's flops, at most 3,000 flops a chain. Coarse clock gates
+one slice chain followed by a share of the top's flops. The top has 27,194 scan flops and each slice 10,391,
+110,322 in all, so 32 balanced chains hold 3,448 flops: a slice chain of 2,598 followed by 850 of the top's.
+The floorplan check holds every chain to that length. Coarse clock gates
 (``clock_gate`` wrapper on ``ICGx1_ASAP7_75t_L``) gate the de-rate matcher, the combiner, the staging writer
 and the engine's channels; their test enable is ``scan_en``.
 

@@ -119,6 +119,10 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 16:58  eco    final   -468.2  -424.1  -         -         -5.7     -        -      router stopped itself at 949; taken back
 16:06  top    placed  +60.4   0       -         -         -11.0    -        72%    M8/M9 mesh at 10.8 um (branch power)
 17:38  top    placed  +60.4   0       -         -         -11.0    -        72%    3.2 um M9, bump rows moved (branch power)
+16:11  top    placed  +33.9   0       -         -         -11.0    -        72.6%  branch foot: link registers at their pins
+16:29  top    groute  -442.9  -255.6  -         -         -56.4    11,796   -      branch foot: 70% of M4/M6 cut over fields
+17:28  top    groute  -136.4  -28.95  -         -         -9.9     221      -      branch foot: 40% cut
+18:05  top    groute  -161.7  -4.54   -         -         +5.5     112      -      branch foot: 15% cut; not landed
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -164,6 +168,10 @@ Records
 - Top bench: read data cycles and write-back order: the cycle count from
   ``sbr_rdata`` to the staging SRAMs before and after the RTL change, the
   write-back order case and the top's mutants.
+- The band's foot, the far row's links and scripted repeaters (branch
+  ``foot``, not landed): the foot's track use by column and layer, link
+  registers at their pins, far-row repeaters in the row channel, global
+  routes before and after.
 - Static drop of the top by join: the first sign-off run's drop read level
   by level, the top's 2.0% shared among the joins, the M8/M9 mesh at
   10.8 um on a candidate of the routed top, and the power that the drop

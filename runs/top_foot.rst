@@ -5,7 +5,7 @@ The scripts of this record (``flow/link_places.tcl``, the reworked
 ``flow/link_repeaters.tcl``, the floorplan check's ``channel_cells`` item)
 stay on branch ``foot`` of the repository and are not part of the main flow,
 because none of its global routes came free of overflow or near the period
-(see the end). ``flow/foot_usage.py`` is in the main flow.
+(see the end). ``flow/foot_usage.py`` is in the main tree.
 
 The first routed top stopped with 6,517 router violations at the foot of
 the band and missed setup by 193 ps (run record "Top from global route to

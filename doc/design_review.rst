@@ -202,15 +202,21 @@ The last rows are the RTL changes that the revision made after the freeze.
        far-row nets on M7, horizontal buses on M4 and M6, each under about 70% of its tracks). Each column's
        registers are placed by script over the pins they drive, over as many rows as their via stacks need,
        with the horizontal buses above them.
-     - Global route congestion by column and layer against the first pass's violation map, then a detailed
-       route with the router's count and where it lies. Not run yet on a revised placement.
+     - Global route congestion by column and layer (``flow/foot_usage.py``) against the first pass's
+       violation map (run record "The band's foot, the far row's links and scripted repeaters"): with the
+       registers placed at their pins the middle columns' M4 and M6 fell from 84-86% and 73-75% to 63-76%
+       and 52-64%, but no such global route came free of overflow (best 82 edges, -161.6 ps), so that
+       placement is not in the flow and its detailed route was not run. Open.
    * - The static drop is about five times the top's 2.0% share (9.79% on VDD and 10.82% on VSS in the first
        full sign-off run), and changing the M7 straps alone gains at most about a tenth of it.
      - high
      - The drop is read by join (bump to M9, M9 to M8, M8 to M7, M7 to the slices' M6 pins) on the first
        pass's database before the grid changes, the 2.0% is shared among the joins, and the M8 and M9 widths
        and the modelled bump sites may change.
-     - The sign-off ir group at the top, with a table by join in its run record. Not run yet on a revised grid.
+     - The sign-off ir group at the top, with a table by join in its run record ("Static drop of the top by
+       join"): on a candidate of the routed top with the revised grid the top's own joins take 0.91% and
+       1.10%, and the whole reads 4.74% on VDD and 5.53% on VSS (ir run of 17:41). Open: most of the rest is
+       the analysis drawing each slice's current at the centre of its supply pins.
    * - The read data to the column copies was budgeted at 740.7 - 300 ps, leaving out uncertainty, setup and
        OCV, and the ECO raises the input delay to 385 ps with the clock tree and flops frozen.
      - high
@@ -234,7 +240,8 @@ The last rows are the RTL changes that the revision made after the freeze.
      - Moot with the first row: the ECO's egress route stays in the band, whose part under the free span is
        held at 25% density during global placement.
      - Top global route with the egress nets at both pin positions (run record "Global route of both
-       levels"). Not run yet on a revised placement.
+       levels"); on the foot's revised placement of 17:28 the egress nets at the west position kept 2 tracks
+       of overflow (run record "The band's foot, the far row's links and scripted repeaters").
    * - The column copies loaded from a pin register one cycle after the pins, so a prior beat's last groups
        reached its staging SRAM in cycle 6 of its pin, against the requirement's five (all 18,529 beats of
        the nine top bench runs on the RTL of b4cef03).

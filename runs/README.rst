@@ -123,6 +123,10 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 16:29  top    groute  -442.9  -255.6  -         -         -56.4    11,796   -      branch foot: 70% of M4/M6 cut over fields
 17:28  top    groute  -136.4  -28.95  -         -         -9.9     221      -      branch foot: 40% cut
 18:05  top    groute  -161.7  -4.54   -         -         +5.5     112      -      branch foot: 15% cut; not landed
+18:56  top    placed  +34.1   0       -         -         +2.8     -        72%    merged tree 6c25c68 (CI run)
+18:56  top    cts     +11.1   0       -         -         +10.0    -        73%    own clock structure; 17,443 hold buffers
+18:56  top    groute  -213.2  -9.58   -         -         -4.9     9        -      read data straight from the pins
+18:56  top    route   -181.4  -35.4   -         -         -6.1     -        -      1,286 violations; 553 ends on read data
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -172,6 +176,8 @@ Records
   ``foot``, not landed): the foot's track use by column and layer, link
   registers at their pins, far-row repeaters in the row channel, global
   routes before and after.
+- The top on the revision's RTL, clock structure and grid: the merged
+  tree from a clean checkout through the top's detailed route.
 - Static drop of the top by join: the first sign-off run's drop read level
   by level, the top's 2.0% shared among the joins, the M8/M9 mesh at
   10.8 um on a candidate of the routed top, and the power that the drop

@@ -246,9 +246,10 @@ Scan and clock gating
 
 Full scan. Flops are swapped to SDFH after the floorplan and stitched by location after the first global
 placement; chains invert because SDFH has only QN. Each slice has four chains. Each of the 32 top chains is
-one slice chain followed by a share of the top's flops. The top has 27,194 scan flops and each slice 10,391,
-110,322 in all, so 32 balanced chains hold 3,448 flops: a slice chain of 2,598 followed by 850 of the top's.
-The floorplan check still holds the chains to the first plan's 3,000, and the excess stands in the pending list. Coarse clock gates
+one slice chain followed by a share of the top's flops. With the read data in five cycles the top has 26,884
+scan flops and each slice 10,391, 110,012 in all, so 32 balanced chains hold up to 3,439 flops: a slice chain
+of 2,598 followed by up to 841 of the top's. The floorplan check still holds the chains to the first plan's
+3,000, and the excess stands in the pending list. Coarse clock gates
 (``clock_gate`` wrapper on ``ICGx1_ASAP7_75t_L``) gate the de-rate matcher, the combiner, the staging writer
 and the engine's channels; their test enable is ``scan_en``.
 

@@ -121,6 +121,10 @@ module cb_dispatcher
   logic [11:0] groups_rounded;
   logic [11:0] block_groups_rounded;
   logic [7:0]  block_beats;
+  logic        is_block;
+  logic        is_cfg_write;
+  logic        is_flush;
+  logic        cfg_allowed;
 
   // Beats = ceil(ceil(ncb/8)/15), taken as (y * 4370) >> 16, exact for every legal ncb
   assign block_groups = 12'((head_ncb + 16'd7) >> 3);
@@ -205,11 +209,7 @@ module cb_dispatcher
   end
 
   // DECISION
-  logic is_block;
-  logic is_cfg_write;
-  logic is_flush;
   logic block_go;
-  logic cfg_allowed;
   logic allocate;
   logic release_header;
 

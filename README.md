@@ -10,26 +10,31 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 ![harq_top routed](runs/harq_top_route.png)
 
 **Status: not signed off.** Both levels run from RTL to GDS (`make signoff`). The slice is signed off: its full
-sign-off run ends in SIGNOFF PASS (runs/slice_signoff.rst); the top's layout is a first pass that misses timing
-and keeps router violations; its first full sign-off run ends in SIGNOFF FAIL with 21 groups passed and
-setup, hold, slew, IR drop, router shorts and DRC open (runs/top_signoff.rst). CI takes both levels through
-detailed routing and proves both levels' last netlists equal to the RTL. The RTL is frozen (below). Each figure
-names its run (runs/README.rst gives the runs table and the records); `signoff/pending` lists every miss.
+sign-off run ends in SIGNOFF PASS (runs/slice_signoff.rst). The top is not: its first full sign-off run ended in
+SIGNOFF FAIL with 21 groups passed and setup, hold, slew, IR drop, router shorts and DRC open
+(runs/top_signoff.rst). Since then the top has its own clock structure (runs/top_clock.rst), a denser power
+grid (runs/top_ir.rst) and RTL that writes the read data into the staging SRAMs in cycle 5; on that tree the
+top reaches detailed routing at -181.4 ps with 1,286 router violations, most misses on the read data's new
+pins-to-copies nets (runs/top_revision.rst). The ECO revision has its scripts, checks and sign-off
+configuration and has been run on the first pass's layout, where its port paths miss the new budgets
+(runs/eco.rst). CI takes both levels through detailed routing and proves both levels' last netlists equal to
+the RTL. Each figure names its run (runs/README.rst gives the runs table and the records); `signoff/pending`
+lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: +51.3 ps at placement (ideal clocks), +11.8 ps after the clock tree, -223.1 ps at global route, -193.4 ps (TNS -17.4 ns) on the final layout | slice sign-off run of 02:39; top flow runs of 01:55 and 04:25 |
-| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top -7.4 ps at FF, -6.1 ps at SS on the final layout | same runs |
-| Routed layout | no router violation | slice 0; top 46 after the final fixes (6,517 when the router stopped itself) | `make slice-final`, `make top-final` |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top, present tree: +34.1 ps at placement, +11.1 ps after the clock tree, -213.2 ps at global route, -181.4 ps (TNS -35.4 ns) after detailed routing. First pass: -193.4 ps on the final layout, -231.6 ps at sign-off | slice sign-off run of 02:39; CI run of 6c25c68; top flow run of 04:25 and sign-off run of 07:19 |
+| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top -6.1 ps after detailed routing, before the final fixes (present tree); -7.4 ps at FF on the first pass's final layout | CI run of 6c25c68; top flow run of 04:25 |
+| Routed layout | no router violation | slice 0; top 1,286 after detailed routing on the present tree, 1,094 of them at the band's foot (first pass: 6,517, and 46 after its final fixes) | CI run of 6c25c68; `make top-final` of 04:25 |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps on the first mesh; 4.74% and 5.53% with the present mesh on a candidate of the same routed top, 0.91% and 1.10% of it from the bumps to the slices' pins (pending; runs/top_ir.rst) | sign-off ir group; top run of 07:19 and candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |
-| Cells | about 320,000 as placed, 104 SRAMs | 57,166 a slice and 151,008 at the top on the final layouts, 608,336 in all; 104 SRAMs | final layouts of 01:40 and 04:25 |
-| SLVT share of the block | at most 32% | 6.0% | SLVT check on the placement of 18:58 (23 Dec) |
-| Scan chains | 32 at the top, at most 3,000 flops each | 32 chains of 3,446 to 3,448 flops (up to 850 of the top after 2,598 of a slice), all shifting end to end | scan check, CI run of 8d21dd2 |
+| Cells | about 320,000 as placed (first plan), 104 SRAMs | 483,544 standard cells as placed, taps left out (47,701 a slice, 101,936 at the top); 608,336 on the first pass's final layouts; 104 SRAMs. The plan restates its count (plan, "Sizes and margins") | SLVT check of the CI run of 6c25c68; final layouts of 01:40 and 04:25 |
+| SLVT share of the block | at most 32% | 5.3% at placement | SLVT check, CI run of 6c25c68 |
+| Scan chains | 32 at the top, at most 3,000 flops each (first plan) | 32 chains of up to 3,439 flops (841 of the top after 2,598 of a slice), all shifting end to end | scan check, CI run of 6c25c68 |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 26 and 17 (four survivors argued in signoff/pending) | sign-off mutants group (top: runs of 16:52 and 18:14 on the RTL of b4cef03, and of 17:18 on the RTL of bfcff33) |
 | Read data to the staging SRAMs | last group within 5 cycles of the pin | cycle 5 on all 18,529 prior beats of the top bench (cycle 6 before f8a4cbf) | `make check-read-latency` on the RTL of bfcff33 |
-| Equivalence | last netlists of the CI flow equal to the RTL | slice final netlist proved in 18 s, top routed netlist in 24 s | `make equiv` of 07:20 on the routed slice of 03:09 and the routed top of 03:59 |
+| Equivalence | last netlists of the CI flow equal to the RTL | slice final netlist proved in 12 s, top routed netlist in 16 s | CI run of 6c25c68 |
 | Routing layers | M1-M6 slice, M1-M7 top | set in the flow and held at sign-off | |
 
 ## RTL freeze
@@ -40,8 +45,9 @@ two rows of four slices; the slice is 203.04 x 155.52 um and starts at 62% utili
 "Floorplan"). After the freeze an RTL change needs a reason from a report, a review or a failing test, and
 the review table gets a row for it. After the first full pass the top's RTL changed three times: the read data
 reaches the staging SRAMs in cycle 5 of its pin (f8a4cbf), and the band's longest logic paths were cut
-(58f8f16, 9dd8d63, run record "Band paths in the RTL"). No layout has been built from this RTL yet, so the
-layout figures above are those of the RTL of 0d07437.
+(58f8f16, 9dd8d63, run record "Band paths in the RTL"). The top's layout of this RTL has been taken through
+detailed routing (run record "The top on the revision's RTL, clock structure and grid"); the sign-off figures
+of the top are those of the first pass, on the RTL of 0d07437.
 
 ## Layout of the repository
 

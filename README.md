@@ -28,7 +28,7 @@ lists every miss.
 | Routed layout | no router violation | slice 0; top 1,286 after detailed routing on the present tree, 1,094 of them at the band's foot (first pass: 6,517, and 46 after its final fixes) | CI run of 6c25c68; `make top-final` of 04:25 |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps on the first mesh; 4.74% and 5.53% with the present mesh on a candidate of the same routed top, 0.91% and 1.10% of it from the bumps to the slices' pins (pending; runs/top_ir.rst) | sign-off ir group; top run of 07:19 and candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |
-| Cells | about 320,000 as placed (first plan), 104 SRAMs | 483,544 standard cells as placed, taps left out (47,701 a slice, 101,936 at the top); 608,336 on the first pass's final layouts; 104 SRAMs. The plan restates its count (plan, "Sizes and margins") | SLVT check of the CI run of 6c25c68; final layouts of 01:40 and 04:25 |
+| Cells | about 320,000 as placed (first plan), 104 SRAMs | 483,544 standard cells as placed, taps left out (47,701 a slice, 101,936 at the top); 608,336 on the first pass's final layouts; 104 SRAMs. The plan restates its count (plan, "Levels and units") | SLVT check of the CI run of 6c25c68; final layouts of 01:40 and 04:25 |
 | SLVT share of the block | at most 32% | 5.3% at placement | SLVT check, CI run of 6c25c68 |
 | Scan chains | 32 at the top, at most 3,000 flops each (first plan) | 32 chains of up to 3,439 flops (841 of the top after 2,598 of a slice), all shifting end to end | scan check, CI run of 6c25c68 |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |

@@ -18,7 +18,7 @@ if {[dict size $ports] == 0} {
 
 # CONSTRAINTS, READ WITHOUT A DESIGN
 # Only the port delays are kept. The mean clock arrival needs a design, so
-# the helper that finds it is left out and its reference stands for the clock.
+# the procedure that finds it is left out and its reference stands for the clock.
 set delays [dict create]
 
 proc match_ports {patterns} {

@@ -120,7 +120,7 @@ Equivalence
 -----------
 
 ``make equiv-eco`` proved the final netlist of 16:07 equal to the base's final netlist, registers paired
-and no input held (exit 0, 3 s, eqcheck 0.14.0); ``make equiv-eco-bad``, with one AO21 gate's inputs
+and no input held (exit 0, 3 s); ``make equiv-eco-bad``, with one AO21 gate's inputs
 swapped, ended in exit 1 with a difference at ``u_egress_packer.g_slice[4].u_queue.extra_data[0]``.
 
 Layout
@@ -168,7 +168,7 @@ The logic item fails on registers of the egress ports. Timing repair took out bu
 run and the logic that reads the register's own output, so that gates now read the port net or the
 register's QN directly: the OA332 before ``out_data[111]`` reads ``egress_data[105]``, and the scan input
 of ``out_data[100]`` lost a BUFx3. Only buffers were added or removed (no cell changed its function), and
-eqcheck proves the two netlists equal with registers paired, but the frozen check counts these registers
+the equivalence proof finds the two netlists equal with registers paired, but the frozen check counts these registers
 as changed. The fix is to keep the buffers of the egress runs out of the repair's unbuffer moves; it was not
 run.
 
@@ -176,7 +176,7 @@ What was not run
 ----------------
 
 - The sign-off command on ``signoff/harq_top_eco.toml`` beyond frozen and goals: ``signoff validate``
-  passed, and ``--only lock`` had no ``../shared/lock`` in this checkout and judged nothing. Setup, hold,
+  passed, and ``--only lock`` found no copy of the locked limits beside this checkout and judged nothing. Setup, hold,
   slew, IR drop, DRC and LVS of the revision are read from the flow's own reports alone.
 - The revision's detailed route and fill were not checked for DRC beyond the router's own count.
 - The revision's own IR drop, power and scan shift: it adds no flop and keeps the base's grid, and none of

@@ -127,6 +127,7 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 18:56  top    cts     +11.1   0       -         -         +10.0    -        73%    own clock structure; 17,443 hold buffers
 18:56  top    groute  -213.2  -9.58   -         -         -4.9     9        -      read data straight from the pins
 18:56  top    route   -181.4  -35.4   -         -         -6.1     -        -      1,286 violations; 553 ends on read data
+18:56  top    final   -181.8  -37.4   -         -         +6.9     -        73%    make top-final after it; 55 violations
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked

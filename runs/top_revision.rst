@@ -20,6 +20,7 @@ Placement       +34.1 ps   0          +2.8 ps    -            72% utilization
 Clock tree      +11.1 ps   0          +10.0 ps   -            17,443 hold buffers
 Global route    -213.2 ps  -9.58 ns   -4.9 ps    9 edges      8,664 more hold buffers
 Detailed route  -181.4 ps  -35.4 ns   -6.1 ps    -            1,286 router violations
+Final layout    -181.8 ps  -37.4 ns   +6.9 ps    -            55 router violations
 =============== ========== ========== ========== ============ ==========================
 
 At the clock tree the top's registers stood 28.0 ps apart at SS (mean
@@ -62,5 +63,16 @@ Next
   revision can reach the west pins (run record "ECO revision on the base's
   final layout").
 
-Not run on this layout: final fixes and GDS were started afterwards; sign-off
-and flat timing were not run.
+Final layout
+------------
+
+``make top-final`` then ran in the same build (final fixes, fillers, final
+report and GDS, done at 20:21). Two hold rounds added 4 and 1 buffers and
+the router left 55 violations at the foot. The final report reads -181.8 ps
+at SS (TNS -37.4 ns) and -38.3 ps at FF for setup, and meets hold (+6.9 ps
+at FF, +12.3 ps at SS). 496 pins are over the 320 ps slew limit, worst
+636 ps at ``u_slice5/pf_data[310]``, most at the inputs of repair buffers at
+the far ends of long wires; no capacitance or fanout limit is missed. The
+routed picture ``runs/harq_top_route.png`` is of this layout.
+
+Not run on this layout: the sign-off command and flat timing.

@@ -15,7 +15,7 @@ SIGNOFF FAIL with 21 groups passed and setup, hold, slew, IR drop, router shorts
 (runs/top_signoff.rst). Since then the top has its own clock structure (runs/top_clock.rst), a denser power
 grid (runs/top_ir.rst) and RTL that writes the read data into the staging SRAMs in cycle 5; on that tree the
 top reaches detailed routing at -181.4 ps with 1,286 router violations, most misses on the read data's new
-pins-to-copies nets (runs/top_revision.rst). The ECO revision has its scripts, checks and sign-off
+pins-to-copies nets (runs/top_revision.rst), and -181.8 ps with hold met and 55 router violations on its final layout. The ECO revision has its scripts, checks and sign-off
 configuration and has been run on the first pass's layout, where its port paths miss the new budgets
 (runs/eco.rst). CI takes both levels through detailed routing and proves both levels' last netlists equal to
 the RTL. Each figure names its run (runs/README.rst gives the runs table and the records); `signoff/pending`
@@ -23,9 +23,9 @@ lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top, present tree: +34.1 ps at placement, +11.1 ps after the clock tree, -213.2 ps at global route, -181.4 ps (TNS -35.4 ns) after detailed routing. First pass: -193.4 ps on the final layout, -231.6 ps at sign-off | slice sign-off run of 02:39; CI run of 6c25c68; top flow run of 04:25 and sign-off run of 07:19 |
-| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top -6.1 ps after detailed routing, before the final fixes (present tree); -7.4 ps at FF on the first pass's final layout | CI run of 6c25c68; top flow run of 04:25 |
-| Routed layout | no router violation | slice 0; top 1,286 after detailed routing on the present tree, 1,094 of them at the band's foot (first pass: 6,517, and 46 after its final fixes) | CI run of 6c25c68; `make top-final` of 04:25 |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top, present tree: +34.1 ps at placement, +11.1 ps after the clock tree, -213.2 ps at global route, -181.4 ps (TNS -35.4 ns) after detailed routing, -181.8 ps on the final layout. First pass: -193.4 ps on the final layout, -231.6 ps at sign-off | slice sign-off run of 02:39; CI run of 6c25c68; top flow run of 04:25 and sign-off run of 07:19 |
+| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top met on the present tree's final layout (+6.9 ps at FF, flow report), -6.1 ps before its final fixes; -18.2 ps at FF at the first pass's sign-off | `make top-final` of 20:21; sign-off run of 07:19 |
+| Routed layout | no router violation | slice 0; top 55 on the present tree's final layout, 1,286 after its detailed routing, 1,094 of them at the band's foot (first pass: 6,517, and 46 after its final fixes) | CI run of 6c25c68 and `make top-final` of 20:21; `make top-final` of 04:25 |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps on the first mesh; 4.74% and 5.53% with the present mesh on a candidate of the same routed top, 0.91% and 1.10% of it from the bumps to the slices' pins (pending; runs/top_ir.rst) | sign-off ir group; top run of 07:19 and candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |
 | Cells | about 320,000 as placed (first plan), 104 SRAMs | 483,544 standard cells as placed, taps left out (47,701 a slice, 101,936 at the top); 608,336 on the first pass's final layouts; 104 SRAMs. The plan restates its count (plan, "Levels and units") | SLVT check of the CI run of 6c25c68; final layouts of 01:40 and 04:25 |

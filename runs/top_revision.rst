@@ -76,7 +76,7 @@ the far ends of long wires; no capacitance or fanout limit is missed. The
 routed picture ``runs/harq_top_route.png`` is of this layout.
 
 The sign-off command's placement group alone passed on this layout (4 of
-4 items, 181 s, at 20:50): the final layout carries no fences, and
+4 items, 181 s, run of 20:42): the final layout carries no fences, and
 check_placement, which gave no verdict on the fenced layout of 04:42, gives
 one here. Not run on this layout: the rest of the sign-off command and flat
 timing.

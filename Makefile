@@ -81,7 +81,7 @@ flow_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREAD
 FLOW_COMMON := flow/read_views.tcl $(PNR_HOOK) tools/tools.mk
 SLICE_FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/harq_slice.tcl flow/slice_floorplan.tcl flow/slice_power.tcl flow/scan_swap.tcl
 TOP_FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/harq_top.tcl flow/top_floorplan.tcl flow/top_power.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/link_regions.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/link_regions.tcl flow/link_repeaters.tcl
 
 .PHONY: FORCE
 FORCE:

@@ -29,6 +29,9 @@ if {[info exists top_clock_cell]} {
     if {[trim_top_clock $aim] == 0} break
     estimate_parasitics -placement
   }
+  if {[info exists read_copy_clock_delays]} {
+    delay_read_copies
+  }
   estimate_parasitics -placement
   report_top_clock
 } else {

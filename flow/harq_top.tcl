@@ -85,6 +85,8 @@ set scan_excluded {*u_reset_sync.*}
 # pin, and missed the output budget in func by 92.6 ps (top sign-off run of
 # 07:19).
 set scan_walk_up 1
+# Each clock gate's flops stay together in the chain (flow/scan_stitch.tcl).
+set scan_by_clock_gate 1
 
 # PLACEMENT
 # The band's links run hundreds of um and will be routed on M5 to M7, at 12 to
@@ -143,3 +145,40 @@ set top_clock_delay_cell BUFx4f_ASAP7_75t_L
 set top_clock_delay_step 17.5
 set top_clock_rounds 12
 set hold_margin 10
+
+# BUS REPEATERS
+# The read data goes straight from the sbr_rdata pins to the four column
+# copies, up to 100 um down and 500 um along the band, in one cycle after the
+# base's 300 ps input delay (385 ps in the ECO revision). With 22 ps of
+# uncertainty, about 28 ps of setup and the derates on the clock's latency,
+# the path has about 330 ps; in the final layout of 20:21 column 3's copies
+# took 477 ps through the repair's buffers and missed by up to 181.8 ps. On
+# M6 at SS a BUFx12f (SLVT) every 150 um takes about 33 ps per 100 um (run
+# record "Repeaters on the top's long links"), but the router lays the
+# chains on every layer: on the global route of 22:04 a quarter of their
+# guides lay on M2 and M3, and a 150 um stage took 119 to 134 ps. Neither
+# shorter stages nor a layer range mended that: repeaters every 100 um
+# (5,867 in place of 3,431) took the placement from +62.1 to -104.4 ps and
+# the global route to 18 edges of overflow (run of 22:24), and the chains'
+# 7,112 nets held to M4 to M7 left 42 edges of overflow and -250.5 ps (run
+# of 22:38). The parser's payload registers at the band's middle reach
+# the four columns' cb_ links the same way (-115.1 ps to column 3 in the
+# same layout). Chains turn along the band 20 to 60 um above the link strip
+# (48 rows, 12.96 um), spread over the nets, so that the repeaters of the
+# 1,028 nets do not stack in one row.
+set bus_repeater_cell BUFx12f_ASAP7_75t_SL
+set bus_repeater_spacing 150
+set bus_repeater_foot 13.5
+set bus_repeater_heights {20 60}
+set bus_repeater_ports {sbr_rdata*}
+set bus_repeater_registers {u_ingress_parser.out_payload*}
+
+# Delay cells in front of each column's read data copies' clock gate, west
+# to east (useful skew). In the final layout of 20:21 the copies' outputs to
+# the slices had 126, 109, 59 and 155 ps to spare and their hold from the
+# pins 96, 20, 56 and 163 ps, while the read data into them missed by 49 ps
+# (column 0), 22 ps (column 2) and 184 ps (column 3); a delay cell adds
+# about 17.5 ps.
+set read_copy_gate {u_io_regs.g_column[%d].u_gate.u_cell}
+set read_copy_clock_delays {2 0 1 4}
+

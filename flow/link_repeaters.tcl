@@ -196,3 +196,258 @@ proc insert_link_repeaters {} {
   puts [format "link repeaters: %d links over %.0f um, %d buffers taken out, %d repeaters of %s" \
     [llength $links] $link_repeater_min_length $removed $added $link_repeater_cell]
 }
+
+# BUS REPEATERS
+# Placed before repair, on nets that cross the band from one driver to loads
+# in several slice columns: the sbr_rdata pins, whose read data goes straight
+# to the four column copies, and the registers that the level's settings
+# name. Each net gets one chain of bus_repeater_cell for each column whose
+# loads lie over one spacing from the driver: from the driver to
+# a height between the two of bus_repeater_heights above the foot, spread
+# evenly over the nets, along the band at that height, and down to the loads, one repeater every bus_repeater_spacing um, in band rows
+# above the foot (bus_repeater_foot, the fenced link strip). The last
+# repeater of a chain drives all of the column's loads.
+
+# The y of the band's foot (the slices' top edge) and of the first row that
+# the repeaters may take
+proc bus_repeater_band {} {
+  global bus_repeater_foot
+  set block [ord::get_db_block]
+  set band_bottom 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  return [list $band_bottom [expr {$band_bottom + round($bus_repeater_foot * [$block getDbUnitsPerMicron])}]]
+}
+
+# Points every spacing along the route from (x0, y0) to (x1, y1) that runs
+# along the band at turn_y, leaving out those below free_y
+proc bus_repeater_points {x0 y0 x1 y1 spacing free_y turn_y} {
+  set first [expr {abs($turn_y - $y0)}]
+  set run [expr {abs($x1 - $x0)}]
+  set length [expr {$first + $run + abs($y1 - $turn_y)}]
+  set count [expr {int(ceil($length / double($spacing))) - 1}]
+  set points {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / double($count + 1)}]
+    if {$along <= $first} {
+      set point [list $x0 [expr {$y0 + ($turn_y > $y0 ? 1 : -1) * $along}]]
+    } elseif {$along <= $first + $run} {
+      set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $first)}] $turn_y]
+    } else {
+      set point [list $x1 [expr {$turn_y + ($y1 > $turn_y ? 1 : -1) * ($along - $first - $run)}]]
+    }
+    if {[lindex $point 1] >= $free_y} {
+      lappend points $point
+    }
+  }
+  return $points
+}
+
+# Inserts repeaters at the given points, listed from the driver's end, in
+# front of the given loads, the last one driving them all. Returns the
+# repeaters' names.
+proc bus_repeater_chain {loads points} {
+  global bus_repeater_cell
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins [lmap iterm $loads {repeater_sta_pin $iterm}]
+  set sink [lindex $loads 0]
+  set names {}
+  foreach point [lreverse $points] {
+    lassign $point x y
+    insert_buffer -buffer_cell $bus_repeater_cell -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name bus_repeater -net_name bus_repeater
+    set repeater {}
+    foreach iterm [[$sink getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    if {$repeater eq {} || [[$repeater getMaster] getName] ne $bus_repeater_cell} {
+      error "bus repeaters: no repeater in front of [repeater_pin_name $sink]"
+    }
+    lappend names [$repeater getName]
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sink $iterm
+      }
+    }
+    set pins [list [repeater_sta_pin $sink]]
+  }
+  return $names
+}
+
+# The net that a register drives across the band: its output's net, or,
+# where one of that net's loads is an inverter whose own net spreads wider
+# (a flop with QN only, whose QN also feeds its own enable mux), the
+# inverter's.
+proc bus_repeater_spread {net} {
+  set xs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend xs [lindex [repeater_xy $iterm] 0]
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+}
+
+proc bus_repeater_net {inst} {
+  set out {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set out $iterm
+    }
+  }
+  if {$out eq {}} {
+    return {}
+  }
+  set best [list $out [$out getNet]]
+  set spread [bus_repeater_spread [$out getNet]]
+  foreach iterm [[$out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {![regexp {^(CK)?INV} [[$load getMaster] getName]]} continue
+    foreach pin [$load getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [bus_repeater_spread [$pin getNet]] > $spread} {
+        set best [list $pin [$pin getNet]]
+        set spread [bus_repeater_spread [$pin getNet]]
+      }
+    }
+  }
+  return $best
+}
+
+proc insert_bus_repeaters {} {
+  global bus_repeater_ports bus_repeater_registers bus_repeater_heights bus_repeater_spacing bus_repeater_slice_outputs
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [bus_repeater_band] band_bottom free_y
+  set spacing [expr {round($bus_repeater_spacing * $dbu)}]
+  lassign $bus_repeater_heights low_height high_height
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == $band_bottom} {
+      lappend columns [[$inst getBBox] xMin]
+    }
+  }
+  set columns [lsort -integer $columns]
+  if {[llength $columns] == 0} {
+    error "bus repeaters: no slice under the band"
+  }
+
+  # Drivers: {x y net}
+  set drivers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach pattern $bus_repeater_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend drivers [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$bterm getNet]]
+        break
+      }
+    }
+  }
+  set registers 0
+  foreach inst [$block getInsts] {
+    foreach pattern $bus_repeater_registers {
+      if {[string match $pattern [$inst getName]]} {
+        set found [bus_repeater_net $inst]
+        if {$found ne {}} {
+          lassign $found out net
+          lassign [repeater_xy $out] x y
+          lappend drivers [list $x $y $net]
+          incr registers
+        }
+        break
+      }
+    }
+  }
+
+  # Outputs of the far row's slices (bus_repeater_slice_outputs, patterns of
+  # pin names): each chain starts with a repeater in the channel between the
+  # rows at the pin and one where the net enters the band, with the near
+  # slice between them.
+  set slice_outputs 0
+  if {[info exists bus_repeater_slice_outputs]} {
+    set north_bottom {}
+    set south {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box yMax] == $band_bottom} {
+        set north_bottom [$box yMin]
+      } else {
+        lappend south $inst
+      }
+    }
+    foreach inst $south {
+      set channel_y [expr {([[$inst getBBox] yMax] + $north_bottom) / 2}]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set matched 0
+        foreach pattern $bus_repeater_slice_outputs {
+          if {[string match $pattern [[$iterm getMTerm] getName]]} {
+            set matched 1
+          }
+        }
+        if {!$matched} continue
+        lassign [repeater_xy $iterm] x y
+        lappend drivers [list $x $free_y [$iterm getNet] [list [list $x $channel_y] [list $x $free_y]]]
+        incr slice_outputs
+      }
+    }
+  }
+
+  set added 0
+  set chains 0
+  set names {}
+  set index 0
+  foreach driver $drivers {
+    lassign $driver x0 y0 net lead
+    set height [expr {$low_height + ($high_height - $low_height) * ($index % 16) / 15.0}]
+    set turn_y [expr {$free_y + round($height * $dbu)}]
+    incr index
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [repeater_xy $iterm] x y
+      set column 0
+      for {set index 0} {$index < [llength $columns]} {incr index} {
+        if {$x >= [lindex $columns $index]} {
+          set column $index
+        }
+      }
+      dict lappend groups $column $iterm
+    }
+    dict for {column loads} $groups {
+      set sum 0.0
+      foreach iterm $loads {
+        set sum [expr {$sum + [lindex [repeater_xy $iterm] 0]}]
+      }
+      set center [expr {$sum / [llength $loads]}]
+      set nearest [lindex $loads 0]
+      foreach iterm $loads {
+        if {abs([lindex [repeater_xy $iterm] 0] - $center) < abs([lindex [repeater_xy $nearest] 0] - $center)} {
+          set nearest $iterm
+        }
+      }
+      lassign [repeater_xy $nearest] x1 y1
+      set points [concat $lead [bus_repeater_points $x0 $y0 $x1 $y1 $spacing $free_y $turn_y]]
+      if {[llength $points] > 0} {
+        set chain [bus_repeater_chain $loads $points]
+        incr added [llength $chain]
+        set names [concat $names $chain]
+        incr chains
+      }
+    }
+  }
+  puts [format "bus repeaters: %d in %d chains on %d nets (%d from registers, %d from far-row slices), one every %.0f um" \
+    $added $chains [llength $drivers] $registers $slice_outputs $bus_repeater_spacing]
+  return $names
+}

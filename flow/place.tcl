@@ -40,6 +40,35 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 detailed_placement
 
+# BUS REPEATERS
+# Nets that cross the band to several columns get chains of strong repeaters
+# along their routes before repair (flow/link_repeaters.tcl), which then
+# leaves the chains as they stand: sized for area, such chains came down to
+# BUFx2 to BUFx4, and repair on the global route put small buffers into them
+# (read data to column 3: 418 ps for about 500 um, run record "The band's
+# foot"). Without chains the read data reached column 3's copy in 477 ps
+# through four repair buffers (final layout of 20:21).
+if {[info exists bus_repeater_cell]} {
+  source $::env(FLOW_DIR)/link_repeaters.tcl
+  set bus_repeaters [insert_bus_repeaters]
+  set bus_nets {}
+  foreach name $bus_repeaters {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend bus_nets [$iterm getNet]
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+  foreach net $bus_nets {
+    $net setDoNotTouch 1
+  }
+  detailed_placement
+}
+
+
+
 # TIMING REPAIR
 if {[info exists max_fanout]} {
   set_max_fanout $max_fanout [current_design]

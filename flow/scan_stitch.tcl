@@ -147,6 +147,23 @@ foreach start $starts {
     set westward [expr {!$westward}]
   }
 
+  # A level that sets scan_by_clock_gate keeps each clock gate's flops
+  # together in the chain, in the walk's order, the gates in the order in
+  # which the walk meets them. The flops of one gate share their last clock
+  # buffers, so that shift hold between neighbours rests on the tree's skew
+  # inside one gate; interleaved with other gates' flops, 7,529 shift paths
+  # came within the hold margin before repair (run record "The top on the
+  # revision's RTL, clock structure and grid").
+  if {[info exists scan_by_clock_gate] && $scan_by_clock_gate} {
+    set groups [dict create]
+    foreach member $ordered {
+      set clock_net [[[lindex $member 2] findITerm CLK] getNet]
+      set key [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+      dict lappend groups $key $member
+    }
+    set ordered [concat {*}[dict values $groups]]
+  }
+
   set previous $source
   set index 0
   foreach member $ordered {

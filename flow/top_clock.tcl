@@ -1,11 +1,15 @@
-# One clock buffer at a place, driven by a net, with a new net at its output
+# One clock buffer at a place, driven by a net, with a new net at its output.
+# The net takes the buffer's name with _out: a net and an instance of one
+# name are one name twice in the written netlist, which a Verilog reader
+# refuses (the sign-off netlist read of the final layout of 20:21 stopped at
+# clock_leaf_0).
 proc clock_buffer {name cell x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -172,8 +176,9 @@ proc top_clock_groups {} {
   set block [ord::get_db_block]
   set groups {}
   foreach net [$block getNets] {
-    if {[regexp {^clock_leaf_[0-9]+$} [$net getName]]} {
-      lappend groups [list [$net getName] [$net getName]/A [mean_arrival [registers_below $net]]]
+    if {[regexp {^clock_leaf_[0-9]+_out$} [$net getName]]} {
+      set leaf [regsub {_out$} [$net getName] {}]
+      lappend groups [list $leaf $leaf/A [mean_arrival [registers_below $net]]]
     }
   }
   foreach inst [$block getInsts] {
@@ -235,4 +240,28 @@ proc report_top_clock {} {
     }
   }
   puts "clock structure: $delays delay buffers"
+}
+
+# LATE COPIES
+# Each column's copies of the read data hang behind one clock gate. Where the
+# settings give a column delay cells, they go in front of that gate's clock
+# pin after the trim, so that the copies capture the read data later than the
+# registers' mean, by as much as the paths out of the copies and the hold
+# into them leave (useful skew).
+proc delay_read_copies {} {
+  global read_copy_gate read_copy_clock_delays
+  set block [ord::get_db_block]
+  set added 0
+  for {set column 0} {$column < [llength $read_copy_clock_delays]} {incr column} {
+    set count [lindex $read_copy_clock_delays $column]
+    if {$count == 0} continue
+    set name [string map {[ \\[ ] \\]} [format $read_copy_gate $column]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock structure: no clock gate $name"
+    }
+    insert_delay $name/CLK $count
+    incr added $count
+  }
+  puts "clock structure: $added delay buffers in front of the read data copies' clock gates"
 }

@@ -129,10 +129,16 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   if {[dict size $chosen] == 0} break
 
   global_route -start_incremental
+  # A net that the flow keeps from repair (the bus repeaters' chains) takes
+  # the hold buffer in front of its load all the same.
   dict for {name iterm} $chosen {
     lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_fix -net_name hold_fix
+    $net setDoNotTouch $kept
   }
   detailed_placement
   global_route -end_incremental

@@ -169,7 +169,7 @@ set hold_margin 10
 set bus_repeater_cell BUFx12f_ASAP7_75t_SL
 set bus_repeater_spacing 150
 set bus_repeater_foot 13.5
-set bus_repeater_heights {20 60}
+set bus_repeater_heights {15 75}
 set bus_repeater_ports {sbr_rdata*}
 set bus_repeater_registers {u_ingress_parser.out_payload*}
 

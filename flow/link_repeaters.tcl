@@ -418,9 +418,9 @@ proc insert_bus_repeaters {} {
       if {[$iterm isOutputSignal]} continue
       lassign [repeater_xy $iterm] x y
       set column 0
-      for {set index 0} {$index < [llength $columns]} {incr index} {
-        if {$x >= [lindex $columns $index]} {
-          set column $index
+      for {set west 0} {$west < [llength $columns]} {incr west} {
+        if {$x >= [lindex $columns $west]} {
+          set column $west
         }
       }
       dict lappend groups $column $iterm

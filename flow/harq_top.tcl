@@ -182,3 +182,10 @@ set bus_repeater_registers {u_ingress_parser.out_payload*}
 set read_copy_gate {u_io_regs.g_column[%d].u_gate.u_cell}
 set read_copy_clock_delays {2 0 1 4}
 
+
+# The far row's slices drive their links to the band from the channel
+# between the rows: one repeater in the channel at the pin, one where the
+# net enters the band, and the chain along the band. Left to repair, such
+# links carried runs of up to 27 BUFx6f (u_slice1/wb_data to the soft-buffer
+# engine's gather, 600 ps, global route of 22:45).
+set bus_repeater_slice_outputs {wb_* eg_* st_* pf_credit cb_ready}

@@ -227,7 +227,11 @@ The last rows are the RTL changes that the revision made after the freeze.
        each of the 18,529 prior beats in the nine top bench runs comes by cycle 5, and a limit of four cycles
        fails. Setup of ``sbr_rdata`` to the column copies at SS in the base revision after the detailed route
        of the CI run of 6c25c68: -181.4 ps, 553 missing ends, most into column 3's copy, with the repair's
-       buffers in place of scripted repeaters. Open, and not run for the ECO revision.
+       buffers in place of scripted repeaters. With scripted chains of BUFx12f every 150 um and the copies
+       clocked later (run record "Repeater chains on the read data and the band's buses"): no read data end
+       misses at the global route of 00:04, and 9 ends into column 3's copies miss by up to 33.0 ps after its
+       detailed route (run of 00:11) at the base's 300 ps. At the ECO's 385 ps the read data inputs read
+       -136.1 ps on the ECO's global route on that base (run of 00:20). Open.
    * - The band's clock insertion (about 340 ps with the slices' offset) was added to every output path, which
        then failed egress and ``sbw_`` by 125 to 165 ps.
      - none

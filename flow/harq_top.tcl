@@ -149,29 +149,29 @@ set hold_margin 10
 # BUS REPEATERS
 # The read data goes straight from the sbr_rdata pins to the four column
 # copies, up to 100 um down and 500 um along the band, in one cycle after the
-# base's 300 ps input delay (385 ps in the ECO revision). With 22 ps of
+# base's 300 ps input delay (385 ps in the ECO revision): with 22 ps of
 # uncertainty, about 28 ps of setup and the derates on the clock's latency,
-# the path has about 330 ps; in the final layout of 20:21 column 3's copies
-# took 477 ps through the repair's buffers and missed by up to 181.8 ps. On
-# M6 at SS a BUFx12f (SLVT) every 150 um takes about 33 ps per 100 um (run
-# record "Repeaters on the top's long links"), but the router lays the
-# chains on every layer: on the global route of 22:04 a quarter of their
-# guides lay on M2 and M3, and a 150 um stage took 119 to 134 ps. Neither
-# shorter stages nor a layer range mended that: repeaters every 100 um
-# (5,867 in place of 3,431) took the placement from +62.1 to -104.4 ps and
-# the global route to 18 edges of overflow (run of 22:24), and the chains'
-# 7,112 nets held to M4 to M7 left 42 edges of overflow and -250.5 ps (run
-# of 22:38). The parser's payload registers at the band's middle reach
-# the four columns' cb_ links the same way (-115.1 ps to column 3 in the
-# same layout). Chains turn along the band 20 to 60 um above the link strip
-# (48 rows, 12.96 um), spread over the nets, so that the repeaters of the
-# 1,028 nets do not stack in one row.
+# the wire has about 330 ps. Left to repair, column 3's copies took 477 ps
+# and missed by up to 181.8 ps (final layout of 20:21). A BUFx12f (SLVT)
+# every 150 um on M6 at SS takes about 33 ps per 100 um (run record
+# "Repeaters on the top's long links"). The parser's payload registers at
+# the band's middle reach the four columns' cb_ links the same way (-115.1
+# ps to column 3 in that layout), and so do the far row's slice outputs into
+# the band (runs of up to 27 BUFx6f of repair's, 600 ps, global route of
+# 22:45), whose chains start with a repeater in the channel between the rows
+# at the pin and one where the net enters the band. Each net turns along the
+# band at one of 16 heights, 15 to 75 um above the link strip (48 rows, 12.96
+# um): with all at one height the legalizer packed 4,802 of 6,090 repeaters
+# into the rows at y = 360 to 370 um, and the detailed route stopped there at
+# 9,969 violations (run of 22:45). Run record "Repeater chains on the read
+# data and the band's buses".
 set bus_repeater_cell BUFx12f_ASAP7_75t_SL
 set bus_repeater_spacing 150
 set bus_repeater_foot 13.5
 set bus_repeater_heights {15 75}
 set bus_repeater_ports {sbr_rdata*}
 set bus_repeater_registers {u_ingress_parser.out_payload*}
+set bus_repeater_slice_outputs {wb_* eg_* st_* pf_credit cb_ready}
 
 # Delay cells in front of each column's read data copies' clock gate, west
 # to east (useful skew). In the final layout of 20:21 the copies' outputs to
@@ -181,11 +181,3 @@ set bus_repeater_registers {u_ingress_parser.out_payload*}
 # about 17.5 ps.
 set read_copy_gate {u_io_regs.g_column[%d].u_gate.u_cell}
 set read_copy_clock_delays {2 0 1 4}
-
-
-# The far row's slices drive their links to the band from the channel
-# between the rows: one repeater in the channel at the pin, one where the
-# net enters the band, and the chain along the band. Left to repair, such
-# links carried runs of up to 27 BUFx6f (u_slice1/wb_data to the soft-buffer
-# engine's gather, 600 ps, global route of 22:45).
-set bus_repeater_slice_outputs {wb_* eg_* st_* pf_credit cb_ready}

@@ -19,7 +19,7 @@ final count of tracks over capacity. Area is the utilization of the core
 with repair (cells, taps and macros). Router violations of the detailed
 routes are in the run records. Rows from 00:00 on ran on 24 December, on a
 new machine with an empty build folder; their hold column is at FF for the
-final rows. Rows of level ``eco`` are the ECO revision (``make
+final rows. Rows marked "run of 00:04" and "run of 00:11" ran on 25 December. Rows of level ``eco`` are the ECO revision (``make
 eco-final``) on the final top of 04:42, timed under the revision's
 constraints; their overflow is the tracks over the router's adjusted
 capacity at the end of the incremental route, all with free tracks.
@@ -128,6 +128,23 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 18:56  top    groute  -213.2  -9.58   -         -         -4.9     9        -      read data straight from the pins
 18:56  top    route   -181.4  -35.4   -         -         -6.1     -        -      1,286 violations; 553 ends on read data
 18:56  top    final   -181.8  -37.4   -         -         +6.9     -        73%    make top-final after it; 55 violations
+18:56  top    placed  +62.1   0       -         -         -0.6     -        -      run of 22:03; read data chains, late copies
+18:56  top    groute  -214.9  -2.35   -         -         -10.2    0        -      run of 22:03; 127 ends
+18:56  top    groute  -694.3  -348.8  -         -         +0.6     0        -      run of 22:14; route holds; taken back
+18:56  top    groute  -264.5  -20.6   -         -         +2.1     0        -      run of 22:24; chains every 100 um
+18:56  top    groute  -133.7  -14.0   -         -         -0.3     0        -      run of 22:29; scan chains within gates
+18:56  top    groute  -250.5  -21.9   -         -         +6.5     0        -      run of 22:38; chain nets on M4-M7
+18:56  top    groute  -138.6  -2.45   -         -         +9.5     0        -      run of 22:45; chains at one height
+18:56  top    route   -80.9   -2.58   -         -         -12.7    -        -      run of 22:45; 9,969 violations; stopped
+18:56  top    groute  -222.0  -33.1   -         -         -0.4     3        -      run of 23:31; chains placed by the placer
+18:56  top    groute  -211.1  -9.03   -         -         +10.0    0        -      run of 23:51; chains at their own heights
+18:56  top    groute  -228.4  -12.4   -         -         +10.0    0        -      run of 23:58; same, spacing not stepped
+18:56  top    final   -78.1   -1.61   -         -         +3.9     -        73%    run of 23:58; 0 router violations
+18:56  top    placed  -48.3   -0.22   -         -         -1.8     -        73%    run of 00:04; far-row output chains too
+18:56  top    cts     +12.9   0       -         -         +9.1     -        -      run of 00:04; 10,153 hold buffers
+18:56  top    groute  +9.7    0       -         -         +10.0    0        -      run of 00:04; 5,279 more hold buffers
+18:56  top    route   -42.5   -0.20   -         -         +2.7     -        -      run of 00:11; 0 router violations
+18:56  top    final   -42.5   -0.18   -         -         +3.6     -        73%    run of 00:11; 0 violations, GDS; 251 slew
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -183,6 +200,9 @@ Records
   by level, the top's 2.0% shared among the joins, the M8/M9 mesh at
   10.8 um on a candidate of the routed top, and the power that the drop
   rests on.
+- Repeater chains on the read data and the band's buses: scripted chains
+  on the read data and the parser's payload, late clocks for the read data
+  copies, scan chains within clock gates, and the runs of 22:03 to 22:59.
 
 Pictures
 --------

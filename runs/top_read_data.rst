@@ -1,0 +1,171 @@
+Repeater chains on the read data and the band's buses
+=====================================================
+
+On the present tree's final layout (``make top-final`` of 20:21 after the CI
+run of 6c25c68) 554 of the 629 failing ends were ``sbr_rdata`` pins into
+the column copies of the read data, 67 more the parser's payload into the
+columns' ``cb_`` links, and the worst path took 477 ps from
+``sbr_rdata[4]`` to column 3's copy through four buffers of the repair, one
+of them 193 ps. The read data reach the copies in one cycle after the base's
+300 ps input delay, so about 330 ps remain for the wire once the 22 ps of
+uncertainty, the setup and the derates on the clock's latency are taken.
+These runs put scripted repeaters on those nets and on the far row's links,
+and read each change at the placement and the global route, all on the RTL
+of the present tree (as at 18:56), from the floorplan of that CI run. The
+last of them took the top through detailed routing and the final fixes to
+GDS.
+
+What the flow now does
+----------------------
+
+- Bus repeaters (``flow/link_repeaters.tcl``, called by ``flow/place.tcl``
+  after the first legal placement and before repair). Every ``sbr_rdata``
+  pin, every payload register of the parser and every functional output of
+  a far-row (south) slice drives one chain of BUFx12f (SLVT) for each
+  slice column that its loads reach: to a height above the link strip,
+  along the band at that height, and down to the loads, one repeater every
+  150 um in band rows, the last one driving all of the column's loads. A
+  far-row output's chain starts with a repeater in the channel between the
+  rows at its pin and one where the net enters the band. Each net turns at
+  one of 16 heights from 15 to 75 um above the link strip. The chains and
+  their nets are marked so that repair leaves them as they stand; the final
+  fixes may still put a hold buffer in front of a chain's load. Registers
+  with QN alone are followed through the inverter whose net spreads widest:
+  on the QN net itself, which also feeds the register's own enable mux, the
+  payload's chains ended next to the register and the columns' loads stayed
+  on repair's buffers (run of 22:29).
+- Late copies (``flow/top_clock.tcl``, after the trim): delay cells in
+  front of each column's read data copies' clock gate, 2, 0, 1 and 4 west
+  to east. On the final layout of 20:21 the copies' outputs to the slices
+  had 126, 109, 59 and 155 ps to spare and their hold from the pins 96, 20,
+  56 and 163 ps, while the read data into them missed by 49, -, 22 and
+  184 ps.
+- Scan chains within clock gates (``flow/scan_stitch.tcl``,
+  ``scan_by_clock_gate``): each gate's flops stay together in the chain.
+- Clock structure nets take the suffix ``_out`` (``flow/top_clock.tcl``).
+  A net and a buffer of one name (``clock_leaf_0``) are one name twice in
+  the written netlist: the sign-off run begun on the final layout of 20:21
+  stopped at that name in every group that reads the netlist (rtl,
+  structure, crossings, equiv, gatesim, power, ir), and was ended.
+
+Runs
+----
+
+Each run is ``make THREADS=8`` through the global route (placement, clock
+tree and global route, 4 to 7 minutes a run; the slice's stages replayed
+unchanged), named by the time it started. Timing at SS. Overflow is the
+total of the global route's final congestion table, which the detailed
+route reads before it starts; every run here ended at 0 but the one of
+23:31 (3). Ends are the failing ends at the global route. Hold buffers are
+those added at the clock tree and at the global route.
+
+===== ============================================ ======== ============== ====== ===============
+Run   Change                                       Placed   Global route   Ends   Hold buffers
+                                                   WNS ps   WNS ps/TNS ns         tree + route
+===== ============================================ ======== ============== ====== ===============
+18:56 present tree (CI run of 6c25c68)             +34.1    -213.2 / -9.58 -      17,443 + 8,664
+22:03 chains, late copies                          +62.1    -214.9 / -2.35 127    18,004 + 10,683
+22:14 chain nets held to M4-M7, far-row nets       -303.2   -694.3 / -349  2,486  15,976 + 14,320
+      held to M4-M7 with a length bound
+22:24 chains every 100 um, scan within gates       -104.4   -264.5 / -20.6 550    8,961 + 12,454
+22:29 chains every 150 um, scan within gates       +11.6    -133.7 / -14.0 502    9,820 + 12,808
+22:38 payload chains through the inverter, chain   -68.1    -250.5 / -21.9 525    7,939 + 13,460
+      nets held to M4-M7
+22:45 payload chains through the inverter          -42.9    -138.6 / -2.45 99     9,441 + 3,915
+22:52 and chains on the far row's outputs          +62.6    -239.0 / -12.2 595    12,126 + 3,463
+      (4 threads)
+22:59 22:45 with late copies 3, 0, 1, 6            -42.9    -198.8 / -6.67 236    -
+      (4 threads)
+23:31 chains placed before the timing-driven       +2.1     -222.0 / -33.1 811    11,350 + 5,007
+      placement, spacing stepped, 15 to 75 um
+23:39 spacing stepped, 15 to 75 um, after the      +49.4    -410.8 / -9.74 378    9,531 + 8,695
+      legal placement
+23:51 each net at its own height (counter           +51.1    -211.1 / -9.03 161    10,277 + 3,674
+      mended), spacing stepped
+23:58 each net at its own height                   +72.9    -228.4 / -12.4 187    11,578 + 8,875
+00:04 and chains on the far row's outputs          -48.3    +9.7 / 0       0      10,153 + 5,279
+      (6 threads)
+===== ============================================ ======== ============== ====== ===============
+
+The run of 00:04 is the flow's. Its clock tree, run again at 8 threads
+at 00:11, came out the same database, so its global route stood; the runs
+at 4 and 6 threads ran beside others. What each run showed:
+
+- 22:03. The read data's failing ends fell from 554 to 64 and the TNS from
+  9.6 to 2.3 ns. The worst path became column 2's copy into ``u_slice5``'s
+  ``pf_data[16]``: the net from the copy's buffer at the band's foot ran 77
+  um west on M2 along the foot and down the channel between the columns to
+  a BUFx3 in the channel between the rows, 528 ps. The chains' stages took
+  119 to 134 ps for 150 um where 50 ps were expected; a quarter of their
+  route guides lay on M2 and M3.
+- 22:14. Holding the chains' nets to M4-M7 and every net on a far-row pin
+  to M4-M7 with a length bound of 1.1 times its pins' half perimeter plus
+  40 um left the far row's outputs unbuffered (``u_slice1/wb_data[23]``
+  driving 131 fF with a slew of 1,790 ps): repair did not split held nets.
+  Taken back.
+- 22:24. Repeaters every 100 um (5,867 in place of 3,431) crowded the band:
+  placement -104.4 ps. Scan chains within clock gates halved the hold
+  buffers at the clock tree (8,961 against 18,004); kept from here on.
+- 22:29. Back to 150 um: WNS -133.7 ps, but 188 ends on the payload, whose
+  chains stood on the wrong net (see above).
+- 22:38. The chains' 7,112 nets held to M4-M7: slower chains (the read
+  data's worst -124 ps against -80). Taken back.
+- 22:45. The payload's chains through the inverter: 99 failing ends (55
+  read data, 19 ``u_slice1/wb_data`` into the soft-buffer engine's gather,
+  which ran through 27 BUFx6f of repair's for 600 ps), TNS -2.45 ns, 13,356
+  hold buffers against 26,107. Taken to the detailed route, which stopped
+  itself after 6 rounds at 9,969 violations, 8,011 of them in the band rows
+  at y = 360 to 370 um (end-of-line keep-out and spacing on M2 and M4, and
+  shorts), at -80.9 ps and TNS -2.58 ns. 4,802 of the 6,090 repeaters stood
+  in those rows: the loop that sorts a net's loads into columns reused the
+  chains' counter, so every chain turned at the same height and the
+  legalizer packed their repeaters together. Its final fixes stopped at a
+  hold buffer on a chain's guarded net (mended, see above).
+- 22:52 and 22:59 ran beside that detailed route with the counter still
+  wrong: chains on the far row's outputs, and later copies in columns 0 and
+  3. Neither was kept then.
+- 23:31. Chains inserted before the timing-driven placement, so that the
+  placer would spread them: it drew them down to the copies at the foot
+  (y = 320 to 350 um) and 122 into the channel between the rows; 593 read
+  data ends missed. Taken back.
+- 23:39. A stepped spacing and a wider height range, with the counter still
+  wrong: 5,352 of 6,092 repeaters in the rows at 360 to 370 um. This run
+  found the counter.
+- 23:51 and 23:58. The counter mended: the repeaters spread over the rows
+  from 340 to 410 um, and no read data or payload end misses; the 161 and
+  187 failing ends are all the far row's outputs. The stepped spacing gave
+  nothing and was dropped. The run of 23:58 was taken to GDS: its detailed
+  route ended with no violation (10 after the first round) in 2 minutes,
+  -78.1 ps after the final fixes, hold met.
+- 00:04. Chains on the far row's outputs as well (8,866 repeaters in 4,031
+  chains): setup and hold met at the global route, +9.7 and +10.0 ps.
+
+Top to GDS (run of 00:11)
+-------------------------
+
+``make THREADS=8 top-final`` on the global route of 00:04, 7 minutes in
+all with the clock tree again:
+
+.. code-block:: text
+
+   detailed route: 35,653 violations after the first round, 0 at its end
+   route:  setup -42.50 ps, TNS -0.198 ns, hold +2.74 ps (SS)
+   final fixes: 130 input buffers, hold round 1: 2 buffers, round 2: none
+   final:  slow max worst -42.50 total -175.72
+           slow min worst   6.46
+           fast max worst  86.04
+           fast min worst   3.63
+   router violations after the final fixes: 0
+   design area 273613 um^2, 73% utilization
+
+11 ends miss setup on the final layout. The worst is the dispatcher's
+``forward_column[3]`` into the parser's output clock gate's enable (-42.5
+ps); then 8 read data pins into column 3's copies (-29.9 to -0.7 ps),
+whose chains now start behind the input buffer that the final fixes put on
+each input that reaches logic, and 2 paths from the parser's ``pk_valid``
+into the dispatcher's state (-14.4 and -5.9 ps). 251 pins exceed the
+320 ps slew limit, the worst 606.8 ps at the inputs of gates behind repair's
+``load_slew`` buffers. Hold buffers: 15,432 against 26,107 on the present
+tree; the registers' clock spread at the global route (144.1 ps at SS)
+includes the read data copies that the flow clocks up to 70 ps late on
+purpose.

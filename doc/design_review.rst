@@ -231,7 +231,7 @@ The last rows are the RTL changes that the revision made after the freeze.
        clocked later (run record "Repeater chains on the read data and the band's buses"): no read data end
        misses at the global route of 00:04, and 9 ends into column 3's copies miss by up to 33.0 ps after its
        detailed route (run of 00:11) at the base's 300 ps. At the ECO's 385 ps the read data inputs read
-       -136.1 ps on the ECO's global route on that base (run of 00:20). Open.
+       -136.1 ps on the ECO's global route on that base (run of 00:20 on 25 December). Open.
    * - The band's clock insertion (about 340 ps with the slices' offset) was added to every output path, which
        then failed egress and ``sbw_`` by 125 to 165 ps.
      - none

@@ -217,7 +217,11 @@ corner. Every timing figure through an SRAM, the slices' timing views and the bl
 on typical SRAM models and are estimates.
 
 The slice is signed off. The top is not signed off in either revision. On the base revision the top's first
-full sign-off run ends in SIGNOFF FAIL, on setup (-231.6 ps at SS), hold (-18.2 ps at FF), slew, IR drop,
-router shorts and DRC. The ECO revision has reached GDS on that base, with its port paths still missing
-their budgets, and has had no full sign-off run. The run records in ``runs/`` give the figures, and
+full sign-off run ended in SIGNOFF FAIL, on setup (-231.6 ps at SS), hold (-18.2 ps at FF), slew, IR drop,
+router shorts and DRC. The base's present final layout (run of 00:11 on 25 December, with the repeater
+chains) reads -42.5 ps of setup at SS on 11 ends in the flow's own report, hold met and no router
+violation, with 251 pins over the slew limit. The ECO revision reached GDS on the first pass's base, with
+its port paths missing their budgets; on the present base its global route misses the egress budgets by up
+to 242.4 ps and the soft-buffer read inputs by 136.1 ps, since the base places the egress port registers
+under its east pins. Neither revision has passed a full sign-off run. The run records in ``runs/`` give the figures, and
 ``signoff/pending`` lists every open item.

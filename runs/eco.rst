@@ -184,3 +184,31 @@ What was not run
 - ``make handoff-base`` and ``make handoff-eco`` wrote every view of both revisions (GDS, LEF, Liberty at
   SS, TT and FF, netlists, SPEF, SDC of both modes); the views were read back only for the egress pins'
   places in the two LEFs (``egress_data[0]`` at x = 570.5 um in the base and 5.95 um in the revision).
+
+On the base with repeater chains (25 December)
+----------------------------------------------
+
+``make THREADS=4 BASE_DB=build/flow-harq_top/final.odb BASE_BUILD= eco-final`` began at 00:20 on the base's
+final layout of 00:11 (run record "Repeater chains on the read data and the band's buses"). Worst setup
+and hold slack of each port group at SS under the revision's budgets, from the stage's own reports:
+
+============ ============== ============== ==============
+Port group   Base, ECO      Pins moved,    Global route
+             budgets        no repair      after repair
+============ ============== ============== ==============
+ingress in   +80.3          +80.3          +93.0
+sbr in       -78.2          -78.2          -136.1
+sbr out      +12.1          +12.1          +45.8
+sbw in       -68.3          -68.3          -68.4
+sbw out      +17.2          +17.2          +39.6
+egress in    -2.0           -315.2         -230.3
+egress out   -46.4          -373.6         -242.4
+============ ============== ============== ==============
+
+The global route read -242.4 ps (TNS -357.9 ns, 2,958 failing ends), hold -8.9 ps. The cause is the one
+above: the base still places the egress port registers under its east pins, so the revision's repeaters
+cannot bring the west pins within the budget. The read data inputs lose the 85 ps that the revision gives
+to the outside and more, since repair took their chains' input net first. The detailed route was stopped
+at its third round (51,412 violations, falling) to free memory for a clean-checkout CI run beside the
+base's sign-off run; it has no final layout. The next step stays the base's placement region for
+``u_egress_packer.g_stream*.u_port`` at the band's middle.

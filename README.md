@@ -10,26 +10,28 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 ![harq_top routed](runs/harq_top_route.png)
 
 **Status: not signed off.** Both levels run from RTL to GDS (`make signoff`). The slice is signed off: its full
-sign-off run ends in SIGNOFF PASS (runs/slice_signoff.rst). The top is not: its first full sign-off run ended in
-SIGNOFF FAIL with 21 groups passed and setup, hold, slew, IR drop, router shorts and DRC open
-(runs/top_signoff.rst). Since then the top has its own clock structure (runs/top_clock.rst), a denser power
-grid (runs/top_ir.rst) and RTL that writes the read data into the staging SRAMs in cycle 5; on that tree the
-top reaches detailed routing at -181.4 ps with 1,286 router violations, most misses on the read data's new
-pins-to-copies nets (runs/top_revision.rst), and -181.8 ps with hold met and 55 router violations on its final layout. The ECO revision has its scripts, checks and sign-off
-configuration and has been run on the first pass's layout, where its port paths miss the new budgets
+sign-off run ends in SIGNOFF PASS (runs/slice_signoff.rst). The top is not. Its first full sign-off run ended in
+SIGNOFF FAIL with setup, hold, slew, IR drop, router shorts and DRC open (runs/top_signoff.rst). Since then the top
+has its own clock structure (runs/top_clock.rst), a denser power grid (runs/top_ir.rst), RTL that writes the read
+data into the staging SRAMs in cycle 5, and scripted repeater chains on the read data, the parser's payload and the
+far row's links (runs/top_read_data.rst). Its final layout now reads -42.5 ps of setup at SS on 11 ends (TNS
+-0.18 ns), hold met at SS and FF and no router violation (`make top-final` run of 00:11 on 25 December), where the
+layout of the tree before the chains read -181.8 ps with 55 violations; 251 pins still exceed the slew limit.
+The ECO revision has its scripts, checks and sign-off configuration; on this base its global route misses the
+egress budgets by up to 242.4 ps, because the base places the egress port registers under the east pins
 (runs/eco.rst). CI takes both levels through detailed routing and proves both levels' last netlists equal to
 the RTL. Each figure names its run (runs/README.rst gives the runs table and the records); `signoff/pending`
 lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top, present tree: +34.1 ps at placement, +11.1 ps after the clock tree, -213.2 ps at global route, -181.4 ps (TNS -35.4 ns) after detailed routing, -181.8 ps on the final layout. First pass: -193.4 ps on the final layout, -231.6 ps at sign-off | slice sign-off run of 02:39; CI run of 6c25c68; top flow run of 04:25 and sign-off run of 07:19 |
-| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top met on the present tree's final layout (+6.9 ps at FF, flow report), -6.1 ps before its final fixes; -18.2 ps at FF at the first pass's sign-off | `make top-final` of 20:21; sign-off run of 07:19 |
-| Routed layout | no router violation | slice 0; top 55 on the present tree's final layout, 1,286 after its detailed routing, 1,094 of them at the band's foot (first pass: 6,517, and 46 after its final fixes) | CI run of 6c25c68 and `make top-final` of 20:21; `make top-final` of 04:25 |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: -48.3 ps at placement, +12.9 ps after the clock tree, +9.7 ps at global route, -42.5 ps after detailed routing, -42.5 ps (TNS -0.18 ns, 11 ends) on the final layout. Tree before the repeater chains: -181.8 ps on its final layout; first pass: -231.6 ps at sign-off | slice sign-off run of 02:39; top flow runs of 00:04 and 00:11 (25 Dec); `make top-final` of 20:21; sign-off run of 07:19 |
+| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top +3.6 ps at FF and +6.5 ps at SS on the final layout (flow report), 15,432 hold buffers (26,107 before the chains); -18.2 ps at FF at the first pass's sign-off | `make top-final` of 00:11; sign-off run of 07:19 |
+| Routed layout | no router violation | slice 0; top 0 after its detailed route and after the final fixes (55 on the tree before the chains, 46 on the first pass) | `make top-final` of 00:11 |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps on the first mesh; 4.74% and 5.53% with the present mesh on a candidate of the same routed top, 0.91% and 1.10% of it from the bumps to the slices' pins (pending; runs/top_ir.rst) | sign-off ir group; top run of 07:19 and candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |
-| Cells | about 320,000 as placed (first plan), 104 SRAMs | 483,544 standard cells as placed, taps left out (47,701 a slice, 101,936 at the top); 608,336 on the first pass's final layouts; 104 SRAMs. The plan restates its count (plan, "Levels and units") | SLVT check of the CI run of 6c25c68; final layouts of 01:40 and 04:25 |
-| SLVT share of the block | at most 32% | 5.3% at placement | SLVT check, CI run of 6c25c68 |
+| Cells | about 320,000 as placed (first plan), 104 SRAMs | 489,890 standard cells as placed, taps left out (47,701 a slice, 108,282 at the top); 580,243 in the final layouts (57,166 a slice, 122,915 at the top); 104 SRAMs. The plan restates its count (plan, "Levels and units") | placement of 00:04; final layouts of the slice (01:40, 24 Dec) and of the top (00:11) |
+| SLVT share of the block | at most 32% | 8.2% at placement (40,384 of 489,890 cells), 12.4% in the final layouts (71,928 of 580,243) | `checks/slvt_share.py` on the placement of 00:04 and the final layouts above |
 | Scan chains | 32 at the top, at most 3,000 flops each (first plan) | 32 chains of up to 3,439 flops (841 of the top after 2,598 of a slice), all shifting end to end | scan check, CI run of 6c25c68 |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 26 and 17 (four survivors argued in signoff/pending) | sign-off mutants group (top: runs of 16:52 and 18:14 on the RTL of b4cef03, and of 17:18 on the RTL of bfcff33) |

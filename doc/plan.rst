@@ -65,7 +65,9 @@ all. We keep ``LANES`` at 16. It is the only value that the RTL supports, and th
 LLRs a cycle needs it: at 8 lanes the combine phase doubles and the bound falls to about 60. Synthesis stays
 within the locked cell limits (72,000 a slice and 70,000 at the top, with synthesis allowed 1.5 times that).
 The table counts standard cells without taps, fillers or macros, from the current synthesis and from the
-layouts of the first full pass (slice final layout, top placement and final layout).
+layouts of the first full pass (slice final layout, top placement and final layout); the last row gives the
+top's layout with the repeater chains (placement of 00:04 and final layout of 00:11 on 25 December, run
+record "Repeater chains on the read data and the band's buses").
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +92,11 @@ layouts of the first full pass (slice final layout, top placement and final layo
      - 444,844
      - 484,826
      - 608,352
+   * - Block with the repeater chains
+     - about 320,000
+     - 444,844
+     - 489,890
+     - 580,243
 
 Most of the excess lies in three places:
 
@@ -102,6 +109,10 @@ Most of the excess lies in three places:
   slice), the de-rate matcher's muxing (about 24,000 cells against 16,000 planned), the four column copies
   of the read data and the four ``cb_`` links with their skid entries (about 6,180 flops), and the soft-buffer
   engine's eight write-back gathers and tag storage.
+
+With the repeater chains the top's final layout holds 122,915 cells against 151,008: 15,434 hold buffers
+(36,489 before), 8,866 chain repeaters, and 20,018 repair buffers (14,706 for slew, 3,979 for timing,
+1,333 for wire length).
 
 Rates and throughput
 --------------------

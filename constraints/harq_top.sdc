@@ -97,6 +97,17 @@ if {$mode eq ""} {
     set_false_path -setup -through [get_pins u_slice*/scan_out*]
 }
 
+# In func mode scan_en is held low, so no flop captures what scan_in carries: every scan flop takes its D
+# input, at the top and in the slices, whose scan_in pins feed only their chains. Timed at the core clock,
+# these ports' paths into the slices' chains missed by up to 95.0 ps (sign-off run of 00:19 on 25 December,
+# scan_in[7] to u_slice1) though they carry nothing in operation. The equivalence of both levels' netlists
+# with the RTL, which reads no scan input, with scan_en held at 0 (sign-off equiv group, make equiv-slice and
+# make equiv-top) proves that nothing but scan_out depends on scan_in in this mode. Shift times these paths
+# at 5 ns.
+if {$mode eq "func"} {
+    set_false_path -from [get_ports scan_in]
+}
+
 # rst_n is asynchronous and reaches only the first flop of the two-flop synchronizer, so it has no hold check.
 # Its path is bounded by one period instead, and the input delay keeps that flop a constrained endpoint in the
 # layout tools. The delay counts from the clock's source: counted from the registers' mean arrival, whose

@@ -99,7 +99,9 @@ if {![info exists hold_rounds]} {
 # Sign-off read hold on the bank SRAM inputs 3.3 ps worse at FF than this
 # extraction (slice of 00:30), so ends within hold_fix_margin of a miss count
 # as misses, at both corners.
-set hold_fix_margin 5
+if {![info exists hold_fix_margin]} {
+  set hold_fix_margin 5
+}
 
 for {set round 1} {$round <= $hold_rounds} {incr round} {
   set paths {}

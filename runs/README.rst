@@ -19,7 +19,7 @@ final count of tracks over capacity. Area is the utilization of the core
 with repair (cells, taps and macros). Router violations of the detailed
 routes are in the run records. Rows from 00:00 on ran on 24 December, on a
 new machine with an empty build folder; their hold column is at FF for the
-final rows. Rows marked "run of 00:04" and "run of 00:11" ran on 25 December. Rows of level ``eco`` are the ECO revision (``make
+final rows. Rows marked "run of 00:04", "run of 00:11" and "run of 01:38" ran on 25 December. Rows of level ``eco`` are the ECO revision (``make
 eco-final``) on the final top of 04:42, timed under the revision's
 constraints; their overflow is the tracks over the router's adjusted
 capacity at the end of the incremental route, all with free tracks.
@@ -145,6 +145,7 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 18:56  top    groute  +9.7    0       -         -         +10.0    0        -      run of 00:04; 5,279 more hold buffers
 18:56  top    route   -42.5   -0.20   -         -         +2.7     -        -      run of 00:11; 0 router violations
 18:56  top    final   -42.5   -0.18   -         -         +3.6     -        73%    run of 00:11; 0 violations, GDS; 251 slew
+18:56  top    final   -42.5   -0.18   -         -         +3.6     -        73%    run of 01:38; hold margin 15 ps, +3,185 buffers
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked

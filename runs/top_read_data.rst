@@ -169,3 +169,42 @@ into the dispatcher's state (-14.4 and -5.9 ps). 251 pins exceed the
 tree; the registers' clock spread at the global route (144.1 ps at SS)
 includes the read data copies that the flow clocks up to 70 ps late on
 purpose.
+
+Sign-off on the layout of 00:11
+-------------------------------
+
+``signoff run signoff/harq_top.toml --record -j 8`` began at 00:19 on that layout (commit d8601ed, both
+modes, SS, TT and FF). The groups that had ended when this record was written:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, equiv, coverage, rtl, gatesim (18 of 18),
+         mutants (2 of 2), crossings, parasitics, corners
+   OPEN  electrical   7 of 13 items passed: slew over 320 ps on 161 pins at SS, 123 at TT, 111 at FF,
+                      worst 508.6 ps at _119320_/B1
+   FAIL  slack        33 of 37 items passed:
+         setup/func/SS  -95.0 ps, 21 of 62,131 ends, TNS -0.517 ns: scan_in[7] to u_slice1/scan_in[3]
+                        (-95.0), scan_in[6] (-70.4), scan_in[31] to u_slice7 (-46.3),
+                        u_cb_dispatcher.forward_column[3] into the parser's output clock gate (-46.2),
+                        sbr_rdata[83] into column 3's copy (-34.4)
+         hold/func/FF, hold/shift/FF  -6.1 ps, 1 end: u_reset_ctrl.slice_rst_n[7] to u_slice7/rst_n
+         output_setup: nothing fails any more under its pending row (scan_out[29], which ended 92.6 ps
+                       late in func on the first pass; the chains now end under the pins)
+
+The gatesim, rtl, structure, crossings and equiv groups read the netlist that the clock structure's names
+had stopped at 20:21 (see above), and all pass.
+
+Two changes follow from it (commit adff33c), each read by a run of its own:
+
+- The scan inputs in func mode. With scan_en held low no flop captures what scan_in carries, and the
+  slices' scan_in pins feed only their chains; the equivalence of both levels' netlists with the RTL,
+  which reads no scan input, with scan_en at 0 (sign-off equiv group, make equiv-slice and equiv-top)
+  proves that nothing but scan_out depends on scan_in in that mode. The top's constraints take these
+  paths out of func (a false path from scan_in) and shift still times them at 5 ns. The flow reads the
+  constraints without a mode: its global and detailed routes of 01:38 came out byte for byte as those of
+  00:04 and 00:11.
+- The hold margin of the final fixes at the top, 15 ps in place of 5: sign-off read u_slice7/rst_n 9.7 ps
+  worse at FF than the layout's own report. On the layout of 01:38 the final fixes put 3,185 hold buffers
+  in two rounds (3,183 ends within 15 ps); setup -42.5 ps at SS on 11 ends (TNS -0.18 ns), hold +3.6 ps at
+  FF and +15.0 ps at SS in the layout's own report, no router violation, 251 pins over the slew limit in
+  that report.

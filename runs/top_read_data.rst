@@ -208,3 +208,29 @@ Two changes follow from it (commit adff33c), each read by a run of its own:
   in two rounds (3,183 ends within 15 ps); setup -42.5 ps at SS on 11 ends (TNS -0.18 ns), hold +3.6 ps at
   FF and +15.0 ps at SS in the layout's own report, no router violation, 251 pins over the slew limit in
   that report.
+
+The run of 00:19 did not end: at 02:36, after 2 hours 17 minutes, the machine's memory limit ended its
+process at 34 GB, while its drc windows and its exception audit ran and a second sign-off run (below) and a
+flat timing session ran beside it. The groups listed above are all that it judged; lock, size and the source
+groups aside, placement, routing, lvs, drc, grid, macros, power, ir, clocks, exceptions, constrained, sdc,
+levels and goals have not been judged on a layout with the repeater chains.
+
+``signoff run signoff/harq_top.toml --only slack,electrical,exceptions,sdc,constrained,clocks --out
+build/signoff/harq_top_slack -j 4`` on the layout of 01:38 with the constraints of adff33c (begun at 01:58):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed: slew over 320 ps on 160 pins at SS, 122 at TT, 111 at FF,
+                      worst 509.2 ps at _119320_/B1
+   FAIL  slack        33 of 37 items passed:
+         setup/func/SS  -46.2 ps, 15 of 62,099 ends, TNS -0.262 ns:
+                        u_cb_dispatcher.forward_column[3] into the parser's output clock gate (-46.2),
+                        sbr_rdata[83] and others into column 3's read data copies (-33.1 and less)
+         setup at TT and FF, and in shift: met (func TT +39.2 ps)
+         hold/func/FF, hold/shift/FF  -6.1 ps, 1 end: u_reset_ctrl.slice_rst_n[7] to u_slice7/rst_n
+         (the fourth failing item is the scan_out row that this run's pending list still held)
+
+The scan inputs' paths are gone from func. The hold end on u_slice7/rst_n is unchanged: it is not among
+the layout's own 20 worst hold paths at FF (+3.6 to +15.0 ps), so the final fixes, at 15 ps, did not take
+it; the flow and sign-off disagree on it by more than 15 ps, and the cause is not yet read. The remaining groups of this run (exceptions, sdc, constrained, clocks) had not ended when this
+record was written.

@@ -16,7 +16,10 @@ has its own clock structure (runs/top_clock.rst), a denser power grid (runs/top_
 data into the staging SRAMs in cycle 5, and scripted repeater chains on the read data, the parser's payload and the
 far row's links (runs/top_read_data.rst). Its final layout now reads -42.5 ps of setup at SS on 11 ends (TNS
 -0.18 ns), hold met at SS and FF and no router violation (`make top-final` runs of 00:11 and 01:38 on 25 December), where the
-layout of the tree before the chains read -181.8 ps with 55 violations; 251 pins still exceed the slew limit.
+layout of the tree before the chains read -181.8 ps with 55 violations. Sign-off has timed the chained layouts:
+-46.2 ps in func at SS on 15 ends, hold -6.1 ps at FF on one end, and 160 pins over the slew limit at SS; the
+full sign-off run on the layout of 00:11 was ended by the machine's memory limit after 17 of its groups, so
+its layout groups (lvs, drc, ir, routing, placement, power) have not judged a chained layout yet.
 The ECO revision has its scripts, checks and sign-off configuration; on this base its global route misses the
 egress budgets by up to 242.4 ps, because the base places the egress port registers under the east pins
 (runs/eco.rst). CI takes both levels through detailed routing and proves both levels' last netlists equal to
@@ -25,8 +28,8 @@ lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: -48.3 ps at placement, +12.9 ps after the clock tree, +9.7 ps at global route, -42.5 ps after detailed routing, -42.5 ps (TNS -0.18 ns, 11 ends) on the final layouts of 00:11 and 01:38; sign-off on the layout of 00:11: -95.0 ps in func at SS, on the scan inputs' paths into the slices, which the constraints now leave to shift (run record "Repeater chains on the read data and the band's buses"). Tree before the repeater chains: -181.8 ps on its final layout; first pass: -231.6 ps at sign-off | slice sign-off run of 02:39; top flow runs of 00:04, 00:11 and 01:38 (25 Dec), top sign-off run of 00:19 (25 Dec); `make top-final` of 20:21; sign-off run of 07:19 |
-| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top +3.6 ps at FF on the final layouts of 00:11 and 01:38 (flow report); sign-off read -6.1 ps at FF on u_slice7/rst_n on the layout of 00:11, so the layout of 01:38 takes every end within 15 ps (3,185 more hold buffers, 18,617 in all against 26,107 before the chains); -18.2 ps at FF at the first pass's sign-off | `make top-final` of 00:11 and 01:38; sign-off runs of 00:19 (25 Dec) and 07:19 |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: -48.3 ps at placement, +12.9 ps after the clock tree, +9.7 ps at global route, -42.5 ps after detailed routing, -42.5 ps (TNS -0.18 ns, 11 ends) on the final layouts of 00:11 and 01:38; sign-off: -95.0 ps in func at SS on the layout of 00:11, on the scan inputs' paths into the slices, which the constraints now leave to shift, and -46.2 ps (15 ends, TNS -0.26 ns) on the layout of 01:38, met at TT and FF (run record "Repeater chains on the read data and the band's buses"). Tree before the repeater chains: -181.8 ps on its final layout; first pass: -231.6 ps at sign-off | slice sign-off run of 02:39; top flow runs of 00:04, 00:11 and 01:38 (25 Dec), top sign-off runs of 00:19 and 01:58 (25 Dec); `make top-final` of 20:21; sign-off run of 07:19 |
+| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top +3.6 ps at FF on the final layouts of 00:11 and 01:38 (flow report); sign-off reads -6.1 ps at FF on one end, u_slice7/rst_n, on both layouts, though the layout of 01:38 takes every end within 15 ps of its own report (3,185 more hold buffers, 18,617 in all against 26,107 before the chains); -18.2 ps at FF at the first pass's sign-off | `make top-final` of 00:11 and 01:38; sign-off runs of 00:19 and 01:58 (25 Dec) and 07:19 |
 | Routed layout | no router violation | slice 0; top 0 after its detailed route and after the final fixes (layouts of 00:11 and 01:38) (55 on the tree before the chains, 46 on the first pass) | `make top-final` of 00:11 |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 9.79% VDD and 10.82% VSS from the modelled bumps on the first mesh; 4.74% and 5.53% with the present mesh on a candidate of the same routed top, 0.91% and 1.10% of it from the bumps to the slices' pins (pending; runs/top_ir.rst) | sign-off ir group; top run of 07:19 and candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |

@@ -234,3 +234,13 @@ The scan inputs' paths are gone from func. The hold end on u_slice7/rst_n is unc
 the layout's own 20 worst hold paths at FF (+3.6 to +15.0 ps), so the final fixes, at 15 ps, did not take
 it; the flow and sign-off disagree on it by more than 15 ps, and the cause is not yet read. The remaining groups of this run (exceptions, sdc, constrained, clocks) had not ended when this
 record was written.
+
+Flat timing of the layout of 01:38 (``make check-flat-timing FLAT_JOBS=1``, begun at 02:26, one session at a
+time beside the run above): func at SS reads setup -63.3 ps on 272 ends (TNS -2.36 ns) and hold +23.5 ps;
+func at FF passes (setup +65.5 ps, hold +6.0 ps). The flat timer counts the port budgets from the mean of all
+110,137 registers, the slices' included (571.4 ps against the top's 540.5 ps), so the input paths lose about
+30 ps against the top's own sign-off: sbr_rdata into column 3's copies (-63.3 ps, 33 ends), egress_ready
+into the egress port registers (227 ends), the address and write data port registers, and the parser's
+output gate (-42.4 ps). Every slice's inside, input and output paths pass. The hold into u_slice7/rst_n
+that sign-off misses through the slice's view passes flat. The shift sessions had not ended when this record
+was written.

@@ -217,6 +217,15 @@ small to draw at that scale. ``harq_slice_congestion.png``,
 written by ``make route`` (``flow/congestion_map.py``) from the global
 routes' guides (Global route of both levels).
 
+CI runs of commits f3b744a and 432606b
+--------------------------------------
+
+Clean clones ran ``.ci/run`` with an empty environment on 25 December: 14 of 14 steps passed on each
+(``ci: 14 passed, 0 failed``), in about 37 and 30 minutes. The first rebuilt the top's global and detailed
+route databases of the runs of 00:04 and 00:11 byte for byte; its route check read one listed miss
+(``slack_harq_top_route_setup``, -42.5 ps) and no router violation, and its floorplan check five listed
+misses (band logic 129 cells, chain length, and the placement's setup and hold rows).
+
 CI run of commit a6357da
 ------------------------
 

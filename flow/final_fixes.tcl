@@ -59,6 +59,12 @@ proc extract {name} {
 set port_buffer BUFx2_ASAP7_75t_L
 define_process_corner -ext_model_index 0 X
 global_route -start_incremental
+
+# A level may change its netlist on the route first: its fixes_netlist, if
+# it has one, runs inside the input buffers' incremental route.
+if {[llength [info procs fixes_netlist]] > 0} {
+  fixes_netlist
+}
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
   set net [get_nets -of_objects $port]
@@ -226,14 +232,25 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
 # path become their SLVT twins, which have the same footprint and pins, so
 # the wires stay as they are. The SLVT share grows by a few cells. A level
 # that misses by far turns it off (setup_back 0): there it only adds leakage.
+# A level may take ends within setup_back_margin of a miss too, and keep
+# the cells whose outputs have less than setup_back_hold of hold slack.
+# Its own timing is set again first, so that the nets that the repair and
+# the hold rounds made get it too.
 set swapped 0
 if {[info exists setup_back] && !$setup_back} {
   puts "setup back: off for this level"
 } else {
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+if {![info exists setup_back_margin]} {
+  set setup_back_margin 0
+}
+if {[llength [info procs fixes_timing]] > 0} {
+  fixes_timing
+}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_back_margin -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {[info exists setup_back_hold] && [get_property [get_property $point pin] slack_min] < $setup_back_hold} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]] > 0} {

@@ -6,9 +6,14 @@
 # (run of 04:25), so two are made.
 set fix_route_iterations 8
 set hold_rounds 2
-# On a miss of 193 ps the SLVT swaps of the last step gained 0.06 ps for
-# 9,707 cells (run of 04:25).
-set setup_back 0
+# The repair on the route times the nets that it makes without the far-row
+# derate below, so that its last layout met setup by +11.7 ps in its own
+# report and missed by -0.5 ps with the derate set again (run of 11:09;
+# sign-off: -3.9 ps on u_slice3/eg_data[2]). The last step therefore swaps
+# to SLVT the cells on paths within 20 ps of a miss at SS, where their
+# outputs have 15 ps of hold to spare at FF.
+set setup_back_margin 20
+set setup_back_hold 15
 # Sign-off read hold 9.7 ps worse at FF than the final layout's own report
 # on u_reset_ctrl.slice_rst_n[7] into u_slice7/rst_n (-6.1 ps against at
 # least +3.6 ps; sign-off run of 00:19 on 25 December on the layout of
@@ -93,4 +98,209 @@ proc fixes_timing {} {
   set_timing_derate -late -net_delay $crossing_net_derate [get_nets [lmap name $names {string map {[ \\[ ] \\]} $name}]]
   puts [format "crossing nets: %d nets across the near row at %.2f times their late wire delay" \
     [llength $names] $crossing_net_derate]
+}
+
+# READ DATA BRANCHES
+# Hold repair at the clock tree put up to five hold buffers between each
+# sbr_rdata pin and the branch point of its column chains, for the copies
+# near the pins and the list page registers (100 to 130 ps at SS on the
+# layout of 08:20), and column 3's copies paid for them with four clock
+# delay cells, 84.7 ps past the port registers' mean at SS against the
+# 37.0 ps limit. The final fixes move the first repeater of each column 3
+# chain onto the pin's own net, so that only the near loads keep the hold
+# buffers, and take the column's delay cells out.
+set read_branch_columns {3}
+set read_branch_cell BUFx12f_ASAP7_75t_SL
+set read_branch_clock_cells 1
+set read_branch_offset 8
+set read_copy_register {u_io_regs.g_column[%d].read_data[*]$_DFF_P_}
+
+proc branch_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc branch_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Registers reached from a cell's output through buffers alone
+proc branch_registers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      set next [$load getInst]
+      if {[branch_is_buffer $next]} {
+        lappend found {*}[branch_registers $next]
+      } else {
+        lappend found [$next getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Takes out a buffer whose output net is left without loads, and so on
+# toward the pin
+proc branch_sweep {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![branch_is_buffer $inst]} break
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# The chain's repeaters are renamed read_repeater and kept through the
+# repair on the route, which frees the other bus repeaters
+proc branch_keep {first} {
+  set inst $first
+  while 1 {
+    set net [[$inst findITerm Y] getNet]
+    $inst rename [regsub {^bus_repeater} [$inst getName] read_repeater]
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match bus_repeater* [$inst getName]]} break
+  }
+}
+
+proc fixes_netlist {} {
+  global read_branch_columns read_copy_gate read_copy_register read_branch_cell read_branch_clock_cells read_branch_offset
+  set block [ord::get_db_block]
+  foreach column $read_branch_columns {
+    set moved 0
+    set swept 0
+    set pattern [string map {[ \\[ ] \\]} [format $read_copy_register $column]]
+    set copies {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        lappend copies $inst
+      }
+    }
+    foreach inst $copies {
+      set chain {}
+      set net [[$inst findITerm D] getNet]
+      while {[llength [$net getBTerms]] == 0} {
+        set driver [branch_driver $net]
+        if {$driver eq "NULL" || ![branch_is_buffer [$driver getInst]]} break
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {[llength [$net getBTerms]] == 0} continue
+      set pin_net $net
+      set first {}
+      foreach cell $chain {
+        if {[string match bus_repeater* [$cell getName]]} {
+          set first $cell
+        }
+      }
+      if {$first eq {}} continue
+      set input [$first findITerm A]
+      set old [$input getNet]
+      set others 0
+      foreach name [branch_registers $first] {
+        if {![string match $pattern [string map {\\ {}} $name]]} {
+          incr others
+        }
+      }
+      if {$others > 0} continue
+
+      # Move the chain onto the pin's net
+      set pin_kept [$pin_net isDoNotTouch]
+      $first setDoNotTouch 0
+      $old setDoNotTouch 0
+      $pin_net setDoNotTouch 0
+      if {$old ne $pin_net} {
+        $input disconnect
+        $input connect $pin_net
+        if {[$old getWire] ne "NULL"} {
+          odb::dbWire_destroy [$old getWire]
+        }
+        set before [llength [$block getInsts]]
+        branch_sweep $old
+        incr swept [expr {$before - [llength [$block getInsts]]}]
+      }
+      if {[$pin_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$pin_net getWire]
+      }
+
+      # Branch buffer under the pin
+      set box [[lindex [[lindex [$pin_net getBTerms] 0] getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[$box yMin] - round($read_branch_offset * [$block getDbUnitsPerMicron])}]
+      insert_buffer -buffer_cell $read_branch_cell -load_pins [get_pins [$input getName /]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name read_branch -net_name read_branch
+      set branch [$input getNet]
+      [[branch_driver $branch] getInst] setDoNotTouch 1
+      $branch setDoNotTouch 1
+      $pin_net setDoNotTouch $pin_kept
+      branch_keep $first
+      incr moved
+    }
+
+    # Clock delay cells in front of the column's gate
+    set gate [$block findInst [string map {[ \\[ ] \\]} [format $read_copy_gate $column]]]
+    if {$gate eq "NULL"} {
+      error "read data branches: no clock gate [format $read_copy_gate $column]"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set chain 0
+    set net [$clock_pin getNet]
+    while 1 {
+      set driver [branch_driver $net]
+      if {$driver eq "NULL" || ![string match clock_delay* [[$driver getInst] getName]]} break
+      if {[llength [$net getITerms]] != 2} break
+      incr chain
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set delays 0
+    while {$chain - $delays > $read_branch_clock_cells} {
+      set net [$clock_pin getNet]
+      set driver [branch_driver $net]
+      set cell [$driver getInst]
+      set upstream [[$cell findITerm A] getNet]
+      foreach object [list $cell $net $upstream $gate] {
+        $object setDoNotTouch 0
+      }
+      $clock_pin disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      $clock_pin connect $upstream
+      if {[$upstream getWire] ne "NULL"} {
+        odb::dbWire_destroy [$upstream getWire]
+      }
+      incr delays
+    }
+    puts [format "read data branches: column %d, %d chains on a buffer at their pin, %d buffers left without loads taken out, %d clock delay cells taken out" \
+      $column $moved $swept $delays]
+    if {$moved == 0} {
+      error "read data branches: no chain of column $column moved"
+    }
+  }
 }

@@ -101,14 +101,16 @@ proc fixes_timing {} {
 }
 
 # READ DATA BRANCHES
-# Hold repair at the clock tree put up to five hold buffers between each
-# sbr_rdata pin and the branch point of its column chains, for the copies
-# near the pins and the list page registers (100 to 130 ps at SS on the
-# layout of 08:20), and column 3's copies paid for them with four clock
-# delay cells, 84.7 ps past the port registers' mean at SS against the
-# 37.0 ps limit. The final fixes move the first repeater of each column 3
-# chain onto the pin's own net, so that only the near loads keep the hold
-# buffers, and take the column's delay cells out.
+# Hold repair at the clock tree put up to five hold buffers on each sbr_rdata
+# pin's net ahead of the branch into the column chains (127 ps at SS on
+# sbr_rdata[27] in the layout of 08:20), for the copies and list page
+# registers under the pins. Column 3's copies paid for them with four clock
+# delay cells, 84.7 ps after the port registers' mean at SS against the
+# 37.0 ps limit. Each column 3 chain therefore starts from a BUFx12f of its
+# own under the pin, and three of the delay cells go. The chain's repeaters
+# stay out of the repair on the route: freed, it sized their first stage
+# down and put slew buffers between them, and the copies met setup by only
+# +1.9 ps (run of 10:47, against +23.4 ps kept, run of 11:09).
 set read_branch_columns {3}
 set read_branch_cell BUFx12f_ASAP7_75t_SL
 set read_branch_clock_cells 1

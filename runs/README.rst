@@ -156,6 +156,8 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 18:56  top    final   +17.5   0       -         -         +4.7     -        73%    run of 07:31; repair margin 30 ps
 18:56  top    final   -12.3   -1.06   -         -         +9.0     -        73%    run of 07:39; column 3 one delay cell
 18:56  top    final   +19.8   0       -         -         +4.6     -        73%    run of 08:20; scan outputs timed
+18:56  top    final   +11.7   0       -         -         +7.5     -        73%    run of 11:09; column 3 read data branches
+18:56  top    final   +11.7   0       -         -         +7.5     -        73%    run of 12:26; setup back within 20 ps
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -218,6 +220,11 @@ Records
   slew after the global route and read hold differently from sign-off on
   the far row's slice inputs, the repair on the route in the final fixes,
   the runs of 04:08 to 04:33, and the sign-off runs of the layout of 04:33.
+- Read data branches in the final fixes: the hold buffers ahead of the read
+  data's column branch, column 3's chains on a buffer at their pin with
+  three of their four clock delay cells out, the port registers' spread,
+  the far-row derate set again before the SLVT swaps, and the runs of
+  10:16 to 12:26.
 
 Pictures
 --------

@@ -102,6 +102,11 @@ record "Repeater chains on the read data and the band's buses").
      - 444,844
      - 489,890
      - 586,489
+   * - Block with the read data branches
+     - about 320,000
+     - 444,844
+     - 489,890
+     - 587,171
 
 Most of the excess lies in three places:
 
@@ -118,7 +123,9 @@ Most of the excess lies in three places:
 With the repeater chains the top's final layout holds 122,915 cells against 151,008: 15,434 hold buffers
 (36,489 before), 8,866 chain repeaters, and 20,018 repair buffers (14,706 for slew, 3,979 for timing,
 1,333 for wire length). The repair on the extracted route and its hold rounds bring the top's final layout
-to 129,161 cells (final layout of 08:20 on 25 December; run record "Repair on the extracted route").
+to 129,161 cells (final layout of 08:20 on 25 December; run record "Repair on the extracted route"), and
+the read data branches of the final fixes to 129,843 (final layout of 12:26; run record "Read data branches
+in the final fixes").
 
 Rates and throughput
 --------------------
@@ -363,7 +370,9 @@ Timing rules
   333.7 ps, and about 300 ps after the flop's setup and 5% OCV. Repeaters at the best wire's pitch take 20
   to 33 ps per 100 um, 120 to 200 ps for 600 um. The base's 300 ps input delay leaves 85 ps more. The
   copies' clock gates take their enable from the ``sbr_rready`` register, not from the pins, so the gates'
-  earlier clock does not shorten this budget.
+  earlier clock does not shorten this budget. The hold buffers that the copies under the pins need stay
+  off the farthest column's chains, which start from a buffer of their own at each pin (run record "Read
+  data branches in the final fixes").
 - LVT throughout, SLVT only where a path needs it, at most 32% of cells.
 
 Protocol models

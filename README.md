@@ -11,17 +11,17 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 
 **Status: not signed off.** Both levels run from RTL to GDS (`make signoff`). The slice is signed off: its full
 sign-off run on the present slice ends in SIGNOFF PASS (run of 04:34 on 25 December, runs/slice_signoff.rst). The
-top is not. Its final fixes now repair setup, slew and capacitance on the extracted route before their hold rounds,
-and time the nets that cross the near row of slices as sign-off does (run record "Repair on the extracted route").
-Sign-off's timing of the final layout that `make top-final` builds (run of 08:20 on 25 December) meets setup and
-hold in func at SS, TT and FF and in shift (setup +5.7 ps at SS, hold +5.8 ps at FF): its slack and electrical groups pass.
-The last full sign-off run, on the layout of 04:33, which has the same placement, clock tree and routes and
-differs in the final fixes alone, passed 25 groups, lvs, drc, routing, placement, grid, macros, power,
-parasitics, corners, exceptions, constrained, sdc, levels and goals among them, and ended in SIGNOFF FAIL on
-setup (-33.8 ps on far-row slice outputs, since mended), the scan inputs' crossings (now listed; passed in a
-run of its own), port skew (column 3's read data copies 84.7 ps after the port registers' mean, against 37.0 ps)
-and static IR drop (4.88% VDD, 5.53% VSS against 2.0%). Flat timing misses in func at SS by 17.0 ps on input
-ports, because it counts the port budgets from the mean of all registers, the slices' included. The ECO revision
+top is not. Its final fixes repair setup, slew and capacitance on the extracted route, time the nets that cross
+the near row of slices as sign-off does (run record "Repair on the extracted route"), and now start column 3's
+read data chains from a buffer of their own at each pin, so that those copies no longer need late clocks (run
+record "Read data branches in the final fixes"). On the final layout that `make top-final` builds (run of 12:26
+on 25 December), the full sign-off run begun at 12:52 has passed lock, size, structure, design, bench, equiv,
+coverage, rtl, crossings, gatesim, mutants, placement, grid, macros, lvs, power, parasitics, electrical, slack
+and corners: setup met in func at SS (+10.4 ps), TT and FF, hold at FF (+9.5 ps) and SS, and shift. Sign-off's
+clocks group on the same tree and port registers (layout of 11:09) passed port skew at 35.5 ps against 37.0 ps
+(84.7 ps before). Static IR drop stays open (4.88% VDD, 5.53% VSS against 2.0% on the layout of 04:33, same
+grid). Flat timing misses in func at SS by 13.9 ps on input ports, because it counts the port budgets from the
+mean of all registers, the slices' included. The ECO revision
 has its scripts, checks and sign-off configuration, but in three attempts its global route missed the egress
 budgets by 240 to 310 ps, because the base places the egress port registers under the east pins (runs/eco.rst).
 CI takes both levels through detailed routing and proves both levels' last netlists equal to the RTL. Each
@@ -29,13 +29,14 @@ figure names its run (runs/README.rst gives the runs table and the records); `si
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: -48.3 ps at placement, +12.9 ps after the clock tree, +9.7 ps at global route, -42.5 ps after detailed routing; final layout +19.8 ps in the flow's report, and in sign-off func +5.7 ps at SS (worst u_slice3/eg_data[2] into the egress queue), +86.2 ps at TT and +126.3 ps at FF, shift met. Earlier final layouts at sign-off: -33.8 ps on 21 far-row ends (04:33), -11.1 ps (06:32), -6.2 ps (06:58), -3.6 ps on scan_out[29] (07:31) (run record "Repair on the extracted route"); first pass -231.6 ps | top final layout: `make top-final` run of 08:20 and `signoff run --only slack,electrical,clocks` on it (25 Dec); slice sign-off run of 04:34 (25 Dec) |
-| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top: sign-off hold +5.8 ps at FF and +9.5 ps at SS on the final layout (u_slice7/rst_n, which missed by 6.1 ps before, now +9.3 ps with the far row's inputs held to a 30 ps margin); +4.6 ps at FF in the flow's report, 3,405 hold buffers in the final fixes; -18.2 ps at FF at the first pass's sign-off | run of 08:20 and its sign-off timing; sign-off run of 04:42 on the layout of 04:33 |
-| Routed layout | no router violation | slice 0; top 0 after its detailed route and after the final fixes; sign-off's routing, lvs and drc groups pass on the layout of 04:33 (drc on 766 of 3,828 windows, as the check draws them) | full sign-off run of 04:42 (25 Dec) |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: -48.3 ps at placement, +12.9 ps after the clock tree, +9.7 ps at global route, -42.5 ps after detailed routing; final layout +11.7 ps in the flow's report, and in sign-off func +10.4 ps at SS (worst the parser's pk_valid into its output clock gate), +83.7 ps at TT and +117.5 ps at FF, shift met. Earlier final layouts at sign-off: -33.8 ps on 21 far-row ends (04:33), +5.7 ps (08:20), -3.9 ps on u_slice3/eg_data[2] (11:09); first pass -231.6 ps | top final layout: `make top-final` run of 12:26 and the full sign-off run begun at 12:52 on it (25 Dec); slice sign-off run of 04:34 (25 Dec) |
+| Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top: sign-off hold +9.5 ps at FF (u_slice7/rst_n, with the far row's inputs held to a 30 ps margin) and +16.9 ps at SS on the final layout; +7.5 ps at FF in the flow's report, 3,464 hold buffers in the final fixes; -18.2 ps at FF at the first pass's sign-off | run of 12:26 and its sign-off run begun at 12:52 |
+| Port registers' clock spread | within 5% of the period (37.0 ps) of their mean, every corner | top: 35.5 ps at SS, 31.8 ps at TT, 30.0 ps at FF (column 3's read data copies), 4,973 port registers; 84.7 ps on the layout of 04:33, with column 3's copies behind four clock delay cells | sign-off clocks group on the layout of 11:09 (`--only slack,clocks,electrical`), whose tree and port registers the layout of 12:26 keeps |
+| Routed layout | no router violation | slice 0; top 0 after its detailed route and after the final fixes; sign-off's lvs group passes on the final layout of 12:26, and its routing, lvs and drc groups passed on the layout of 04:33 (drc on 766 of 3,828 windows, as the check draws them) | full sign-off runs begun at 12:52 and 04:42 (25 Dec) |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 4.88% VDD (34.1 mV at u_slice3) and 5.53% VSS (38.7 mV at u_slice1) on the layout of 04:33; 0.91% and 1.10% of it from the bumps to the slices' pins on a candidate of the same grid (pending; runs/top_ir.rst) | sign-off ir group of the run of 04:42 (25 Dec); candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |
-| Cells | about 320,000 as placed (first plan), 104 SRAMs | 489,890 standard cells as placed, taps left out (47,701 a slice, 108,282 at the top); 586,489 in the final layouts (57,166 a slice, 129,161 at the top); 104 SRAMs. The plan restates its count (plan, "Levels and units") | placement of 00:04; final layouts of the slice and of the top (run of 08:20) |
-| SLVT share of the block | at most 32% | 8.2% at placement (40,384 of 489,890 cells), 12.2% in the final layouts | `checks/slvt_share.py` on the placement of 00:04 and the final layouts of the run of 08:20 |
+| Cells | about 320,000 as placed (first plan), 104 SRAMs | 489,890 standard cells as placed, taps left out (47,701 a slice, 108,282 at the top); 587,171 in the final layouts (57,166 a slice, 129,843 at the top); 104 SRAMs. The plan restates its count (plan, "Levels and units") | placement of 00:04; final layouts of the slice and of the top (run of 12:26) |
+| SLVT share of the block | at most 32% | 8.2% at placement (40,384 of 489,890 cells), 12.4% in the final layouts | `checks/slvt_share.py` on the placement of 00:04 and the final layouts of the run of 12:26 |
 | Scan chains | 32 at the top, chains of at most 3,439 flops (the plan's balanced figure; first plan 3,000) | 32 chains of up to 3,439 flops (841 of the top after 2,598 of a slice), all shifting end to end; the floorplan check holds them to 3,439 | floorplan and scan checks, CI run of 02bdd4a |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 26 and 17 (four survivors argued in signoff/pending) | sign-off mutants group (top: runs of 16:52 and 18:14 on the RTL of b4cef03, and of 17:18 on the RTL of bfcff33) |
@@ -51,9 +52,9 @@ two rows of four slices; the slice is 203.04 x 155.52 um and starts at 62% utili
 "Floorplan"). After the freeze an RTL change needs a reason from a report, a review or a failing test, and
 the review table gets a row for it. After the first full pass the top's RTL changed three times: the read data
 reaches the staging SRAMs in cycle 5 of its pin (f8a4cbf), and the band's longest logic paths were cut
-(58f8f16, 9dd8d63, run record "Band paths in the RTL"). The top's layout of this RTL has been taken through
-detailed routing (run record "The top on the revision's RTL, clock structure and grid"); the sign-off figures
-of the top are those of the first pass, on the RTL of 0d07437.
+(58f8f16, 9dd8d63, run record "Band paths in the RTL"). The top's final layouts of 04:33 to 12:26 on 25 December, whose sign-off
+figures the table above quotes, are built from this RTL (run records "The top on the revision's RTL, clock
+structure and grid" to "Read data branches in the final fixes").
 
 ## Layout of the repository
 

@@ -107,9 +107,11 @@ which makes input paths worse and output paths better by that much.
 The final layout of 12:26
 -------------------------
 
-On 25 December the check ran on the slice of 04:34 and the top's final
+On 25 December the check ran on the present slice (signed off in the run of
+04:34) and the top's final
 layout of 12:26 (run record "Read data branches in the final fixes"), one
-session at a time beside that layout's sign-off run (slack in ps, TNS in ns):
+session at a time beside that layout's sign-off run (slack in ps, TNS in ns;
+``build/checks/flat_timing/summary.txt``):
 
 ========= ========= ========= ===== ========= ===== ========
 Session   Setup WNS Setup TNS Ends  Hold WNS  Ends  Wall
@@ -117,6 +119,7 @@ Session   Setup WNS Setup TNS Ends  Hold WNS  Ends  Wall
 func SS   -13.87    -2.595    437   +23.45    0     15 min
 func FF   +105.63   0         0     +6.00     0     13 min
 shift SS  +1300.17  0         0     +23.45    0     10 min
+shift FF  +2183.63  0         0     +6.00     0     10 min
 ========= ========= ========= ===== ========= ===== ========
 
 The 437 ends are port registers behind input ports: 221 egress port
@@ -125,8 +128,9 @@ address registers. The flat mean clock arrival is 575.7 ps over all 110,137
 registers against 543.7 ps over the top's 26,905, so these paths read
 32 ps later than in the top's own timing, which meets them. Every slice's
 inside, input and output paths pass. The ``shift`` session at FF and the
-heavy-capacitance case were stopped unfinished, when the machine's memory
-ran short beside the sign-off run, and have not run on this layout.
+heavy-capacitance case were first stopped when the machine's memory ran
+short beside the sign-off run, and then ran on their own. The heavy case
+failed as it must (setup -2821.16 ps on 91,819 ends, hold -801.49 ps).
 
 Earlier runs, and the bad input
 -------------------------------

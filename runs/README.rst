@@ -238,6 +238,14 @@ small to draw at that scale. ``harq_slice_congestion.png``,
 written by ``make route`` (``flow/congestion_map.py``) from the global
 routes' guides (Global route of both levels).
 
+CI run of commit a964ee4
+------------------------
+
+A clean clone ran ``.ci/run`` with an empty environment on 25 December, beside the full sign-off run of the
+layout of 12:26: 14 of 14 steps passed (``ci: 14 passed, 0 failed``) in about 20 minutes. Its slice final
+fixes take the changed ``flow/final_fixes.tcl``; the clone's slice fixes database equals, byte for byte, the
+one of the build of 12:26 and the one from before the change.
+
 CI runs of commits f3b744a and 432606b
 --------------------------------------
 

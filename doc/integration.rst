@@ -217,11 +217,11 @@ corner. Every timing figure through an SRAM, the slices' timing views and the bl
 on typical SRAM models and are estimates.
 
 The slice is signed off. The top is not signed off in either revision. On the base revision, the full
-sign-off run of the final layout (run of 12:26 on 25 December) has passed its timing groups: setup and hold
-are met in func at SS, TT and FF and in shift, and the port registers stand within 35.5 ps of their mean clock
-arrival against 37.0 ps (clocks group on the layout of 11:09, the same tree and port registers). Column 3's
+sign-off run of the final layout (run of 12:26 on 25 December) passed 26 groups, lvs, drc and routing among
+them: setup and hold are met in func at SS, TT and FF and in shift, and the port registers stand within
+35.5 ps of their mean clock arrival against 37.0 ps. Column 3's
 read data copies still capture up to 35.5 ps after the mean, the most of any port register. Static IR drop
-stays open (4.88% VDD and 5.53% VSS against 2.0% on the layout of 04:33, the same grid and placement).
+stays open (4.88% VDD and 5.53% VSS against 2.0% on the final layout of 12:26, as on the layout of 04:33).
 The ECO revision reached GDS on the first pass's base, with its port paths missing their budgets; on the
 later bases its global route missed the egress budgets by 242 to 310 ps and the soft-buffer read inputs by
 136 to 218 ps, since the base places the egress port registers under its east pins. Neither revision has

@@ -131,3 +131,31 @@ output clock gate; column 3's read data at +14.3 ps), +83.7 ps at TT and
 +117.5 ps at FF, and hold by +9.5 ps at FF (``u_slice7/rst_n``), +16.9 ps
 at SS and +17.0 ps at TT. Shift meets setup by 2.77 ns and hold by the same
 margins.
+
+The full run ended after 3 hours 11 minutes in SIGNOFF FAIL, with 26 groups
+passed, drc (3 of 3 items) and routing among them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10127 s
+   FAIL  clocks       10 of 11 items passed, 10183 s
+         fail pending/port_skew/*: nothing fails under the pending row
+         harq_top:clocks:port_skew/*: remove the row
+   OPEN  ir           1 of 2 items passed, 10560 s
+         fail drop/VDD: 2.0737 % (at most 2), 14.5 mV at clkbuf_leaf_20__028689_
+   PASS  routing      5 of 5 items passed, 11481 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail harq_slice: no run of its own has judged this GDS
+   SIGNOFF FAIL harq_top (not signed off): 26 passed; failed: clocks, levels; open: ir
+
+Port skew passed at every corner, at the figures of the layout of 11:09.
+The clocks group failed only on the pending row, which the run had read at
+its start, before the row was taken out. The build folder of this run held
+no sign-off run of the slice, so the levels group failed, and the power and
+ir groups counted each slice with Liberty's power alone (block 179.1 mW):
+the 2.07% VDD and 1.83% VSS of this run leave out the slices' own 107.1 mW
+each. ``runs/signoff.csv`` therefore keeps the figures of the run of 04:42.
+With the slice's sign-off report of 04:34 copied into the build folder,
+``--only power,ir`` (begun at 15:55) counted each slice with its 107.1 mW
+and read 4.88% on VDD (34.1 mV at ``u_slice3``) and 5.53% on VSS (38.7 mV at
+``u_slice1``), block power 1,035.9 mW, as on the layout of 04:33.

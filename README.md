@@ -15,12 +15,12 @@ top is not. Its final fixes repair setup, slew and capacitance on the extracted 
 the near row of slices as sign-off does (run record "Repair on the extracted route"), and now start column 3's
 read data chains from a buffer of their own at each pin, so that those copies no longer need late clocks (run
 record "Read data branches in the final fixes"). On the final layout that `make top-final` builds (run of 12:26
-on 25 December), the full sign-off run begun at 12:52 has passed lock, size, structure, design, bench, equiv,
-coverage, rtl, crossings, gatesim, mutants, placement, grid, macros, lvs, power, parasitics, electrical, slack
-and corners: setup met in func at SS (+10.4 ps), TT and FF, hold at FF (+9.5 ps) and SS, and shift. Sign-off's
-clocks group on the same tree and port registers (layout of 11:09) passed port skew at 35.5 ps against 37.0 ps
-(84.7 ps before). Static IR drop stays open (4.88% VDD, 5.53% VSS against 2.0% on the layout of 04:33, same
-grid). Flat timing misses in func at SS by 13.9 ps on input ports, because it counts the port budgets from the
+on 25 December), the full sign-off run begun at 12:52 passed 26 groups, lvs, drc, routing, slack, electrical,
+crossings and sdc among them: setup is met in func at SS (+10.4 ps), TT and FF, hold at FF (+9.5 ps) and SS, and
+shift, and port skew passes at every corner (35.5 ps at SS against 37.0 ps; 84.7 ps before). The run ended in
+SIGNOFF FAIL on the port skew row that the run had read from `signoff/pending` before it was taken out, and on
+the levels group, since its build folder held no sign-off run of the slice. Static IR drop stays open: 4.88%
+VDD and 5.53% VSS on this layout with the slices' own power (run of 15:55), as on the layout of 04:33, against 2.0%. Flat timing misses in func at SS by 13.9 ps on input ports, because it counts the port budgets from the
 mean of all registers, the slices' included. The ECO revision
 has its scripts, checks and sign-off configuration, but in three attempts its global route missed the egress
 budgets by 240 to 310 ps, because the base places the egress port registers under the east pins (runs/eco.rst).
@@ -32,8 +32,8 @@ figure names its run (runs/README.rst gives the runs table and the records); `si
 | Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: sign-off setup +1.5 ps (SIGNOFF PASS). Top: -48.3 ps at placement, +12.9 ps after the clock tree, +9.7 ps at global route, -42.5 ps after detailed routing; final layout +11.7 ps in the flow's report, and in sign-off func +10.4 ps at SS (worst the parser's pk_valid into its output clock gate), +83.7 ps at TT and +117.5 ps at FF, shift met. Earlier final layouts at sign-off: -33.8 ps on 21 far-row ends (04:33), +5.7 ps (08:20), -3.9 ps on u_slice3/eg_data[2] (11:09); first pass -231.6 ps | top final layout: `make top-final` run of 12:26 and the full sign-off run begun at 12:52 on it (25 Dec); slice sign-off run of 04:34 (25 Dec) |
 | Hold at FF | 8 ps uncertainty | slice: sign-off hold +3.7 ps; top: sign-off hold +9.5 ps at FF (u_slice7/rst_n, with the far row's inputs held to a 30 ps margin) and +16.9 ps at SS on the final layout; +7.5 ps at FF in the flow's report, 3,464 hold buffers in the final fixes; -18.2 ps at FF at the first pass's sign-off | run of 12:26 and its sign-off run begun at 12:52 |
 | Port registers' clock spread | within 5% of the period (37.0 ps) of their mean, every corner | top: 35.5 ps at SS, 31.8 ps at TT, 30.0 ps at FF (column 3's read data copies), 4,973 port registers; 84.7 ps on the layout of 04:33, with column 3's copies behind four clock delay cells | sign-off clocks group on the layout of 11:09 (`--only slack,clocks,electrical`), whose tree and port registers the layout of 12:26 keeps |
-| Routed layout | no router violation | slice 0; top 0 after its detailed route and after the final fixes; sign-off's lvs group passes on the final layout of 12:26, and its routing, lvs and drc groups passed on the layout of 04:33 (drc on 766 of 3,828 windows, as the check draws them) | full sign-off runs begun at 12:52 and 04:42 (25 Dec) |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 4.88% VDD (34.1 mV at u_slice3) and 5.53% VSS (38.7 mV at u_slice1) on the layout of 04:33; 0.91% and 1.10% of it from the bumps to the slices' pins on a candidate of the same grid (pending; runs/top_ir.rst) | sign-off ir group of the run of 04:42 (25 Dec); candidate run of 17:41 (24 Dec) |
+| Routed layout | no router violation | slice 0; top 0 after its detailed route and after the final fixes; sign-off's routing, lvs and drc groups pass on the final layout of 12:26, as on the layout of 04:33 (drc on 766 of 3,828 windows, as the check draws them) | full sign-off runs begun at 12:52 and 04:42 (25 Dec) |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 4.88% VDD (34.1 mV at u_slice3) and 5.53% VSS (38.7 mV at u_slice1) on the final layout of 12:26, as on the layout of 04:33; 0.91% and 1.10% of it from the bumps to the slices' pins on a candidate of the same grid (pending; runs/top_ir.rst) | `signoff run --only power,ir` of 15:55 on the layout of 12:26 and the ir group of the run of 04:42 (25 Dec); candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |
 | Cells | about 320,000 as placed (first plan), 104 SRAMs | 489,890 standard cells as placed, taps left out (47,701 a slice, 108,282 at the top); 587,171 in the final layouts (57,166 a slice, 129,843 at the top); 104 SRAMs. The plan restates its count (plan, "Levels and units") | placement of 00:04; final layouts of the slice and of the top (run of 12:26) |
 | SLVT share of the block | at most 32% | 8.2% at placement (40,384 of 489,890 cells), 12.4% in the final layouts | `checks/slvt_share.py` on the placement of 00:04 and the final layouts of the run of 12:26 |

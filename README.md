@@ -13,19 +13,20 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 sign-off run on the present slice ends in SIGNOFF PASS (run of 04:34 on 25 December, runs/slice_signoff.rst). The
 top is not. Its final fixes repair setup, slew and capacitance on the extracted route, time the nets that cross
 the near row of slices as sign-off does (run record "Repair on the extracted route"), and now start column 3's
-read data chains from a buffer of their own at each pin, so that those copies no longer need late clocks (run
-record "Read data branches in the final fixes"). On the final layout that `make top-final` builds (run of 12:26
-on 25 December), the full sign-off run begun at 12:52 passed 26 groups, lvs, drc, routing, slack, electrical,
-crossings and sdc among them: setup is met in func at SS (+10.4 ps), TT and FF, hold at FF (+9.5 ps) and SS, and
-shift, and port skew passes at every corner (35.5 ps at SS against 37.0 ps; 84.7 ps before). The run ended in
-SIGNOFF FAIL on the port skew row that the run had read from `signoff/pending` before it was taken out, and on
-the levels group, since its build folder held no sign-off run of the slice. Static IR drop stays open: 4.88%
-VDD and 5.53% VSS on this layout with the slices' own power (run of 15:55), as on the layout of 04:33, against 2.0%. Flat timing misses in func at SS by 13.9 ps on input ports, because it counts the port budgets from the
-mean of all registers, the slices' included. The ECO revision
-has its scripts, checks and sign-off configuration, but in three attempts its global route missed the egress
-budgets by 240 to 310 ps, because the base places the egress port registers under the east pins (runs/eco.rst).
-CI takes both levels through detailed routing and proves both levels' last netlists equal to the RTL. Each
-figure names its run (runs/README.rst gives the runs table and the records); `signoff/pending` lists every miss.
+read data chains from a buffer of their own at each pin, so that those copies take one clock delay cell in place
+of four (run record "Read data branches in the final fixes"). On the final layout that `make top-final` builds
+(run of 12:26 on 25 December), the full sign-off run begun at 12:52 passed 26 groups, lvs, drc, routing, slack,
+electrical, crossings and sdc among them: setup is met in func at SS (+10.4 ps), TT and FF, hold at FF (+9.5 ps)
+and SS, and shift, and port skew passes at every corner (35.5 ps at SS against 37.0 ps; 84.7 ps before). The run
+ended in SIGNOFF FAIL on the port skew row that it had read from `signoff/pending` before the row was taken out,
+and on the levels group, since its build folder held no sign-off run of the slice. Static IR drop stays open:
+4.88% VDD and 5.53% VSS against 2.0% on this layout with the slices' own power (run of 15:55), as on the layout of
+04:33. Flat timing misses in func at SS by 13.9 ps on input ports, because it counts the port budgets from the
+mean of all registers, the slices' included. The ECO revision has its scripts, checks and sign-off configuration,
+but in three attempts its global route missed the egress budgets by 240 to 310 ps, because the base places the
+egress port registers under the east pins (runs/eco.rst). CI takes both levels through detailed routing and proves
+both levels' last netlists equal to the RTL. Each figure names its run (runs/README.rst gives the runs table and
+the records); `signoff/pending` lists every miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

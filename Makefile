@@ -422,6 +422,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := harq_top.gds harq_top.lef harq_top_ss.lib harq_top_tt.lib harq_top_ff.lib harq_top.v harq_slice.v \
   harq_top_ss.spef harq_top_tt.spef harq_top_ff.spef harq_slice_ss.spef harq_slice_tt.spef harq_slice_ff.spef \
   harq_top_func.sdc harq_top_shift.sdc
+HANDOFF_SCAN_PORTS := --input scan_en --input scan_in=32 --output scan_out=32
 handoff_libs_ss := $(call cell_libs,SS) $(SLICE_FINAL_VIEWS)/harq_slice_ss.lib
 handoff_libs_tt := $(call cell_libs,TT) $(SLICE_FINAL_VIEWS)/harq_slice_tt.lib
 handoff_libs_ff := $(call cell_libs,FF) $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib
@@ -429,16 +430,16 @@ handoff_libs_ff := $(call cell_libs,FF) $(SLICE_FINAL_VIEWS)/harq_slice_ff.lib
 # handoff(revision, run folder, constraints, final database's prerequisite,
 # GDS's prerequisite)
 define handoff
-$(HANDOFF)/$(1)/harq_top_%.lib: $(4) $(3) flow/handoff_views.tcl
+$(HANDOFF)/$(1)/harq_top_%.lib: $(4) $(3) $(TOP_SDC) flow/handoff_views.tcl
 	@echo "== $$@"
 	@mkdir -p $$(dir $$@)
 	@$$(flow_env) VIEW_DB=$(2)/final.odb VIEW_SPEF=$(2)/final_$$*.spef VIEW_CORNER=$$* VIEW_DIR=$$(dir $$@) \
-	  SDC_FILE=$(3) PORT_DRIVER= LEF_FILES="$$(TOP_LEFS)" LIB_FILES="$$(handoff_libs_$$*)" \
+	  SDC_FILE=$(3) PORT_DRIVER= SCAN_SETUP=1 LEF_FILES="$$(TOP_LEFS)" LIB_FILES="$$(handoff_libs_$$*)" \
 	  $$(call layout,flow/handoff_views.tcl,) > $$(basename $$@).log 2>&1
 
 $(HANDOFF)/$(1)/harq_top.lef: $(HANDOFF)/$(1)/harq_top_ss.lib ;
 
-$(HANDOFF)/$(1)/harq_top_%.sdc: $(4) $(3) flow/handoff_views.tcl
+$(HANDOFF)/$(1)/harq_top_%.sdc: $(4) $(3) $(TOP_SDC) flow/handoff_views.tcl
 	@echo "== $$@"
 	@mkdir -p $$(dir $$@)
 	@$$(flow_env) VIEW_DB=$(2)/final.odb VIEW_SPEF=$(2)/final_ss.spef VIEW_CORNER=ss VIEW_DIR=$$(dir $$@) VIEW_SDC=$$@ \
@@ -465,9 +466,17 @@ $(HANDOFF)/$(1)/harq_slice_%.spef: $(SLICE)/final.odb
 	@mkdir -p $$(dir $$@)
 	cp $(SLICE)/final_$$*.spef $$@
 
+# Every corner's view must carry the scan ports' arcs, and a copy without the
+# scan inputs' setup must fail.
+.PHONY: check-handoff-$(1)
+check-handoff-$(1): $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/harq_top_$(corner).lib)
+	python3 checks/liberty_scan_arcs.py $$^ $(HANDOFF_SCAN_PORTS)
+	python3 tests/cases/liberty_drop_scan_setup.py $(HANDOFF)/$(1)/harq_top_ss.lib $(HANDOFF)/$(1)/scan_setup_dropped.lib
+	! python3 checks/liberty_scan_arcs.py $(HANDOFF)/$(1)/scan_setup_dropped.lib $(HANDOFF_SCAN_PORTS)
+
 .PHONY: handoff-$(1)
 .NOTPARALLEL: handoff-$(1)
-handoff-$(1): $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(1)/$(view))
+handoff-$(1): $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(1)/$(view)) check-handoff-$(1)
 endef
 
 $(eval $(call handoff,base,$(patsubst %/,%,$(dir $(BASE_DB))),$(TOP_SDC),$(BASE_BUILD),$(if $(BASE_BUILD),$(TOP)/final.gds)))
@@ -512,8 +521,8 @@ signoff: slice-final top-final eco-final
 	signoff run signoff/harq_slice.toml --record -j 4 || failed=1; \
 	signoff run signoff/harq_top.toml --record -j 4 || failed=1; \
 	signoff run signoff/harq_top_eco.toml --record -j 4 || failed=1; \
-	$(MAKE) --no-print-directory check-four-state check-floorplan check-scan check-slvt check-flat-timing || failed=1; \
-	$(MAKE) --no-print-directory check-eco-budgets eco-changes equiv-eco || failed=1; \
+	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-scan check-slvt check-flat-timing || failed=1; \
+	$(MAKE) --no-print-directory -k check-eco-budgets eco-changes equiv-eco check-handoff-base check-handoff-eco || failed=1; \
 	exit $$failed
 
 # PICTURES

@@ -90,8 +90,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # The flow reads this file with no mode and would time the scan ports, and the links from each slice's chain to the
 # band's part of the chain, at the core clock, which they never carry in operation; sign-off times their paths in
-# shift alone, at 5 ns. The flow leaves out only their setup, so that repair still pads their hold.
-if {$mode eq ""} {
+# shift alone, at 5 ns. The flow leaves out only their setup, so that repair still pads their hold. The hand-off
+# timing views keep the setup of these ports (SCAN_SETUP 1), which the level above judges in shift.
+if {$mode eq "" && ![preset SCAN_SETUP 0]} {
     set_false_path -setup -from $scan_inputs
     set_false_path -setup -to [get_ports scan_out]
     set_false_path -setup -through [get_pins u_slice*/scan_out*]

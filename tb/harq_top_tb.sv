@@ -406,12 +406,34 @@ module harq_top_tb;
     real llrs;
     longint start;
     longint stop;
-    for (int ue = 0; ue < 4; ue++)
-      setup_ue(ue, 8);
-    scoreboard.measure = 1;
-    for (int ue = 0; ue < 4; ue++)
-      for (int cb = 0; cb < 8; cb++)
-        void'(send_block(workload_params(ue, cb), 0, 0, 0));
+    string order;
+    if (!$value$plusargs("ue_order=%s", order))
+      order = "consecutive";
+    $display("workload: UE order %s, read latency %0d", order, read_latency);
+
+    // Eight consecutive code blocks of each of four UEs
+    if (order == "consecutive") begin
+      for (int ue = 0; ue < 4; ue++)
+        setup_ue(ue, 8);
+      scoreboard.measure = 1;
+      for (int ue = 0; ue < 4; ue++)
+        for (int cb = 0; cb < 8; cb++)
+          void'(send_block(workload_params(ue, cb), 0, 0, 0));
+    end
+
+    // Eight UEs of four code blocks take turns, so that every block misses the four-line page-list cache
+    else if (order == "turns") begin
+      for (int ue = 0; ue < 8; ue++)
+        setup_ue(ue, 4);
+      scoreboard.measure = 1;
+      for (int cb = 0; cb < 4; cb++)
+        for (int ue = 0; ue < 8; ue++)
+          void'(send_block(workload_params(ue, cb), 0, 0, 0));
+    end
+    else begin
+      fail($sformatf("unknown UE order %s", order));
+      end_run();
+    end
     wait_idle();
 
     // Window from the eighth block's header to the last block's header
@@ -425,7 +447,7 @@ module harq_top_tb;
       $display("FIGURE llrs_per_cycle %0.1f", llrs / real'(stop - start));
     else
       fail("no steady-state window");
-    $display("window %0d to %0d", start, stop);
+    $display("window %0d to %0d, %0.0f LLRs", start, stop, llrs);
     finish_test();
   endtask
 
@@ -920,6 +942,7 @@ module harq_top_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("read_latency=%d", read_latency));
     void'($urandom(seed));
     scoreboard = new();
     scoreboard.reset();

@@ -21,7 +21,7 @@ package top_bench_pkg;
   endfunction
 
   // SETTINGS
-  int read_latency = 100;
+  int read_latency = 100;              // cycles from AR to R valid; +read_latency=N sets it
   int write_latency = 100;
   int ar_ready_percent = 100;
   int aw_ready_percent = 100;

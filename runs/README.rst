@@ -225,6 +225,10 @@ Records
   three of their four clock delay cells out, the port registers' spread,
   the far-row derate set again before the SLVT swaps, and the runs of
   10:16 to 12:26.
+- Read latency and the sustained rate: the workload's rate at read
+  latencies of 25 to 250 cycles with consecutive blocks per UE and with UEs
+  taking turns, the limit of 108 LLRs a cycle for each, and the head start
+  of each block's prefetch that sets it.
 
 Pictures
 --------

@@ -62,8 +62,12 @@ First round
        transfer in the first cycle allowed.
    * - The throughput bound ignored the feed cap and two DRAM round trips before the first prior beat.
      - medium
-     - Page-list cache; the plan states the head start that the bound needs.
-     - The workload's ``llrs_per_cycle`` against the goal of 108; stalls run at 250 cycles of latency.
+     - Page-list cache; the plan states the head start (163 cycles from a block's assignment to its combine
+       phase) and the read latency up to which it holds the goal.
+     - The workload's ``llrs_per_cycle`` against the goal of 108 (109.1 at 100 cycles of read latency), and
+       the workload at read latencies of 25 to 250 cycles: 108 holds up to 169 cycles with eight consecutive
+       code blocks per UE and up to 80 with every block missing the page-list cache (run record "Read
+       latency and the sustained rate"). The stalls run, at 250 cycles, measures no rate.
    * - Bursts cannot be fed or drained at one beat per 7.5 cycles a slice without a large buffer, and AXI4 has
        no write interleaving.
      - medium

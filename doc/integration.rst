@@ -102,7 +102,20 @@ Clock and reset
 ``clk`` is the only clock. It runs at 1.35 GHz in operation and carries the tester's 200 MHz clock in scan
 shift, and the block's clock tree starts at its pin. ``rst_n`` is asynchronous and active low, and is
 synchronized inside the block by two flip-flops. It must stay low for at least 8 cycles of ``clk``, and
-``clk`` must run while it is low. No valid or ready output rises until 16 edges after ``rst_n`` rises.
+``clk`` must run while it is low. No valid or ready output rises before the 19th rising edge after
+``rst_n`` rises (2 edges in the synchronizer, 16 in the port gate, 1 in the output register), and
+``ingress_ready`` rises at that edge.
+
+Read latency of the memory bridge
+---------------------------------
+
+To sustain 108 LLRs a cycle, the memory bridge must answer each soft-buffer read within 169 cycles,
+counted from the rising edge that transfers the AR to the edge after which its R beat is valid, when each
+UE sends eight consecutive code blocks. A code block whose page-list beat is not in the block's cache of
+four beats costs one more round trip, so where every block misses it, as when more than four UEs take
+turns, the bridge must answer within 80 cycles. Both figures are for the sustained workload of the
+Pearlite-HARQ design plan (section Rates and throughput), with write responses 100 cycles after the
+address (run record "Read latency and the sustained rate").
 
 Reset of the memory bridge
 --------------------------
@@ -112,8 +125,8 @@ Within three edges of ``rst_n`` falling, ``sbr_rready`` and ``sbw_bready`` fall,
 responses still owed would wait at the pins and arrive later at a block that no longer expects them. The
 memory bridge's side of both AXI links (``sbr_`` and ``sbw_``) must therefore be reset by the same
 ``rst_n``, so that no transaction survives the reset on either side. No valid or ready output of the block
-rises until 16 edges after ``rst_n`` rises, so the bridge has that long to leave its own reset. The reset
-sequence is given in the Pearlite-HARQ interface specification, section Reset.
+rises before the 19th rising edge after ``rst_n`` rises, so the bridge has until then to leave its own
+reset. The reset sequence is given in the Pearlite-HARQ interface specification, section Reset.
 
 Port budgets
 ------------

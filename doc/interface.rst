@@ -46,7 +46,8 @@ other groups stay where they are.
      - ``ingress_data``
      - in
      - 512
-     - one beat: a header, or 64 LLRs (LLR ``f`` of the beat in bits ``8(f mod 64)+7 : 8(f mod 64)``)
+     - one beat: a header, or 64 LLRs (LLR ``f`` of the beat in bits ``8(f mod 64)+7 : 8(f mod 64)``).
+       Lanes of the last beat past E carry no LLR and are ignored.
    * -
      - ``ingress_first``, ``ingress_last``
      - in
@@ -118,9 +119,14 @@ AXI attributes are constant: ``arlen`` and ``awlen`` 0 (one beat), ``arsize`` an
 ``arburst`` and ``awburst`` 1 (INCR), ``arid`` and ``awid`` 0, ``arlock`` and ``awlock`` 0, ``arcache`` and
 ``awcache`` 4'b0011, ``arprot`` and ``awprot`` 0, ``wstrb`` all ones, ``wlast`` 1. Every address is a
 multiple of 64. ``bready`` is high whenever the block is out of reset. The block never has more than 256
-reads or 256 writes outstanding, so the memory bridge must accept that many to run at full rate. A
-nonzero ``rresp`` or ``bresp`` is counted in ``bus_errors`` and otherwise ignored: the data is used as
-received.
+reads or 256 writes outstanding, so the memory bridge must accept that many to run at full rate. The rate
+also depends on the read latency, counted from the rising edge that transfers an AR to the edge after
+which its R beat is valid. On the sustained workload (Pearlite-HARQ design plan, section Rates and
+throughput) the block holds 108 LLRs a cycle up to a read latency of 169 cycles when each UE sends eight
+consecutive code blocks, so that their page-list beat stays in the block's cache. A code block whose
+page-list beat is not cached costs one more round trip, and with every block missing the cache the limit
+is 80 cycles (run record "Read latency and the sustained rate"). A nonzero ``rresp`` or ``bresp`` is
+counted in ``bus_errors`` and otherwise ignored: the data is used as received.
 
 A prior beat reaches its slice in a fixed number of cycles, because the staging depth and the prior-read
 credits are sized on that round trip. Cycle 1 is the rising edge at which the beat is taken at
@@ -211,14 +217,17 @@ A code-block header is legal when, besides the ranges above, ``2*zc + f <= k`` a
    * - 3:0
      - type
    * - 15:8
-     - ``ue`` (types 2 and 3; 0 to 31)
+     - ``ue`` (types 2 and 3, 0 to 31; a flush ignores these bits)
    * - 103:64
-     - ``plist_base``, byte address of the UE's page list (type 2; bits 5:0 are taken as zero)
+     - ``plist_base``, byte address of the UE's page list (type 2; bits 5:0 are taken as zero, and replies
+       show them as zero)
    * - 127:112
      - ``plist_len``, number of page-list entries (type 2)
 
-A packet whose header is not legal (an unknown type, a field out of range, or a configuration packet whose
-``ue`` is over 31) is dropped whole, up to its ``ingress_last``, and counted in ``header_errors``. The
+Bits that the table does not list are ignored.
+
+A packet whose header is not legal (an unknown type, a field out of range, or a configuration write or read
+whose ``ue`` is over 31) is dropped whole, up to its ``ingress_last``, and counted in ``header_errors``. The
 block never drops or reorders a legal packet. A code-block packet whose ``ingress_last`` comes early is
 completed with zero LLRs. One that runs past ``ceil(E/64)`` LLR beats has the extra beats dropped up to its
 ``ingress_last``. Either case sets the length-error flag of its egress header and counts in
@@ -309,8 +318,10 @@ for at most 16 code blocks; a seventeenth waits.
 - The slices share the write channels beat by beat. When several slices have a write-back beat waiting,
   the slice whose last beat was issued longest ago goes first. Slices that have issued no beat since reset
   rank ahead of the others and among themselves by number, so after reset slice 0 goes first and slice 7
-  last. For example, when slice 0 has written since reset and beats of all eight slices wait, the AW
-  addresses leave for slices 1 to 7 in that order and then for slice 0.
+  last. For example, when slice 0 has written since reset and beats of all eight slices wait, slices 1 to
+  7 are granted in that order and then slice 0. A beat is issued when it is granted. Up to three granted
+  beats wait between the grant and the AW and W pins, so beats granted while fewer slices were waiting may
+  leave first.
 
 Egress packets
 --------------
@@ -373,7 +384,39 @@ Each configuration packet is answered by one reply beat on stream 0 (``egress_ty
    * - 223:208
      - ``bus_errors``
 
-The counters are cleared by reset and stop at their largest value.
+Other bits are zero. The counters are cleared by reset and stop at their largest value.
+
+A reply's counters are read at the rising edge at which the block applies its packet, after any wait of
+the ordering rules or for the reply before it, and the reply shows them as they stood just before that
+edge. Each counter counts its event within the bounds below, so a reply includes the events counted at
+earlier edges.
+
+.. list-table:: Counting of reply counters
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Counted
+   * - ``blocks_done``
+     - transfer of a code block's last LLR beat on egress
+     - at the fourth rising edge after it, and no later than the eleventh when blocks end on several streams
+       within a few cycles, since they are counted one a cycle
+   * - ``header_errors``
+     - an illegal header or a cut packet tail
+     - before any later packet is applied
+   * - ``length_errors``
+     - a configuration packet longer than one beat
+     - at the earliest edge at which the packet itself can be applied, so its own reply leaves it out unless
+       the packet waited, and before any later packet is applied
+   * -
+     - a code block whose ``ingress_last`` comes early or late
+     - before the block's egress header beat, which carries the flag, is transferred
+   * - ``page_errors``
+     - a code block with a page error
+     - before any later packet is applied
+   * - ``bus_errors``
+     - transfer of an R or B beat with a nonzero response
+     - at the third rising edge after it
 
 Reset
 -----
@@ -385,15 +428,16 @@ edge that first samples ``rst_n`` low:
 
 1. Within 3 edges of ``rst_n`` falling, ``ingress_ready``, ``sbr_arvalid``, ``sbr_rready``,
    ``sbw_awvalid``, ``sbw_wvalid``, ``sbw_bready`` and all ``egress_valid`` fall, on a clock edge. They fall
-   before any register behind them is reset.
+   before any register behind them is reset. Until they fall, they follow normal operation and may rise.
 2. All other registers are reset while ``rst_n`` is low. Every output is then at its reset value: valids
-   and readys low, payloads zero.
-3. After ``rst_n`` rises the outputs stay low for 16 more edges, until every register of the block has
-   left reset. The memory bridge's side of both AXI links must be reset with ``rst_n``, since the block
-   forgets every outstanding transaction.
-4. ``ingress_ready`` then rises, and a beat offered in the first cycle that it is high is taken. Code blocks
-   wait inside the block until the slices have cleared their buffers, at most 300 cycles after ``rst_n``
-   rises, so ``ingress_ready`` may fall again after a few beats.
+   and readys low, payloads zero, and the AXI attributes at their constant values.
+3. No valid or ready output rises before the 19th rising edge after ``rst_n`` rises, counting the edge
+   that first samples it high as the first (2 edges in the synchronizer, 16 in the port gate, 1 in the
+   output register). By then every register of the block has left reset. The memory bridge's side of both
+   AXI links must be reset with ``rst_n``, since the block forgets every outstanding transaction.
+4. ``ingress_ready`` rises at that edge, and a beat offered in the first cycle that it is high is taken.
+   Code blocks wait inside the block until the slices have cleared their buffers, at most 300 cycles after
+   ``rst_n`` rises, so ``ingress_ready`` may fall again after a few beats.
 
 A reset drops every code block in progress and every configuration packet not yet answered. The contexts
 return to ``plist_base = 0`` and ``plist_len = 0``. There is one clock domain in functional mode, so no

@@ -144,9 +144,12 @@ to it:
   The slices combine 92% of the time, so the average demand is 14.8 groups a cycle (98% of the channel);
   the wb_buffer's 256 groups absorb the peaks.
 
-The goal is at least 108 LLRs a cycle over the steady-state window of the workload run. The window starts
-when the eighth code block's first egress beat leaves and ends when the last code block's header leaves
-egress, so that fill and drain are excluded.
+The goal is at least 108 LLRs a cycle over the steady-state window of the workload run: eight consecutive
+code blocks of each of four UEs, all retransmissions, with every read answered 100 cycles after its AR and
+every write response 100 cycles after its address, one beat a cycle accepted on every AXI channel, and
+egress always ready. The window starts when the eighth code block's first egress beat leaves and ends when
+the last code block's header leaves egress, so that fill and drain are excluded. The rate depends on the
+order of UEs and on the read latency (see the head start under "Sizes and margins").
 
 Slice structure
 ---------------
@@ -228,7 +231,15 @@ Sizes and margins
 
 - Staging credits: 64 slots. At 100 cycles of DRAM latency a combining slice has about 13 beats in flight
   and needs 14 in the ring, 27 in all; at 250 cycles, 32 in flight and 46 in all. Both fit in 64, so the
-  block runs at full rate up to about 250 cycles of latency, as the interface specification states.
+  credits do not limit the rate.
+- Head start: the engine starts a block's page walk and prefetch when the dispatcher assigns its header,
+  and the dispatcher takes that header only after the previous block's LLR beats have gone to their slice.
+  On the workload run that leaves 163 cycles before the block's combine phase for seven blocks in eight,
+  132 of them its de-rate matching. The page-list read (on a cache miss), the first prior read and about
+  15 cycles of walk, issue and staging must fit in it, or the combine phase waits for its first prior beat.
+  The rate holds at least 108 LLRs a cycle up to a read latency of 169 cycles with eight consecutive code
+  blocks per UE, and up to 80 when UEs take turns and every block misses the page-list cache (run record
+  "Read latency and the sustained rate").
 - Outstanding transactions: 256 reads and 256 writes at most, one beat a cycle on each channel at 250
   cycles of latency.
 - In-flight table: 16 code blocks. A slice holds at most its current block, its assigned next block and the

@@ -35,7 +35,7 @@ the records); `signoff/pending` lists every miss.
 | Port registers' clock spread | within 5% of the period (37.0 ps) of their mean, every corner | top: 35.5 ps at SS, 31.8 ps at TT, 30.0 ps at FF (column 3's read data copies), 4,973 port registers; 84.7 ps on the layout of 04:33, with column 3's copies behind four clock delay cells | sign-off clocks group on the layout of 11:09 (`--only slack,clocks,electrical`), whose tree and port registers the layout of 12:26 keeps |
 | Routed layout | no router violation | slice 0; top 0 after its detailed route and after the final fixes; sign-off's routing, lvs and drc groups pass on the final layout of 12:26, as on the layout of 04:33 (drc on 766 of 3,828 windows, as the check draws them) | full sign-off runs begun at 12:52 and 04:42 (25 Dec) |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 4.88% VDD (34.1 mV at u_slice3) and 5.53% VSS (38.7 mV at u_slice1) on the final layout of 12:26, as on the layout of 04:33; 0.91% and 1.10% of it from the bumps to the slices' pins on a candidate of the same grid (pending; runs/top_ir.rst) | `signoff run --only power,ir` of 15:55 on the layout of 12:26 and the ir group of the run of 04:42 (25 Dec); candidate run of 17:41 (24 Dec) |
-| Sustained throughput | at least 108 LLRs a cycle | 109.1 | top bench workload (RTL of 0d07437, and again on 9dd8d63) |
+| Sustained throughput | at least 108 LLRs a cycle | 109.1 with eight consecutive code blocks of each of four UEs and reads answered 100 cycles after the AR; at least 108 up to 169 cycles of read latency, and up to 80 when UEs take turns and every block misses the page-list cache | top bench workload (RTL of 0d07437, again on 9dd8d63 and f801dfd); run record "Read latency and the sustained rate" |
 | Cells | about 320,000 as placed (first plan), 104 SRAMs | 489,890 standard cells as placed, taps left out (47,701 a slice, 108,282 at the top); 587,171 in the final layouts (57,166 a slice, 129,843 at the top); 104 SRAMs. The plan restates its count (plan, "Levels and units") | placement of 00:04; final layouts of the slice and of the top (run of 12:26) |
 | SLVT share of the block | at most 32% | 8.2% at placement (40,384 of 489,890 cells), 12.4% in the final layouts | `checks/slvt_share.py` on the placement of 00:04 and the final layouts of the run of 12:26 |
 | Scan chains | 32 at the top, chains of at most 3,439 flops (the plan's balanced figure; first plan 3,000) | 32 chains of up to 3,439 flops (841 of the top after 2,598 of a slice), all shifting end to end; the floorplan check holds them to 3,439 | floorplan and scan checks, CI run of 02bdd4a |

@@ -53,7 +53,8 @@ check-read-latency:
 	else echo "read data: cycle $$worst, not listed in signoff/pending"; exit 1; fi
 
 # Floorplan and scan targets of both placed levels, one bad slice DEF and a chain limit one flop short.
-# A failed item or a negative placed slack must stand in signoff/pending.
+# A failed item or a negative placed slack must stand in signoff/pending with its figure. A top placement
+# 300 ps short of setup, and two logic cells below the band against a made-up row of one, must fail.
 check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
 	@mkdir -p $(CHECKS)
 	-CHECK_LEVEL=harq_slice FLOW_DIR=flow LEF_FILES="$(SLICE_LEFS)" CHECK_DEF=$(SLICE)/place.def \
@@ -74,6 +75,12 @@ check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
 	  CHECK_SLICE_DEF=$(SLICE)/place.def CHECK_SLICE_LEFS="$(SLICE_LEFS)" CHECK_CHAIN_LIMIT=3438 \
 	  openroad -no_init -exit flow/checks/floorplan.tcl > $(CHECKS)/floorplan_chain_bad.log 2>&1
 	grep -q "^FAIL chain_length" $(CHECKS)/floorplan_chain_bad.log
+	! python3 checks/misses.py --pending signoff/pending --slack harq_top=tests/cases/setup_lost.rpt \
+	  > $(CHECKS)/place_slack_bad.log
+	grep -q "^miss slack_harq_top_setup: -300.0 ps (NOT LISTED: " $(CHECKS)/place_slack_bad.log
+	! python3 checks/misses.py --pending tests/cases/pending_made_up \
+	  --check harq_made_up=tests/cases/floorplan_band_logic.log > $(CHECKS)/floorplan_figure_bad.log
+	grep -q "^miss floorplan_harq_made_up_band_logic: .* (NOT LISTED: 1 more than the row's 1" $(CHECKS)/floorplan_figure_bad.log
 
 # ECO BUDGETS
 # The revision's constraints must give every soft-buffer port 385 ps and every
@@ -191,7 +198,8 @@ ci-route:
 	$(MAKE) top-route
 	$(MAKE) check-route
 
-# A made-up report with one violation that no row lists must fail.
+# Made-up reports must fail: one violation that no row lists, two against a made-up row of one, and a top
+# route 300 ps short of setup. The row of one must still cover one violation.
 check-route: $(SLICE)/route.odb $(TOP)/route.odb
 	@mkdir -p $(CHECKS)
 	python3 checks/misses.py --pending signoff/pending \
@@ -199,6 +207,13 @@ check-route: $(SLICE)/route.odb $(TOP)/route.odb
 	  --route harq_slice=$(SLICE)/reports/route_drc.rpt --route harq_top=$(TOP)/reports/route_drc.rpt
 	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (0.0, 0.0) - (1.0, 1.0) on Layer M2\n' > $(CHECKS)/route_drc_bad.rpt
 	! python3 checks/misses.py --pending signoff/pending --route harq_made_up=$(CHECKS)/route_drc_bad.rpt
+	python3 checks/misses.py --pending tests/cases/pending_made_up --route harq_made_up=$(CHECKS)/route_drc_bad.rpt
+	! python3 checks/misses.py --pending tests/cases/pending_made_up \
+	  --route harq_made_up=tests/cases/route_drc_two.rpt > $(CHECKS)/route_drc_figure_bad.log
+	grep -q "^miss routing_harq_made_up: 2 router violations (NOT LISTED: 1 more than the row's 1" $(CHECKS)/route_drc_figure_bad.log
+	! python3 checks/misses.py --pending signoff/pending --slack harq_top_route=tests/cases/setup_lost.rpt \
+	  > $(CHECKS)/route_slack_bad.log
+	grep -q "^miss slack_harq_top_route_setup: -300.0 ps (NOT LISTED: " $(CHECKS)/route_slack_bad.log
 
 # The test command. The layout steps run beside the simulation steps; every
 # step runs, and the last line counts them.

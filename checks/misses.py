@@ -4,17 +4,43 @@ import argparse
 import re
 import sys
 
+# TOLERANCES
+# A found figure may be worse than its row by this much and still stand under it. Rows give slack to 0.1 ps,
+# and 2 ps, under a tenth of the setup uncertainty, lets a landing move a listed path a little without a new row.
+SLACK_TOLERANCE_PS = 2.0
+# Counts are exact, so one router violation or misplaced cell more than the row lists is a new miss.
+COUNT_TOLERANCE = 0
+
+# Floorplan items whose FAIL line opens with the count of what fails, and that count's unit.
+FLOORPLAN_COUNTS = {
+    "band_logic": "logic cell",
+    "halos": "cell",
+    "pin_channels": "SRAM",
+}
+
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     with open(path) as pending:
         for line in pending:
             line = line.strip()
             if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
+                key, _, reason = line.partition(" ")
+                rows[key] = reason.strip()
+    return rows
 
 
+def count_figure(text, unit):
+    match = re.match(rf"(\d[\d,]*) {re.escape(unit)}s?\b", text)
+    return int(match.group(1).replace(",", "")) if match else None
+
+
+def slack_figure(text):
+    match = re.match(r"([+-]?\d+(?:\.\d+)?) ps\b", text)
+    return float(match.group(1)) if match else None
+
+
+# A miss is its text, its figure (None where the text gives none to compare) and its unit.
 def slack_misses(level, path):
     figures = {}
     with open(path) as report:
@@ -25,10 +51,9 @@ def slack_misses(level, path):
     if set(figures) != {"max", "min"}:
         raise ValueError(f"{path}: no setup and hold figures")
     misses = {}
-    if figures["max"] < 0:
-        misses[f"slack_{level}_setup"] = f"{figures['max']:.1f} ps"
-    if figures["min"] < 0:
-        misses[f"slack_{level}_hold"] = f"{figures['min']:.1f} ps"
+    for check, name in (("max", "setup"), ("min", "hold")):
+        if figures[check] < 0:
+            misses[f"slack_{level}_{name}"] = (f"{figures[check]:.1f} ps", round(figures[check], 1), "ps")
     return misses
 
 
@@ -40,7 +65,9 @@ def route_misses(level, path):
                 count += 1
             elif line.strip() and not line.startswith(("\t", " ")):
                 raise ValueError(f"{path}: unread line: {line.strip()}")
-    return {f"routing_{level}": f"{count} router violations"} if count else {}
+    if not count:
+        return {}
+    return {f"routing_{level}": (f"{count} router violations", count, "router violation")}
 
 
 def check_misses(level, path):
@@ -50,12 +77,43 @@ def check_misses(level, path):
         for line in log:
             match = re.match(r"FAIL (\w+): (.*)", line)
             if match:
-                misses[f"floorplan_{level}_{match.group(1)}"] = match.group(2).strip()
+                item, text = match.group(1), match.group(2).strip()
+                unit = FLOORPLAN_COUNTS.get(item)
+                figure = count_figure(text, unit) if unit else None
+                misses[f"floorplan_{level}_{item}"] = (text, figure, unit)
             if re.match(r"\d+ passed, \d+ failed", line):
                 closing = line.strip()
     if closing is None:
         raise ValueError(f"{path}: the check did not finish")
     return misses
+
+
+# Gives whether a found miss stands under its row, the verdict, and a note where the row is out of date.
+def compare(figure, unit, reason):
+    if reason is None:
+        return False, "NOT LISTED", None
+    if figure is None:
+        return False, "NOT LISTED: the check's line gives no figure to compare with the row", None
+
+    if unit == "ps":
+        listed = slack_figure(reason)
+        if listed is None:
+            return False, "NOT LISTED: the row does not open with a slack in ps", None
+        worse = round(listed - figure, 1)
+        shown = f"{listed:.1f} ps"
+        if worse > SLACK_TOLERANCE_PS:
+            return False, f"NOT LISTED: {worse:.1f} ps worse than the row's {shown}, tolerance {SLACK_TOLERANCE_PS:.1f} ps", None
+    else:
+        listed = count_figure(reason, unit)
+        if listed is None:
+            return False, f"NOT LISTED: the row does not open with a count of {unit}s", None
+        worse = figure - listed
+        shown = f"{listed}"
+        if worse > COUNT_TOLERANCE:
+            return False, f"NOT LISTED: {worse} more than the row's {shown}, tolerance {COUNT_TOLERANCE}", None
+
+    note = f"better than the row's {shown}; bring the row up to date" if worse < 0 else None
+    return True, f"listed at {shown}", note
 
 
 def main():
@@ -83,10 +141,12 @@ def main():
         return 1
 
     unlisted = 0
-    for key, figure in sorted(found.items()):
-        state = "listed" if key in listed else "NOT LISTED"
-        unlisted += key not in listed
-        print(f"miss {key}: {figure} ({state})")
+    for key, (text, figure, unit) in sorted(found.items()):
+        covered, state, note = compare(figure, unit, listed.get(key))
+        unlisted += not covered
+        print(f"miss {key}: {text} ({state})")
+        if note:
+            print(f"note {key}: {text} is {note}")
     own_prefixes = tuple(f"{kind}_{item.split('=', 1)[0]}_" for kind, items in
                          (("slack", args.slack), ("floorplan", args.check)) for item in items)
     own_prefixes += tuple(f"routing_{item.split('=', 1)[0]}" for item in args.route)

@@ -147,10 +147,11 @@ def main():
         print(f"miss {key}: {text} ({state})")
         if note:
             print(f"note {key}: {text} is {note}")
-    own_prefixes = tuple(f"{kind}_{item.split('=', 1)[0]}_" for kind, items in
-                         (("slack", args.slack), ("floorplan", args.check)) for item in items)
-    own_prefixes += tuple(f"routing_{item.split('=', 1)[0]}" for item in args.route)
-    stale = sorted(key for key in listed if key.startswith(own_prefixes) and key not in found)
+    # The placement's slack keys are a prefix of the route's, so slack rows are matched whole.
+    own_keys = {f"slack_{item.split('=', 1)[0]}_{name}" for item in args.slack for name in ("setup", "hold")}
+    own_keys |= {f"routing_{item.split('=', 1)[0]}" for item in args.route}
+    own_prefixes = tuple(f"floorplan_{item.split('=', 1)[0]}_" for item in args.check)
+    stale = sorted(key for key in listed if (key in own_keys or key.startswith(own_prefixes)) and key not in found)
     for key in stale:
         print(f"stale row {key}: nothing fails under it; remove the row")
     print(f"misses: {len(found) - unlisted} listed, {unlisted} not listed, {len(stale)} stale rows")

@@ -521,7 +521,7 @@ signoff: slice-final top-final eco-final
 	signoff run signoff/harq_slice.toml --record -j 4 || failed=1; \
 	signoff run signoff/harq_top.toml --record -j 4 || failed=1; \
 	signoff run signoff/harq_top_eco.toml --record -j 4 || failed=1; \
-	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-scan check-slvt check-flat-timing || failed=1; \
+	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-delivered check-flat-timing || failed=1; \
 	$(MAKE) --no-print-directory -k check-eco-budgets eco-changes equiv-eco check-handoff-base check-handoff-eco || failed=1; \
 	exit $$failed
 

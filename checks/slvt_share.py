@@ -27,8 +27,8 @@ def read_masters(path):
     return masters
 
 
-# Counts of one level, its own cells only: taps and other cells without
-# transistors are left out, and macros and partitions are counted apart.
+# Counts of one level, its own cells only: taps, fillers and decaps carry no logic and
+# are left out, and macros and partitions are counted apart.
 def count_level(masters):
     counts = {"cells": 0, "slvt": 0, "physical": 0, "other": {}}
     for master, number in masters.items():
@@ -71,7 +71,7 @@ def main():
     for name, counts, copies in levels:
         share = 100.0 * counts["slvt"] / counts["cells"]
         others = ", ".join(f"{number} {master}" for master, number in sorted(counts["other"].items()))
-        left_out = f"{counts['physical']} taps" + (f", {others}" if others else "")
+        left_out = f"{counts['physical']} taps, fillers and decaps" + (f", {others}" if others else "")
         print(f"{name:12} {copies:6d} {counts['cells']:8d} {counts['slvt']:7d} {share:6.1f}%  {left_out}")
         cells += copies * counts["cells"]
         slvt += copies * counts["slvt"]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# A copy of a placed netlist in which two scan flops, the 1,000th and the
+# A copy of a netlist in which two scan flops, the 1,000th and the
 # 6,000th in the file, trade the nets on their SI pins. The links of two
 # chains then cross, or a stretch of one chain closes on itself, and the scan
 # check must fail.

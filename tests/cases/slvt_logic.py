@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# A copy of a placed slice DEF in which every LVT cell but the flops and
+# A copy of a slice DEF in which every LVT cell but the flops and
 # clock gates is taken in SLVT. Eight such slices bring the block above the
 # specification's SLVT share, and the share check must fail. Taking only the
 # inverters and buffers no longer sufficed once the slice's repair had made

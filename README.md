@@ -85,14 +85,14 @@ simulation and equivalence tools that `tools/README.rst` names, with OpenROAD, K
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks at both levels, the flow at full size through GDS for the slice and through detailed routing for the top, router violations and slack after detailed routing against `signoff/pending`, equivalence of both levels' last netlists, the early sign-off checks and the project's own checks |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks at both levels, the flow at full size through GDS for the slice and through detailed routing for the top, router violations and slack after detailed routing against `signoff/pending` (a miss stands only within 2 ps of its row's slack, or at most its row's count), equivalence of both levels' last netlists, the early sign-off checks and the project's own checks, scan shift and SLVT share on the placed netlists among them |
 | `make model` | the Murphi models and their fault variants (outside CI) |
 | `make flow` | synthesis, floorplan and placement of both levels |
 | `make cts`, `make route` | clock tree and global route of both levels, with congestion maps (outside CI) |
 | `make slice-route`, `make slice-final` | the slice's detailed route, final fixes, fillers, extraction, GDS and routed views |
 | `make top-route`, `make top-final` | the top's detailed route, final fixes, fillers, extraction and its GDS with the slices merged |
 | `make check-flat-timing` | flat timing of both levels' final netlists and parasitics, both modes, SS and FF |
-| `make signoff` | both levels from their sources to GDS, the sign-off command at each (recorded), and the project's checks with flat timing |
+| `make signoff` | both levels from their sources to GDS and the ECO revision, the sign-off command at each (recorded), and the project's checks: flat timing, scan shift and SLVT share of the delivered netlists of both revisions (`make check-delivered`), and the scan arcs of both revisions' Liberty views (`make check-handoff-base`, `make check-handoff-eco`) |
 | `make equiv` | equivalence with the RTL of the slice's final netlist and the top's routed one; CI runs `equiv-slice`, `equiv-top` and the bad-gate case `equiv-bad` |
 
 `make ci` does not yet run the full sign-off command; its own checks stand beside the sign-off groups that
@@ -109,11 +109,16 @@ Both revisions are handed off: the base, and the ECO revision with egress at the
 |---|---|---|
 | GDS, the top with the slices merged | `make top-final` (base), `make eco-final` (ECO) | `harq_top.gds` |
 | Abstract LEF of the block | `make handoff-base`, `make handoff-eco` | `harq_top.lef` |
-| Liberty at SS, TT and FF, one session each | same | `harq_top_ss.lib`, `harq_top_tt.lib`, `harq_top_ff.lib` |
+| Liberty at SS, TT and FF, one session each, with the setup of the scan ports kept | same | `harq_top_ss.lib`, `harq_top_tt.lib`, `harq_top_ff.lib` |
 | Final netlists of the top and the slice | same, from `make top-final`, `make eco-final`, `make slice-final` | `harq_top.v`, `harq_slice.v` |
 | SPEF of the top and the slice, per corner | same | `harq_top_{ss,tt,ff}.spef`, `harq_slice_{ss,tt,ff}.spef` |
 | SDC of each mode | same | `harq_top_func.sdc`, `harq_top_shift.sdc` |
 | Limits and sign-off configuration | committed | `signoff/harq_top.limits.toml`, `signoff/harq_top.toml`, `signoff/harq_top_eco.toml` |
+
+The layout flow leaves out the setup of the scan ports, which only shift uses, but the Liberty views are
+written with it, since the chip's shift timing rests on those arcs. `make handoff-base` and `make handoff-eco`
+check that each view has the setup and hold arcs of `scan_en` and every `scan_in` bit and the clock-to-output
+arc of every `scan_out` bit (`checks/liberty_scan_arcs.py`).
 
 `make eco-changes` reports the revision's changed instances and clock cells against the base, and
 `make equiv-eco` proves its final netlist equal to the base's. `make signoff` builds the revision after the

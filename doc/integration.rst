@@ -178,10 +178,29 @@ Scan
 ----
 
 The block has 32 scan chains, from ``scan_in[c]`` to ``scan_out[c]``, each through one slice's chain and
-part of the top's flops, 3,446 to 3,448 flops long (scan check of the CI run of 8d21dd2). In scan shift
-``scan_en`` is 1, ``rst_n`` is held at 1 and ``clk`` carries the 200 MHz shift clock. In operation
-``scan_en`` must be 0. The two flops of the reset synchronizer are not scanned. The ECO revision adds no
-flop, so its chains are the base's.
+part of the top's flops. In scan shift ``scan_en`` is 1, ``rst_n`` is held at 1 and ``clk`` carries the
+200 MHz shift clock. In operation ``scan_en`` must be 0. The two flops of the reset synchronizer are not
+scanned.
+
+The chains pass through the flops' inverting outputs, so a chain of odd length delivers its pattern
+inverted at ``scan_out``. The lengths below are those of the delivered netlists of both revisions, which
+are the same. They were measured by shifting every chain (``make check-delivered``, run of 02:11 on 26 December).
+
+.. list-table:: Scan chain lengths
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - At ``scan_out``
+   * - 0, 4, 8
+     - 3,437
+     - inverted
+   * - 1 to 3, 5 to 7, 12, 16, 20, 24, 28
+     - 3,438
+     - as shifted in
+   * - 9 to 11, 13 to 15, 17 to 19, 21 to 23, 25 to 27, 29 to 31
+     - 3,439
+     - inverted
 
 Slice links
 -----------

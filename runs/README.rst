@@ -158,6 +158,9 @@ RTL    Level  Stage   WNS ps  TNS ns  WNS func  TNS func  Hold ps  Overflow Area
 18:56  top    final   +19.8   0       -         -         +4.6     -        73%    run of 08:20; scan outputs timed
 18:56  top    final   +11.7   0       -         -         +7.5     -        73%    run of 11:09; column 3 read data branches
 18:56  top    final   +11.7   0       -         -         +7.5     -        73%    run of 12:26; setup back within 20 ps
+18:56  top    final   +11.7   0       -         -         +7.5     -        73%    run of 00:24, 26 Dec; new machine, same layout
+18:56  eco    groute  -345.3  -632.2  -         -         -9.8     32,318   -      run of 00:55, 26 Dec; on that base
+18:56  eco    final   -493.8  -860.4  -         -         -5.5     -        -      run of 00:55, 26 Dec; 78,062 violations
 ====== ====== ======= ======= ======= ========= ========= ======== ======== ====== ======================================
 
 At placement, hold is read with ideal clocks and no hold repair. Rows marked
@@ -225,6 +228,9 @@ Records
   three of their four clock delay cells out, the port registers' spread,
   the far-row derate set again before the SLVT swaps, and the runs of
   10:16 to 12:26.
+- Checks of the delivered views and netlists: the scan ports' arcs of the
+  hand-off Liberty before and after, scan shift and SLVT share of the final
+  netlists of both revisions, and the pending check's figures.
 - Read latency and the sustained rate: the workload's rate at read
   latencies of 25 to 250 cycles with consecutive blocks per UE and with UEs
   taking turns, the limit of 108 LLRs a cycle for each, and the head start
@@ -241,6 +247,15 @@ small to draw at that scale. ``harq_slice_congestion.png``,
 ``harq_top_congestion.png`` and ``harq_top_egress_west_congestion.png`` are
 written by ``make route`` (``flow/congestion_map.py``) from the global
 routes' guides (Global route of both levels).
+
+CI run of commit 7be3758
+------------------------
+
+A clean clone ran ``.ci/run`` with an empty environment on 26 December, held to 7 of the machine's 15
+cores beside the ECO revision's detailed route: 14 of 14 steps passed (``ci: 14 passed, 0 failed``) in 46
+minutes. Its pending checks read each row's figure: the placement's -48.3 ps, -1.8 ps and -3.8 ps, 129 cells
+below the band and the top's routed -42.5 ps, each at its row's figure, and the made-up reports of -300 ps,
+two router violations and two band cells against rows of one failed as they must.
 
 CI run of commit a964ee4
 ------------------------

@@ -272,3 +272,38 @@ so every egress net crosses one small window of the band. The detailed
 route was not started. A next try would spread the registers along the
 band's middle third in four strips, one a stream, rather than fence them in
 one window.
+
+On the base of 12:26 (26 December)
+----------------------------------
+
+``make THREADS=8 eco-final`` ran from 00:55 to 02:10 on 26 December on the
+base's final layout of that day, which a new machine rebuilt from an empty
+build folder with the figures of the layout of 12:26 (run record "Checks of
+the delivered views and netlists"). It is the revision's present layout,
+from which ``make handoff-eco`` wrote its views. Worst setup and hold slack of
+each port group at SS under the revision's budgets, from the stage's own
+reports:
+
+============ ============== ============== ==============
+Port group   Base, ECO      Pins moved,    Global route
+             budgets        no repair      after repair
+============ ============== ============== ==============
+ingress in   +74.5          +74.5          +87.0
+sbr in       -143.7         -143.7         -224.8
+sbr out      +5.9           +5.9           +22.5
+sbw in       -73.6          -73.6          -74.6
+sbw out      +19.6          +19.6          +61.3
+egress in    +10.5          -403.9         -332.3
+egress out   -37.7          -460.9         -345.3
+============ ============== ============== ==============
+
+The incremental global route left an overflow of 32,318 tracks. The detailed
+route began at 354,610 violations and ended after its eighth iteration at
+78,062 (69,844 after the seventh), in 34 minutes; fill and the final database
+followed. The final report on the extracted layout reads -493.8 ps at SS
+(TNS -860.4 ns; ``g_stream[1].u_port.out_data[173]`` to
+``egress_data[423]``), hold +4.7 ps at SS and -5.5 ps at FF. The cause is
+the one above: this base also places the egress port registers under its
+east pins. Scan and SLVT of this layout: every chain shifts, with the base's
+lengths, and 14.7% of the block's 599,966 cells are SLVT (29.8% of the
+revision's top); make check-delivered of 02:11.

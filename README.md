@@ -24,7 +24,8 @@ and on the levels group, since its build folder held no sign-off run of the slic
 04:33. Flat timing misses in func at SS by 13.9 ps on input ports, because it counts the port budgets from the
 mean of all registers, the slices' included. The ECO revision has its scripts, checks and sign-off configuration,
 but in three attempts its global route missed the egress budgets by 240 to 310 ps, because the base places the
-egress port registers under the east pins (runs/eco.rst). CI takes both levels through detailed routing and proves
+egress port registers under the east pins. Its present layout, on the base of 26 December, misses by 493.8 ps
+with 78,062 router violations, and its views are handed off as they stand (runs/eco.rst). CI takes both levels through detailed routing and proves
 both levels' last netlists equal to the RTL. Each figure names its run (runs/README.rst gives the runs table and
 the records); `signoff/pending` lists every miss.
 
@@ -37,8 +38,8 @@ the records); `signoff/pending` lists every miss.
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.98%; top 4.88% VDD (34.1 mV at u_slice3) and 5.53% VSS (38.7 mV at u_slice1) on the final layout of 12:26, as on the layout of 04:33; 0.91% and 1.10% of it from the bumps to the slices' pins on a candidate of the same grid (pending; runs/top_ir.rst) | `signoff run --only power,ir` of 15:55 on the layout of 12:26 and the ir group of the run of 04:42 (25 Dec); candidate run of 17:41 (24 Dec) |
 | Sustained throughput | at least 108 LLRs a cycle | 109.1 with eight consecutive code blocks of each of four UEs and reads answered 100 cycles after the AR; at least 108 up to 169 cycles of read latency, and up to 80 when UEs take turns and every block misses the page-list cache | top bench workload (RTL of 0d07437, again on 9dd8d63 and f801dfd); run record "Read latency and the sustained rate" |
 | Cells | about 320,000 as placed (first plan), 104 SRAMs | 489,890 standard cells as placed, taps left out (47,701 a slice, 108,282 at the top); 587,171 in the final layouts (57,166 a slice, 129,843 at the top); 104 SRAMs. The plan restates its count (plan, "Levels and units") | placement of 00:04; final layouts of the slice and of the top (run of 12:26) |
-| SLVT share of the block | at most 32% | 8.2% at placement (40,384 of 489,890 cells), 12.4% in the final layouts | `checks/slvt_share.py` on the placement of 00:04 and the final layouts of the run of 12:26 |
-| Scan chains | 32 at the top, chains of at most 3,439 flops (the plan's balanced figure; first plan 3,000) | 32 chains of up to 3,439 flops (841 of the top after 2,598 of a slice), all shifting end to end; the floorplan check holds them to 3,439 | floorplan and scan checks, CI run of 02bdd4a |
+| SLVT share of the block | at most 32% | 8.2% at placement (40,384 of 489,890 cells); in the final layouts 12.4% (72,571 of 587,171) with the base's top and 14.7% (88,319 of 599,966) with the ECO revision's | `make check-delivered` of 02:11 (26 Dec) on the final layouts of that day; CI's check on the placement |
+| Scan chains | 32 at the top, chains of at most 3,439 flops (the plan's balanced figure; first plan 3,000) | 32 chains of 3,437 to 3,439 flops (a slice's 2,597 or 2,598 and up to 841 of the top), every chain shifting end to end in the final netlists of both revisions, with the same lengths; the floorplan check holds them to 3,439 | `make check-delivered` of 02:11 (26 Dec); CI's scan and floorplan checks on the placement |
 | Coverage, lines and branches | at least 90% | slice 99.5% and 99.3%, top 99.7% and 98.9% | sign-off coverage group |
 | Mutants caught | 26 of 30 and 14 of 20 | slice 29 and 15; top 26 and 17 (four survivors argued in signoff/pending) | sign-off mutants group (top: runs of 16:52 and 18:14 on the RTL of b4cef03, and of 17:18 on the RTL of bfcff33) |
 | Read data to the staging SRAMs | last group within 5 cycles of the pin | cycle 5 on all 18,529 prior beats of the top bench (cycle 6 before f8a4cbf) | `make check-read-latency` on the RTL of bfcff33 |

@@ -126,6 +126,38 @@ the rows' own figures: -48.3 ps and -1.8 ps at the top's placement, -3.8 ps
 at the slice's, -42.5 ps after the top's detailed route, and 129 logic cells
 below the band.
 
+The checks of make signoff
+--------------------------
+
+``make THREADS=8 signoff`` began at 02:14 in the same build folder, with
+nothing of the flow left to redo. Its slice run ended in ``SIGNOFF PASS
+harq_slice: 28 passed`` in about an hour. Since its top run takes about
+three hours at four jobs, the project's checks that the target runs after
+the sign-off command were run beside it at 03:21, with the same targets
+(``make -k THREADS=4 check-four-state check-floorplan check-delivered
+check-flat-timing check-eco-budgets eco-changes equiv-eco check-handoff-base
+check-handoff-eco``):
+
+================== =================================================================
+Check              Result
+================== =================================================================
+four-state         PASS, ``ingress_ready`` high 19 cycles after reset
+floorplan          129 logic cells below the band, and the placed slack rows, each at
+                   its row's figure; both bad cases fail
+delivered          every chain of both revisions shifts; SLVT 12.4% and 14.7%
+flat timing        func at SS -13.87 ps on 437 input-port ends (the listed miss);
+                   func at FF +105.6 ps, shift at SS and FF met, hold +6.0 ps at FF
+ECO budgets        PASS, and the bad copy fails
+ECO changes        11.38% of the top's instances added or moved (limit 12%), slice
+                   unchanged, the same 1,746 clock cells and 26,913 sinks
+ECO equivalence    EQUIVALENT, registers paired
+hand-off scan arcs PASS on the three views of both revisions
+================== =================================================================
+
+The make of these checks ended with exit 2, on flat timing alone. The top's
+and the revision's sign-off runs had not ended when this record was
+written, so their results are not in it.
+
 Not checked
 -----------
 
@@ -136,4 +168,4 @@ Not checked
 - A floorplan row is compared only for items whose FAIL line opens with a
   count (band logic, halos, pin channels). A row for another item fails as
   unreadable until the floorplan check prints a count for it.
-- The full sign-off command was not run on these layouts in this record.
+- The sign-off command's top and revision runs are not in this record.

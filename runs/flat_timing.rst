@@ -132,6 +132,12 @@ heavy-capacitance case were first stopped when the machine's memory ran
 short beside the sign-off run, and then ran on their own. The heavy case
 failed as it must (setup -2821.16 ps on 91,819 ends, hold -801.49 ps).
 
+On 26 December a new machine rebuilt both levels from an empty build folder
+with the same layouts (run record "Checks of the delivered views and
+netlists"), and ``make check-flat-timing`` at 03:21, two sessions at a time,
+read every figure of the table again and the same heavy-case failure, in
+about 27 minutes a pair.
+
 Earlier runs, and the bad input
 -------------------------------
 

@@ -10,7 +10,7 @@ ASAP7 for a 1.35 GHz core clock as one top level, `harq_top`, and eight copies o
 ![harq_top routed](runs/harq_top_route.png)
 
 **Status: not signed off.** Both levels run from RTL to GDS (`make signoff`). The slice is signed off: its full
-sign-off run on the present slice ends in SIGNOFF PASS (run of 04:34 on 25 December, runs/slice_signoff.rst). The
+sign-off run on the present slice ends in SIGNOFF PASS (run of 04:34 on 25 December, runs/slice_signoff.rst, and again in the `make signoff` run begun at 02:14 on 26 December). The
 top is not. Its final fixes repair setup, slew and capacitance on the extracted route, time the nets that cross
 the near row of slices as sign-off does (run record "Repair on the extracted route"), and now start column 3's
 read data chains from a buffer of their own at each pin, so that those copies take one clock delay cell in place

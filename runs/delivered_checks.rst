@@ -154,9 +154,15 @@ ECO equivalence    EQUIVALENT, registers paired
 hand-off scan arcs PASS on the three views of both revisions
 ================== =================================================================
 
-The make of these checks ended with exit 2, on flat timing alone. The top's
-and the revision's sign-off runs had not ended when this record was
-written, so their results are not in it.
+The make of these checks ended with exit 2, on flat timing alone.
+
+By 05:27 the top's sign-off run had passed 20 groups, lvs (88 minutes),
+electrical, parasitics, slack and corners among them. Its timing reports
+read setup +10.4 ps at SS, +83.7 ps at TT and +117.5 ps at FF in func, and
+hold +9.5 ps at FF and +16.9 ps at SS, as in the run of 12:52 on 25 December.
+Its other groups (clocks, power, ir, drc, routing and levels among them) had
+not reported when this record was written, and the revision's run had not
+begun, so neither run's verdict is in this record.
 
 Not checked
 -----------
@@ -168,4 +174,4 @@ Not checked
 - A floorplan row is compared only for items whose FAIL line opens with a
   count (band logic, halos, pin channels). A row for another item fails as
   unreadable until the floorplan check prints a count for it.
-- The sign-off command's top and revision runs are not in this record.
+- The sign-off command's verdicts on the top and the revision are not in this record.
